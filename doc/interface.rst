@@ -1,0 +1,471 @@
+Alder-NIE interface
+===================
+
+This is what a user of the block sees at its ports and registers. All that verification needs is stated here once; the
+specification describes how the block produces it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``core_clk``
+     - in
+     - 1.475 GHz (678 ps). All ports except the register port are timed on it.
+   * - ``core_rst_n``
+     - in
+     - Active low, asynchronous to the block. Synchronized by two flip-flops, then a synchronous reset of the core domain.
+   * - ``cfg_clk``
+     - in
+     - 200 MHz (5 ns), asynchronous to ``core_clk``.
+   * - ``cfg_rst_n``
+     - in
+     - Active low, synchronized in the cfg_clk domain like ``core_rst_n``.
+
+Both clocks run during reset. A reset must be held low for at least four cycles of its own clock. The internal reset follows
+the port by two cycles on assertion and on release.
+
+Sample port (north edge)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``smp_valid``
+     - in
+     - 1
+     - a sample is offered
+   * - ``smp_ready``
+     - out
+     - 1
+     - the block takes a sample in this cycle if ``smp_valid`` is high
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 12, 12
+     - antenna sample, two's complement
+   * - ``smp_subband``
+     - in
+     - 4
+     - subband of the tone, read from the first sample only
+   * - ``smp_first``
+     - in
+     - 1
+     - first sample (antenna 0) of a tone
+   * - ``smp_last``
+     - in
+     - 1
+     - last sample of a tone, which must be antenna 63
+   * - ``smp_slot``
+     - in
+     - 1
+     - with ``smp_first``: this tone begins a slot, so a loaded weight set may be taken
+
+A transfer happens in a cycle in which ``smp_valid`` and ``smp_ready`` are both high. Samples of a tone are antennas 0 to 63 in
+order. A sample is offered with its tags and holds them until it is taken.
+
+Weight port (north edge)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``wgt_valid``
+     - in
+     - 1
+     - a beat is offered
+   * - ``wgt_ready``
+     - out
+     - 1
+     - the block takes a beat in this cycle if ``wgt_valid`` is high
+   * - ``wgt_data``
+     - in
+     - 128
+     - half of one antenna's weight word
+   * - ``wgt_last``
+     - in
+     - 1
+     - last beat of a load
+
+A load is 128 beats. Beats 2a and 2a + 1 hold antenna a's weights for beams 0 to 7 and 8 to 15. Within a beat, beam b (modulo 8)
+occupies bits 16b + 15 to 16b, with the real part in the lower byte and the imaginary part in the upper byte, both two's
+complement. The weights are stored conjugated: the block multiplies by them as given.
+
+Readout ports (south edge)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``rdo_req_valid``
+     - in
+     - 1
+     - a readout is requested
+   * - ``rdo_req_ready``
+     - out
+     - 1
+     - the block takes the request in this cycle if ``rdo_req_valid`` is high
+   * - ``rdo_req_subband``
+     - in
+     - 4
+     - subband to read
+   * - ``rdo_valid``
+     - out
+     - 1
+     - an entry is on ``rdo_index``, ``rdo_i`` and ``rdo_q``
+   * - ``rdo_last``
+     - out
+     - 1
+     - with ``rdo_valid``: entry 135, the last of the readout
+   * - ``rdo_index``
+     - out
+     - 8
+     - entry number, 0 to 135
+   * - ``rdo_i``, ``rdo_q``
+     - out
+     - 24, 24
+     - entry, two's complement
+
+Entry number n is the element (i, j), i <= j, of the upper triangle in row-major order: n = 16i - i(i - 1)/2 + (j - i). Entry (i, j)
+estimates the sum of z_i times the conjugate of z_j. The readout has no back-pressure: the 136 entries leave in 136 consecutive
+cycles with ``rdo_index`` counting 0 to 135. Outputs other than ``rdo_valid`` are undefined while ``rdo_valid`` is low.
+
+Register port (south edge, cfg_clk)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``cfg_req``
+     - in
+     - 1
+     - request level
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 16
+     - byte address; bits 1 and 0 are ignored
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - acknowledge level
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid while ``cfg_ack`` is high after a read
+
+The port is a four-phase handshake. The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and holds all
+four until ``cfg_ack`` rises. The block then holds ``cfg_ack`` and ``cfg_rdata`` until ``cfg_req`` falls. ``cfg_ack`` falls once
+the block is ready for the next request, so the master raises ``cfg_req`` again only after it has seen ``cfg_ack`` low. Every
+access crosses to core_clk and back, and takes about 6 cfg_clk cycles at 200 MHz.
+
+Pass-through (west and east edges)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``pt_in_valid``, ``pt_in_data``
+     - in
+     - 1, 512
+     - downlink antenna-sample bus from the west
+   * - ``pt_out_valid``, ``pt_out_data``
+     - out
+     - 1, 512
+     - the same bus to the east
+
+In every cycle ``pt_out_valid`` and ``pt_out_data`` equal ``pt_in_valid`` and ``pt_in_data`` of two cycles earlier, bit for bit,
+including during and after a core reset. The bus has no reset and no handshake.
+
+Scan (south edge)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 17
+     - chain inputs; chains 0 to 15 on core_clk, chain 16 on cfg_clk
+   * - ``scan_out``
+     - out
+     - 17
+     - chain outputs
+
+The chains are stitched after placement. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread. ``scan_en`` drives the test
+enable of every clock gate. The ASAP7 scan flip-flop has an inverting output, so a chain may invert the data shifted through it;
+the chain report gives each chain's length and polarity.
+
+Valid/ready rule
+----------------
+
+The three valid/ready inputs take at most one transfer every two cycles. Every ready is a register output and is computed
+without the current cycle's valid, so a ready that is high in one cycle is low in the next. While a port can take transfers its
+ready is high in every other cycle. A source may raise valid in any cycle, and must hold valid and its data until the transfer.
+No ready is high while the logic behind it is in reset or while the covariance memories are being cleared after a core reset.
+
+Sample stream
+-------------
+
+The front end counts antennas. A sample with ``smp_first`` opens a tone at antenna 0 and takes the tone's subband and the four
+arithmetic fields of ``CONFIG``. Each later sample is the next antenna. A tone is complete when antenna 63 arrives with
+``smp_last``. Framing faults drop the open tone, which then never reaches the estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``smp_last`` on an antenna other than 63 (``smp_first`` with ``smp_last`` too)
+     - the tone is dropped and ``FRAME_ERRORS`` counts it
+   * - antenna 63 without ``smp_last``
+     - the tone is dropped and counted; the samples after it are stray
+   * - ``smp_first`` while a tone is open
+     - the open tone is dropped and counted; the new sample opens a tone
+   * - a sample without ``smp_first`` while no tone is open
+     - discarded and counted in ``STRAY_SAMPLES``
+   * - ``smp_slot`` without ``smp_first``
+     - the tag is ignored and counted in ``SLOT_ERRORS``; the sample itself is used
+
+A dropped or discarded tone counts in exactly one counter.
+
+Weight sets
+-----------
+
+The block holds two weight sets. One may be active and is read by the projection. The other is idle and takes loads.
+
+A load starts with the first beat after reset or after a ``wgt_last``, and writes the idle set. ``wgt_last`` always ends a load. If
+it comes with the 128th beat the set is loaded and waits for a slot boundary. A ``wgt_last`` on an earlier beat ends a short load:
+the set is not loaded and ``WGT_SHORT`` counts it. Beats after the 128th are dropped until ``wgt_last``, the set is not loaded, and
+``WGT_LONG`` counts the load once. A failed load leaves the idle set's contents undefined. ``wgt_ready`` stays low while a loaded set
+waits.
+
+A loaded set whose final beat was taken in cycle c becomes active for a tone whose first sample carries ``smp_slot`` and is taken
+in cycle d >= c + 8. That tone and every later one use the new set, and the old active set becomes idle. A tone whose first sample
+comes earlier, or has no ``smp_slot``, keeps the active set. The gap of eight cycles covers the write of the last weight word into
+its memory, so which set a tone uses follows from the two handshake cycles alone.
+
+While no set is active (after every core reset until the first swap), samples are taken and discarded, and each tone that opens
+is counted once in ``NOSET_TONES``. A tone with framing faults that is discarded this way is counted there only.
+
+Estimate and median
+-------------------
+
+For a complete tone, with y_a the sample of antenna a and w_ab the weight of antenna a and beam b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - rule
+   * - product
+     - (y_I + j y_Q)(w_I + j w_Q), exact: real part y_I w_I - y_Q w_Q, imaginary part y_I w_Q + y_Q w_I
+   * - accumulator
+     - exact sum over the 64 antennas (27 bits)
+   * - z_b
+     - (acc + 2^(s-1)) >>> s, with no rounding term for s = 0, then saturated to -2048 to 2047, real and imaginary parts apart
+   * - energy E
+     - sum over the 16 beams of z_I^2 + z_Q^2 (28 bits, unsigned)
+   * - outlier
+     - E > M x 2^t, compared exactly, with M the subband's median before the tone
+   * - median
+     - M + max(M >> p, 1) if E > M; M - max(M >> p, 1) if E < M; unchanged if E = M; clamped to 0 and 2^28 - 1
+   * - product P for entry (i, j)
+     - z_i conj(z_j): real part z_iI z_jI + z_iQ z_jQ, imaginary part z_iQ z_jI - z_iI z_jQ (25 bits each)
+   * - entry update
+     - R' = R + ((P - R) >>> k), arithmetic shift with floor, saturated to 24 bits, real and imaginary parts apart
+
+The median steps for every complete tone, outliers too. An outlier updates only the median. Every other complete tone updates all
+136 entries of its subband. The fields s, k, p and t are those in ``CONFIG`` when the tone's first sample was taken.
+
+Note that with k >= 1 the new entry lies between R and P, and both are within 24 bits, so the saturation of entries never acts
+on records that start from zero; it is kept as the arithmetic defines it.
+
+Readout
+-------
+
+A request is taken when no readout is active. The readout of subband m taken in cycle h returns the record of m with exactly the
+tones of m that update the covariance and whose last sample was taken in cycle h or earlier. No later tone of m is in it, whatever
+the stalls. Tones of other subbands are not held.
+
+When no tone of m whose last sample was taken by cycle h is still being processed, entry 0 is on the outputs in cycle h + 5, and
+entry 135 in cycle h + 140. Because ``rdo_req_ready`` is high in every other idle cycle, a request raised in any cycle of an idle
+block gets its first entry within six cycles. When such a tone is still in flight, the readout waits until it has been written.
+``rdo_req_ready`` stays low from the cycle after the handshake until ``rdo_last`` has been sent.
+
+Throughput
+----------
+
+With samples offered in every cycle the block takes one every two cycles, and a tone every 128 cycles. A readout takes the read
+port of each update lane for 70 cycles, so the sustained rate is one tone per 128 cycles, less 70 cycles for each readout.
+``smp_ready`` falls for longer only when a finished tone would find the previous one still waiting for the update lanes.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Unlisted addresses read as 0 and ignore writes. Fields not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 31:16 0x4E49, 15:8 BEAMS, 7:0 0x01
+     - 
+     - block identification
+   * - 0x0004
+     - ``CONFIG``
+     - RW
+     - 3:0 ``s``, 6:4 ``k`` - 1, 11:8 ``p``, 15:12 ``t``
+     - s 8, k 4, p 4, t 4
+     - arithmetic fields, sampled with each tone's first sample; a written p of 0 is stored and read as 1
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0 ready, 1 set active, 2 active set (0 A, 1 B), 3 set waiting, 4 readout active
+     - 0
+     - ready rises when the memories have been cleared after a core reset
+   * - 0x0010
+     - ``NOSET_TONES``
+     - RO
+     - 15:0
+     - 0
+     - tones discarded with no active weight set
+   * - 0x0014
+     - ``FRAME_ERRORS``
+     - RO
+     - 15:0
+     - 0
+     - tones dropped for framing
+   * - 0x0018
+     - ``STRAY_SAMPLES``
+     - RO
+     - 15:0
+     - 0
+     - samples outside a tone
+   * - 0x001C
+     - ``SLOT_ERRORS``
+     - RO
+     - 15:0
+     - 0
+     - ``smp_slot`` without ``smp_first``
+   * - 0x0020
+     - ``WGT_SHORT``
+     - RO
+     - 15:0
+     - 0
+     - loads ended before the 128th beat
+   * - 0x0024
+     - ``WGT_LONG``
+     - RO
+     - 15:0
+     - 0
+     - loads of more than 128 beats
+   * - 0x0028
+     - ``OUTLIER_TONES``
+     - RO
+     - 15:0
+     - 0
+     - complete tones that updated only the median
+   * - 0x002C
+     - ``UPDATE_TONES``
+     - RO
+     - 15:0
+     - 0
+     - complete tones that updated the covariance
+   * - 0x0040 + 4n
+     - ``MEDIAN[n]``
+     - RO
+     - 27:0
+     - 2^28 - 1
+     - median energy of subband n, n = 0 to 15
+
+Counters saturate at 0xFFFF and clear only on a core reset. A counter or median counts a tone once the block has decided it,
+a few cycles to about 140 cycles after its last sample, so a read during traffic returns a value from some cycle of the access.
+A write takes effect for every tone whose first sample is taken after the core executes it, and a tone whose first sample is
+taken while the write is in flight may see either value. A tone's fields never change after its first sample.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - readout request while a readout is active
+     - not taken; ``rdo_req_ready`` is low
+   * - readout of subband m while a tone of m is in flight
+     - the tone is in the readout if its last sample was taken by the request's cycle; the readout waits for it
+   * - tone of m taken after the request, while m is being read
+     - held until each lane's half of the readout has been read, then written; the readout never contains it
+   * - last beat of a load and a slot's first sample within 8 cycles
+     - the tone keeps the old set; the loaded set waits for the next slot boundary
+   * - write of ``CONFIG`` during a tone
+     - the open tone keeps its fields
+   * - two accesses
+     - cannot meet: the master waits for ``cfg_ack`` low
+   * - readout and an update of another subband in one lane
+     - the readout has priority on the lane's read port; the update resumes after it, and its result is unchanged
+
+Resets
+------
+
+A core reset ends every transfer in the core domain, clears the configuration and status registers, both weight sets' state,
+the counters, the medians (to 2^28 - 1) and, in the 128 cycles after it ends, every covariance entry. The sample, weight and
+readout ports take nothing until STATUS.ready is set. The pass-through is unaffected.
+
+A register access that is pending when a core reset starts is executed after the reset ends and acknowledged only then, so a
+write may be applied twice, which no register can show. An access that the core had acknowledged up to three cfg_clk cycles
+before the core reset starts can still complete at the port during the reset, and its write is then cleared by the reset. Read
+data are not cleared by a core reset, so such a read returns what was read before the reset. After any core reset the
+configuration is written again.
+
+A cfg reset drops the request that crosses to the core and ``cfg_ack``, and leaves the core domain running with its registers as
+they were. An access in flight during a cfg reset may or may not take effect. After the cfg reset the port takes a new request
+once the core has dropped its acknowledge, a few cycles later.

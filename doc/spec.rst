@@ -1,0 +1,346 @@
+Alder-NIE specification
+=======================
+
+Alder-NIE estimates the noise and interference covariance of one 100 MHz carrier of a 64T64R radio unit in the beam domain. For
+each reserved null tone or guard tone it projects the 64 antenna samples onto 16 beams (z = W^H y), measures the tone's energy,
+tracks a median energy for each of 16 subbands, and folds z z^H into that subband's covariance record with exponential
+forgetting. The IRC weight solver reads one subband's record at a time. The radio unit holds two instances, one for each
+carrier. The block is hardened flat in ASAP7 at 1.475 GHz (678 ps) at the slow corner (SS, 0.63 V, 100 C).
+
+What is visible at the ports and registers, with every arithmetic rule, is in the Alder-NIE interface document. This document
+describes how the block implements it.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level and sign-off configuration
+     - ``nie``
+   * - top module
+     - ``nie_top``
+   * - clocks
+     - ``core_clk`` (678 ps), ``cfg_clk`` (5 ns, asynchronous)
+   * - modes
+     - ``func``, ``shift`` (scan shift, both clocks at 10 ns)
+   * - resets
+     - ``core_rst_n``, ``cfg_rst_n``
+   * - size parameter
+     - ``BEAMS`` of ``nie_top``, default 16, even values 8 to 16
+   * - throughput figure
+     - ``FIGURE tone_cycles N`` from the workload run
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - count
+     - function
+   * - front end
+     - ``nie_front_end``
+     - 1
+     - sample port, antenna count and framing, weight-set choice, weight read, sample broadcast, z_out control
+   * - weight store
+     - ``nie_weight_store``
+     - 1
+     - weight port, beat assembly, two weight memories (``nie_wgt_ram``), load and swap state
+   * - projection lane
+     - ``nie_proj_lane``
+     - BEAMS/2
+     - complex multiply-accumulate for two beams, round, shift and saturate into the lane's part of z_out
+   * - energy unit
+     - ``nie_energy``
+     - 1
+     - E = sum of |z|^2 over the beams
+   * - median tracker
+     - ``nie_median``
+     - 1
+     - 16 medians, step and outlier decision
+   * - update lane
+     - ``nie_update_lane``
+     - 2
+     - z copy, 68 products a tone, read-modify-write of nine covariance memories (``nie_cov_ram``)
+   * - readout
+     - ``nie_readout``
+     - 1
+     - readout port, snapshot and hold control, read of the lanes' memories
+   * - register port
+     - ``nie_regs``
+     - 1
+     - cfg_clk side of the port, the crossing, and the core-side registers
+   * - pass-through
+     - ``nie_pass``
+     - 1
+     - 513 bits, two register stages, no reset
+   * - wrappers
+     - ``nie_cov_ram``, ``nie_wgt_ram``, ``nie_clock_gate``, ``nie_sync``
+     -
+     - memories, the ICG cell, two-flop synchronizers
+
+Data flow
+---------
+
+A tone is 64 samples taken one every two cycles, so a tone takes 128 cycles and the projection runs at exactly the input rate.
+The projection has no spare cycle, so nothing in it may cost one: the weight set is chosen with each tone's first sample, and a
+swap costs nothing. Everything after the projection runs once a tone and has slack.
+
+Each sample carries a valid bit through the pipelines. A cycle without a sample is a bubble that every stage passes on, so the
+last samples of a burst always reach the accumulators, z_out is written at the end of every complete tone, and input
+starvation needs no stall.
+
+Front end
+~~~~~~~~~
+
+The sample port registers the sample and its tags. The antenna counter and the framing rules of the interface document decide,
+in the cycle after the handshake, whether the sample opens, continues, completes or drops a tone. A tone whose first sample
+finds no active weight set is discarded. For a sample that the projection uses, the front end issues the weight read at the
+antenna's address of the active set, and sends the sample with its valid, first and end bits down the broadcast. The end bit
+is set only on antenna 63 of a complete tone.
+
+The tone's subband and the fields s, k, p and t are captured with its first sample and travel with the tone to z_out.
+
+The front end holds ``smp_ready`` low instead of taking antenna 63 while z_out still holds the previous tone, so a finished tone
+always finds z_out free. No stage of the projection ever stops.
+
+Weight store
+~~~~~~~~~~~~
+
+Two beats make one 256-bit word, written to the idle set's memory at the antenna's address. The load state (beat count, the
+short and long flags, the loaded set and its eight-cycle age) follows the interface document. The active set's memory is read
+once for each sample; the read word (registered at the memory's output) is the broadcast weight word.
+
+Projection lane
+~~~~~~~~~~~~~~~
+
+Lane l holds beams 2l and 2l + 1. The sample and the weight word reach the lanes in two register hops: the front end or weight
+store, one group register for each half of the lanes, then the lane's operand register, so no net drives more than four lanes.
+Each lane takes its 32-bit slice of the weight word (two beams). A sample occupies the lane for two cycles, one for each beam,
+so a single complex multiplier serves both beams.
+
+Pipeline, one register between stages: operand registers; four 12x8 partial-product trees reduced to carry-save; carry-propagate
+and complex combine (21 bits); 27-bit accumulate, loaded instead of added on antenna 0. On the end bit each beam's accumulator is
+rounded, shifted by the tone's s and saturated into the lane's part of z_out. A clock gate on the lane is enabled while any
+stage holds a valid sample.
+
+z_out, energy and median
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+z_out holds one finished tone (16 values of 12-bit I and Q, the subband and the fields) until the covariance side releases it.
+The energy unit sums zI^2 + zQ^2 over the beams in a few cycles, and the median tracker then decides the tone with the
+subband's median from before the tone, and steps the median. An outlier releases z_out at once. Every other tone is copied by
+each update lane when that lane is free, and z_out is released once both lanes hold it.
+
+Update lane
+~~~~~~~~~~~
+
+Lane 0 computes entries 0 to 67 and lane 1 entries 68 to 135. Each holds its own copy of z (16 x 24 bits) and its tone's
+subband and k, so a lane can run up to one tone behind the other.
+
+Pipeline: entry sequencer (i, j, address); operand select from the lane's z copy (two 16:1 multiplexers of 24 bits), with the
+read address registered at the memory; four 12x12 products reduced to carry-save, with the read data registered; carry-propagate
+to P (25 bits); D = P - R and the shift; R + (D >>> k) with saturation, and the write. An entry is written five cycles after it
+is read and is not read again within 68 cycles, so the read-modify-write has no hazard inside a lane.
+
+The lane's stall (a readout on its read port, a held subband, or no tone ready) stops only the entry sequencer. The stages behind
+it drain, so an issued read is always captured and written back. The lane's read-data register captures in every cycle after the
+lane's own read, whatever the stall, because the memory's output changes as soon as the readout reads it. The lane's clock gate
+is enabled while any stage holds a valid entry or a new one enters.
+
+Memory map of a lane: entry e (0 to 67) of subband m is word w = 68m + e, in memory w >> 7 at address w & 127. The memory word
+holds I in bits 23 to 0 and Q in bits 47 to 24; bits 63 to 48 are never written.
+
+Readout
+~~~~~~~
+
+The readout port registers the request. A readout of subband m marks every tone of m that is in flight when the request is taken
+(in the projection after its last sample, in z_out, or in either lane) as part of the snapshot; tones of m that arrive later are
+not marked. A lane does not take an unmarked tone of m from z_out until its own half of the readout has been read. The readout
+starts once no marked tone remains, reads lane 0's 68 entries and then lane 1's, one a cycle, and has priority on each lane's
+read port for those cycles. Its own capture register, the output register of ``rdo_i`` and ``rdo_q``, takes the memory's output.
+
+From the handshake in cycle h: the request register in h + 1, the start decision and the lane's stall register in h + 2, the
+read address at the memory in h + 3, the memory read at the end of h + 3, and the output register shows entry 0 in h + 5.
+
+Register port
+~~~~~~~~~~~~~
+
+The cfg side registers the port's inputs and turns an accepted request into a request level, with address, write flag and
+data held in cfg-domain registers. The level crosses through ``nie_sync``; the core side executes the access once, writes a
+register or captures the read data in a hold register, and raises its acknowledge level, which crosses back. The cfg side then
+registers the read data, which has been stable for two cycles, raises ``cfg_ack``, and drops the request level when ``cfg_req``
+falls. The core drops its acknowledge when it sees the request level low, and ``cfg_ack`` falls when the cfg side sees that.
+Address, write flag, write data and read data are qualified crossings: they are stable whenever the level that qualifies them
+changes.
+
+Pass-through
+~~~~~~~~~~~~
+
+513 bits in two register stages with no reset and no clock gate: the first stage along the west edge, the second along the
+east edge, each bit in the order of its pins.
+
+Stall network
+-------------
+
+Every stall is a register, computed one cycle ahead, and reaches every enable and clock gate of its unit in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - carried by
+     - reaches
+   * - input starvation
+     - the front end's registered sample valid
+     - the broadcast, every projection stage, the lanes' clock gates
+   * - weight swap
+     - the tone's registered set select
+     - the weight read; costs no cycle
+   * - z_out occupied
+     - the front end's registered hold of antenna 63
+     - ``smp_ready``
+   * - readout, held subband, no tone
+     - each update lane's stall register
+     - the lane's entry sequencer and clock gate
+
+The sample valid and each update lane's stall are replicated, one copy for each group of lanes or for each unit, placed beside
+what they drive, and synthesis keeps the copies.
+
+Arithmetic
+----------
+
+The rules are those of the interface document, section Estimate and median. The widths follow from the operands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+   * - sample, z
+     - 12-bit signed I and Q
+   * - weight
+     - 8-bit signed I and Q
+   * - projection product, accumulator
+     - 21 bits, 27 bits (64 terms of at most 2^19 each)
+   * - energy, median
+     - 28 bits unsigned (16 x 2 x 2^22 = 2^27 at most)
+   * - covariance product P
+     - 25 bits signed (2 x 2^22 at most)
+   * - entry
+     - 24 bits signed
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - use
+   * - covariance records
+     - fakeregfile_128x64, two-port
+     - 18, nine for each update lane
+     - 8.36 x 33.6
+     - 16 subbands x 68 entries use 1,088 of a lane's 1,152 words
+   * - combining matrices
+     - fakeram7_64x256, single port
+     - 2, one for each set
+     - 33.25 x 46.8
+     - one word for each antenna, 16 beams x 16 bits
+
+The kit ships no behavioural model with these macros' ports, so the project's own models stand beside the RTL (models/). Both
+read synchronously: the output changes after the clock edge that samples an enabled read, and holds otherwise. The macros'
+timing views are typical only, so every figure that rests on them is an estimate, and timing derates them by 10%. Every macro
+input needs 50 ps of hold.
+
+Start, errors and resets
+------------------------
+
+After the core reset ends, the update lanes write zeros to all 1,152 words of their memories, which takes 128 cycles, and every
+median is set to 2^28 - 1, so the first tones are never outliers. The ready outputs stay low until then. The error rules are in
+the interface document.
+
+Each reset acts on its own domain only. The resets are synchronized in their domains by ``nie_sync`` and then act
+synchronously. Registers that need no reset have none: the pass-through, the datapath registers behind valid bits, and the
+read-data hold register of the register port, which keeps a read that completes across a core reset correct.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core_clk
+     - 678 ps, setup uncertainty 20 ps, hold uncertainty 8 ps, 5% OCV
+   * - cfg_clk
+     - 5 ns, asynchronous; crossings bounded by set_max_delay -ignore_clock_latency and set_false_path -hold
+   * - sample inputs
+     - 270 ps after the clock, 388 ps left in the block
+   * - weight and readout request inputs
+     - 300 ps
+   * - readout outputs and readies
+     - 340 ps before the clock, 318 ps left in the block
+   * - pass-through
+     - 373 ps in and out, 285 ps left on each side
+   * - register port
+     - 2 ns in and out on cfg_clk
+   * - port model
+     - driven by BUFx4_ASAP7_75t_L, loaded with 5 fF
+
+Every input port drives a register and every output port is driven by one, with no logic between. Port registers are never
+behind a clock gate, since sign-off holds their clock arrival within 30 ps of the mean.
+
+The core_clk tree is rooted at the die's centre and built with LVT buffers. The memories' clock pins hang on an earlier branch,
+by about 70 ps (the 50 ps hold, 8 ps of uncertainty and the derates), so their input hold is met by skew rather than by some
+thousands of delay buffers; the read side gains the same time.
+
+Test
+----
+
+Full scan with synchronous reset: every flip-flop is a scan flip-flop. Sixteen core_clk chains are balanced within one flip-flop
+and one cfg_clk chain is stitched apart, all by placement, and no chain ends on a synchronizer's first stage. ``scan_en`` drives
+the clock gates' test enable and has its own buffer tree. In shift mode both clocks run at 10 ns and ``scan_en`` is 1 by case
+analysis.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long side east-west, sized from the first synthesized netlist with scan flip-flops: its
+standard-cell area plus the 8,168 um2 of macros, divided by 0.62. Channels and strips count as core.
+
+- Covariance memories in the south half, lane 0's nine west of the centre line and lane 1's nine east of it, as facing pairs
+  with their pin edges toward a shared channel. No cell sits in a channel narrower than 14 um, because its rows get no tap.
+  Each update lane's logic lies north of its memories.
+- Weight memories at the north centre, below the weight pins, their pin edges facing a channel that holds the weight assembly
+  and the front end.
+- Projection lanes four on each side of the weight memories, above their update lane's logic. Energy and median on the centre
+  line.
+- Readout and register port at the south centre, beside their pins.
+- Pass-through registers in columns several flip-flops wide along the west and east edges, bit order as the pins, which are
+  spread over most of the edge height. Over a memory the bus uses only M6, at most half of its tracks.
+- Pins: north and south on M5 and M7, west and east on M4 and M6, each interface in its own span in bit order. 1,376 pins: 166
+  north, 184 south, 513 west, 513 east.
+
+Power grid
+----------
+
+Signals route on M2 to M7. Power is on M1 and M2 rails, M5 straps, and M8 and M9 straps; the block's supply pins are the M9
+straps. At least two M5 straps cross every memory, to reach its M4 supply pins. The pitch of M5, M8 and M9 comes from the 2%
+IR-drop limit, with the memories drawing 1.5 mW (128x64) and 3 mW (64x256) each as estimates.
+
+Size
+----
+
+The beam count sets the size: projection lanes are half the beams. The first synthesis sets BEAMS within 8 to 16 to come nearest
+78,000 cells; the count and the choice are recorded here and in the README.

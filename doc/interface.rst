@@ -27,7 +27,7 @@ Clocks and resets
      - Active low, synchronized in the cfg_clk domain like ``core_rst_n``.
 
 Both clocks run during reset. A reset must be held low for at least four cycles of its own clock. The internal reset follows
-the port by two cycles on assertion and on release.
+the port by two to three cycles on assertion and on release.
 
 Sample port (north edge)
 ------------------------

@@ -1,0 +1,141 @@
+Alder-NIE design review
+=======================
+
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. A
+second reading of the plan later added R-01 to R-04. Each row gives the failing case, its severity, the fix or the reason for
+none, and the testbench run (``+test=NAME``) or layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - An update lane's stall froze reads already issued. A readout granted while lane 0 had an entry in flight re-addressed the
+       memory, and the lane later took the readout's word as R. At the end of a tone the idle stall also froze the last five
+       writes, and a readout of that subband waited for them forever.
+     - serious
+     - The stall stops only the entry sequencer and later stages drain. The lane's read-data register captures in every cycle
+       after its own read. The readout has its own capture register. The lane's clock gate closes only when it is empty.
+     - ``stalls`` (readouts landing mid-tone in both lanes), ``burst`` (readout just after its tone ends)
+   * - DR-02
+     - Input starvation froze the projection with the burst's last sample short of the accumulator, so the estimate and a
+       readout of that subband waited for the next burst, about 52,700 cycles later.
+     - serious
+     - Samples carry a valid bit through both broadcast hops and the lanes, so starvation is a bubble.
+     - ``burst``
+   * - DR-03
+     - A weight swap stalled the projection for a cycle, which has none to spare: 500 tones with a slot every 50 gave
+       N = 128.04.
+     - serious
+     - The set is chosen with each tone's first sample and a swap costs no cycle. C counts from the window's first sample to
+       the first sample after its last tone.
+     - ``workload`` (FIGURE tone_cycles with swaps in the window)
+   * - DR-04
+     - A registered ready cannot fall in the cycle after a transfer, so a readout request held high was taken twice, and a load's
+       first beat was taken while a loaded set waited.
+     - serious
+     - Each valid/ready input takes at most one transfer every two cycles, and a weight set loads in 256 cycles.
+     - protocol checks in every run, ``stalls`` (requests held high), ``weights`` (back-to-back loads)
+   * - DR-05
+     - A toggle handshake on the register port broke under a reset of one side, with a lost access after a core reset and a
+       phantom access after a cfg reset.
+     - serious
+     - Four-phase level handshake. A pending request is executed after a core reset. A cfg reset leaves the core unchanged and
+       the cfg side waits for the acknowledge level to fall.
+     - ``core_reset``, ``cfg_reset`` (accesses in each phase, and in the first cycle after the reset)
+   * - DR-06
+     - The readout waited for every tone of its subband, outliers and dropped tones included, which are never written, so it
+       never started and the block deadlocked.
+     - serious
+     - Only tones that update the covariance are in the snapshot, and outliers and dropped tones are known at the decision.
+     - ``arith`` (readout right after an outlier), ``framing`` (readout right after a dropped tone)
+   * - DR-07
+     - A core reset at beat 60 of a load left later loads offset, so no set ever completed.
+     - serious
+     - ``wgt_last`` always ends a load. A set is loaded only if that beat was the 128th. Both errors are counted.
+     - ``weights``
+   * - DR-08
+     - A register write landed between the two lanes' halves of one tone, which was then updated with two values of k.
+     - minor
+     - s, k, p and t are taken with the tone's first sample and travel with it. A written p of 0 is stored as 1.
+     - ``regwrite``
+   * - DR-09
+     - A core reset cleared the pass-through and dropped the neighbours' samples in flight.
+     - minor
+     - The pass-through registers have no reset.
+     - ``core_reset`` (pass-through compared in every cycle)
+   * - DR-10
+     - The bus was planned on M4 and M6 over the covariance memories, which block M1 to M4, and needed 76% of the M6 tracks over
+       one memory.
+     - serious
+     - Covariance memories in the south half as facing pairs. Over memories the bus uses only M6, at most half of its tracks.
+     - first trial placement and global route (runs/)
+   * - DR-11
+     - The outline was sized from 78,000 cells while the plan expected 51,000, and channels were not budgeted.
+     - serious
+     - The outline comes from the first synthesized netlist with scan flip-flops at 62%, channels counted as core.
+     - first synthesis and floorplan; the floorplan check measures utilization
+   * - DR-12
+     - Chains balanced within one flip-flop cannot include the cfg_clk chain.
+     - minor
+     - Balance is required among the 16 core_clk chains only.
+     - chain report of the stitching, scan shift simulation
+   * - DR-13
+     - An M5 strap pitch chosen for IR alone can miss an 8.36 um memory and leave its supply pins open.
+     - minor
+     - At least two M5 straps cross every memory.
+     - sign-off grid and macros checks
+   * - DR-14
+     - A register column one flip-flop wide needs 138.5 um, more than the die's height.
+     - minor
+     - Pass-through columns are several flip-flops wide and the pins are spread over the edge.
+     - first trial placement
+   * - DR-15
+     - The pin count was 1,377 (1,376), and a held subband can idle a lane for about 132 cycles, not 70.
+     - minor
+     - Counts corrected. The two-deep z buffer absorbs a held lane.
+     - ``workload`` (readouts of the subband being fed)
+   * - DR-16
+     - The step max(M >> p, 1) differs from M >> p. The literal rule never moves a median below 2^p, so such a median can never
+       rise and the records stop updating.
+     - minor
+     - No change. The floor of one LSB is kept, and the interface states the rule exactly.
+     - ``arith`` (median below 2^p, and E = M)
+   * - DR-17
+     - The locked cell count of 156,000 reads as twice one instance's estimate.
+     - none
+     - No change. The limit is a ceiling at twice the estimate; BEAMS still aims at 78,000.
+     - first synthesis (count and BEAMS in the specification and README)
+   * - R-01
+     - The core raises its acknowledge just before a core reset. The cfg side completes the write at the port during the reset,
+       which then clears the register, so the write is lost without notice. A read in that window could return data that the
+       reset is clearing.
+     - minor
+     - The read-data hold register has no reset. The interface states that an access acknowledged up to three cfg_clk cycles
+       before a core reset may be lost, and that the configuration is written again after any core reset.
+     - ``core_reset`` (accesses in each handshake phase around the reset)
+   * - R-02
+     - An idle ``rdo_req_ready`` is high only in every other cycle, so a request raised in a low cycle is taken one cycle later,
+       and six cycles after the handshake make seven from the request.
+     - serious
+     - Entry 0 leaves five cycles after the handshake, so every request phase gets its first entry within six cycles.
+     - ``burst`` (latency measured from the request, in both ready phases)
+   * - R-03
+     - A load ending right before a slot's first sample left undefined which set the tone used: the last word could still be on
+       its way to the memory.
+     - serious
+     - A set whose last beat is taken in cycle c serves a slot tone whose first sample is taken in cycle c + 8 or later, in the
+       RTL and in the model.
+     - ``weights`` (last beat 7 and 8 cycles before a slot's first sample)
+   * - R-04
+     - The register port's own handshake was undefined. A master that holds ``cfg_req`` after ``cfg_ack`` hangs a four-phase
+       port, and a one-cycle ``cfg_ack`` starts a second access.
+     - serious
+     - The port is four-phase: request and operands hold until ``cfg_ack`` rises, ``cfg_ack`` and ``cfg_rdata`` hold until
+       ``cfg_req`` falls, and a new request waits for ``cfg_ack`` low.
+     - register accesses in every run, ``cfg_reset``

@@ -1,0 +1,28 @@
+module nie_cov_ram (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [47:0] rdata,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [47:0] wdata
+);
+
+  logic [63:0] rdata_full;
+
+  // bits 63:48 are never written
+  fakeregfile_128x64 u_macro (
+    .rclk     (clk),
+    .ren_in   (ren),
+    .raddr_in (raddr),
+    .rdata_out(rdata_full),
+    .wclk     (clk),
+    .wen_in   (wen),
+    .waddr_in (waddr),
+    .wdata_in ({16'd0, wdata}),
+    .wmask_in ({16'd0, {48{1'b1}}})
+  );
+
+  assign rdata = rdata_full[47:0];
+
+endmodule

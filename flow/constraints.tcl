@@ -1,0 +1,5 @@
+read_sdc constraints/func.sdc
+# The shift enable is left free while the layout is built, so that the scan paths get their hold repair in the
+# functional mode too; sign-off holds it by the case analysis of each mode.
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl

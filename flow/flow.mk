@@ -1,0 +1,61 @@
+DESIGN := nie
+TOP := nie_top
+BEAMS ?= 16
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+RTL_FILES := $(sort $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+MEMORIES := fakeregfile_128x64 fakeram7_64x256
+
+LAYOUT_STAGES := floorplan grid scan_replace place_global scan_stitch place_detail place_repair
+COMMON_INPUTS := flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
+TIMED_INPUTS := flow/constraints.tcl constraints/func.sdc
+
+INPUTS_synth := $(RTL_FILES) design.json constraints/func.sdc $(TOOL_FILES)
+INPUTS_floorplan := flow/floorplan.tcl $(COMMON_INPUTS) $(BUILD)/synth.v
+INPUTS_grid := flow/grid.tcl $(COMMON_INPUTS) $(BUILD)/floorplan.odb
+INPUTS_scan_replace := flow/scan_replace.tcl $(COMMON_INPUTS) $(BUILD)/grid.odb
+INPUTS_place_global := flow/place_global.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/scan_replace.odb
+INPUTS_scan_stitch := flow/scan_stitch.tcl $(COMMON_INPUTS) $(BUILD)/place_global.odb
+INPUTS_place_detail := flow/place_detail.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/scan_stitch.odb
+INPUTS_place_repair := flow/place_repair.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/place_detail.odb
+
+.PHONY: synth floorplan place outline image check-floorplan FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/grid.odb
+place: $(BUILD)/place_repair.odb
+
+# A stage runs again only when the content of one of its inputs changes: each stamp holds the inputs' sums and is
+# rewritten only when they differ, whatever the files' dates.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach stage,synth $(LAYOUT_STAGES),$(eval $(STAMPS)/$(stage).sum: $(INPUTS_$(stage))))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	SYNTH_TOP=$(TOP) SYNTH_PARAMS="BEAMS=$(BEAMS)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_MACROS="$(MEMORIES)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_REPORTS=$(BUILD)/reports SYNTH_NETLIST=$@ \
+	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+
+$(BUILD)/%.odb: $(STAMPS)/%.sum
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
+
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
+# outline from the synthesized netlist
+outline: $(BUILD)/synth.v
+	FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/outline.tcl
+
+# layout picture of the placed design
+image: $(BUILD)/place_repair.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=doc/layout.png openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
+
+check-floorplan: $(BUILD)/place_repair.def
+	tclsh scripts/check_floorplan.tcl $< flow/settings.tcl $(BUILD)/synth.v
+FORCE:

@@ -1,0 +1,42 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set memories {fakeregfile_128x64 fakeram7_64x256}
+set threads 8
+set build $::env(FLOW_BUILD)
+
+# floorplan
+set die_width 194.832
+set die_height 121.77
+set core_margin 0.27
+set edge_strip 15.0
+set pair_channel 15.0
+set row_gap 1.08
+set weight_channel 30.0
+set memory_halo 1.0
+set pass_column 6.0
+set pin_span_west_east 0.90
+
+# power grid
+set tap_distance 25
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_memory_pitch 2.88
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_pitch 21.6
+
+# placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG* DHL* DLL*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.70
+
+# scan
+set core_chains 16
+
+# repair
+set setup_margin 0
+set hold_margin 0

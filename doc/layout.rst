@@ -73,8 +73,9 @@ memory whose pins face the centre strip, where lane 1's fifth memory faces it ba
      - 1 um
      - rows are cut this far from each memory
 
-The weight memories end 6.7 um above the upper covariance row. Where the two overlap, the strip between them is blocked
-and its taps are removed, since no cell may sit in a channel under 14 um.
+The weight memories end 6.4 um above the upper covariance row. Where the two overlap, the strip between them is blocked,
+since no cell may sit in a channel under 14 um. Rows that cross a blocked strip are cut at its sides before the taps are
+placed, so that every piece of row has a tap at each end.
 
 Pins
 ----
@@ -216,7 +217,7 @@ Stages
    * - port buffers, electrical repair, detailed placement
      - ``flow/place_detail.tcl``
      - ``place_detail.odb``
-   * - setup repair at both corners
+   * - setup repair at both corners, on placement wires and then on global routes
      - ``flow/place_repair.tcl``
      - ``place_repair.odb``
 

@@ -2,23 +2,35 @@ source flow/settings.tcl
 set_thread_count $threads
 read_db $build/floorplan.odb
 
-# taps
-# Rows are cut one halo around every memory, so each remaining row segment is wide enough for a tap at each end.
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $memory_halo -halo_width_y $memory_halo
-
-# the blocked strips between stacked memories keep no cells, so their taps go too
+# rows under the blocked strips
+# Each row that crosses a blockage is cut into the pieces beside it, so that every piece gets a tap at its ends.
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   set area [$blockage getBBox]
-  foreach inst [$block getInsts] {
-    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
-      odb::dbInst_destroy $inst
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax] || [$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]} continue
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites [$row getSiteCount]
+    lassign [$row getOrigin] x y
+    set before [expr {max(0, ([$area xMin] - $x) / $spacing)}]
+    set first [expr {min($sites, ([$area xMax] - $x + $spacing - 1) / $spacing)}]
+    odb::dbRow_destroy $row
+    if {$before > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $before $spacing
+    }
+    if {$first < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$x + $first * $spacing}] $y $orient HORIZONTAL [expr {$sites - $first}] $spacing
     }
   }
 }
+
+# taps and end caps
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $memory_halo -halo_width_y $memory_halo
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

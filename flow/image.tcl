@@ -8,5 +8,5 @@ foreach memory {fakeregfile_128x64 fakeram7_64x256} {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 0.3 -display_option {Layers/* false} -display_option {Nets/* false} \
+save_image -resolution 0.25 -display_option {Layers/* false} -display_option {Nets/* false} \
   -display_option {Instances/* true} $::env(IMAGE_PNG)

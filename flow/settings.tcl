@@ -38,5 +38,5 @@ set place_density 0.70
 set core_chains 16
 
 # repair
-set setup_margin 0
-set hold_margin 0
+# routes drawn again after a repair differ a little, so setup is repaired with some slack in hand
+set setup_margin 10

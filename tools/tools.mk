@@ -19,3 +19,6 @@ EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
 
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
+
+# gate-level simulation of the project's own checks, from X, without cell delays
+SIM_NETLIST_RUN = $(SIM) sim -nospecify --top

@@ -1,0 +1,35 @@
+# project checks beyond sign-off: four-state reset check, scan shift, network report
+
+CELL_MODELS := build/cells/asap7_cells.v
+CHECK_STAGE ?= place_repair
+XPROP_NETLIST ?= $(BUILD)/synth.v
+
+.PHONY: xprop scan-sim networks
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+$(BUILD)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
+	NETLIST_STAGE=$* FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/write_netlist.tcl > $(LOGS)/netlist_$*.log 2>&1 || { tail -20 $(LOGS)/netlist_$*.log; exit 1; }
+
+# no control output may be unknown once the resets have acted
+xprop: $(XPROP_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(BUILD)/xprop
+	$(SIM_NETLIST_RUN) nie_xprop_tb tests/xprop/nie_xprop_tb.sv $(XPROP_NETLIST) models/*.sv $(CELL_MODELS) > $(BUILD)/xprop/sim.log 2>&1 || true
+	@grep -h "XPROP" $(BUILD)/xprop/sim.log | tail -3
+	@grep -q "^XPROP PASS" $(BUILD)/xprop/sim.log
+
+# shift a random pattern through every chain of the stitched netlist
+scan-sim: $(BUILD)/$(CHECK_STAGE).v $(BUILD)/scan_chains.tsv $(CELL_MODELS)
+	@mkdir -p $(BUILD)/scan
+	$(SIM_NETLIST_RUN) nie_scan_tb tests/scan/nie_scan_tb.sv $(BUILD)/$(CHECK_STAGE).v models/*.sv $(CELL_MODELS) \
+	  $$(awk 'NR > 1 { printf "+length_%s=%s +inverting_%s=%s ", $$1, $$3, $$1, $$4 }' $(BUILD)/scan_chains.tsv) \
+	  > $(BUILD)/scan/sim.log 2>&1 || true
+	@grep -h "SCAN" $(BUILD)/scan/sim.log | tail -3
+	@grep -q "^SCAN PASS" $(BUILD)/scan/sim.log
+
+# stall network and broadcast operands at the slow corner
+networks: $(BUILD)/$(CHECK_STAGE).odb
+	NETWORK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/report_networks.tcl > $(LOGS)/networks.log 2>&1 || { tail -20 $(LOGS)/networks.log; exit 1; }
+	@cat $(BUILD)/reports/networks_$(CHECK_STAGE).txt

@@ -1,0 +1,85 @@
+# stall network and broadcast operands: worst setup slack and largest fanout at the slow corner
+source flow/settings.tcl
+set_thread_count $threads
+set stage $::env(NETWORK_STAGE)
+read_db $build/$stage.odb
+source flow/libraries.tcl
+source flow/constraints.tcl
+# clocks are propagated once the tree is built
+if {[regexp {^(cts|route|final|eco)} $stage]} {
+  set_propagated_clock [all_clocks]
+}
+
+# parasitics
+# A routed stage is read with its extracted parasitics; anything earlier is only an estimate and says so.
+set spef $build/$stage.slow.spef
+if {[file exists $spef]} {
+  read_spef -corner slow $spef
+  set source "extracted parasitics ($spef)"
+} elseif {[string match route* $stage] || [string match final* $stage]} {
+  error "no extracted parasitics for the routed stage $stage"
+} else {
+  estimate_parasitics -placement
+  set source "placement estimate"
+}
+
+# leaf loads of a register output, through repeaters
+proc leaf_loads {pin} {
+  set loads 0
+  set pending [list [get_nets -of_objects $pin]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend pending [get_nets -of_objects $out]
+        }
+      } else {
+        incr loads
+      }
+    }
+  }
+  return $loads
+}
+
+set report [open $build/reports/networks_$stage.txt w]
+puts $report "stage $stage, slow corner, $source"
+foreach {group pattern} {stall *stall_q* broadcast *bcast_*} {
+  set registers [get_cells -hierarchical $pattern -filter "is_sequential == 1"]
+  if {![llength $registers]} {
+    error "no register matches $pattern"
+  }
+  set worst_slack 1e9
+  set worst_register ""
+  set largest 0
+  set largest_register ""
+  foreach register $registers {
+    foreach out [get_pins -of_objects $register -filter "direction == output"] {
+      if {[get_nets -of_objects $out] eq ""} continue
+      set fanout [leaf_loads $out]
+      if {$fanout > $largest} {
+        set largest $fanout
+        set largest_register [get_full_name $register]
+      }
+    }
+    set paths [find_timing_paths -from $register -path_delay max -group_path_count 1]
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_register [get_full_name $register]
+      }
+    }
+  }
+  if {$worst_register eq ""} {
+    error "no timed path starts at the $group registers"
+  }
+  puts $report [format "%-9s registers %5d  worst setup slack %8.1f ps (%s)  largest fanout %4d (%s)" \
+    $group [llength $registers] $worst_slack $worst_register $largest $largest_register]
+  report_checks -from [get_cells $worst_register] -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
+}
+close $report
+puts [exec cat $build/reports/networks_$stage.txt]

@@ -183,9 +183,31 @@ Timing in the flow
 ------------------
 
 The layout reads ``constraints/func.sdc`` and then frees ``scan_en`` from its case analysis, so that scan paths are timed at
-core_clk speed and get their hold repair; sign-off holds ``scan_en`` by each mode's case analysis. Both corners are loaded:
+core_clk speed and get their hold repair; sign-off holds ``scan_en`` by each mode's case analysis. The freed enable itself is
+bounded at 1 ns, since shifting runs at 10 ns. Both corners are loaded:
 the slow (SS) Liberty for setup and the fast (FF) for hold, with the memories' typical view in both. Before the clock tree the
 clocks are ideal.
+
+Clock tree
+----------
+
+The register tree of core_clk is built with LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``, a ``BUFx12`` at the root), with
+clock wires priced on M5. The memories' clock pins are taken off the clock before the tree is built and hung on a branch of
+their own after it:
+
+- each group of memories (lane 0's nine, lane 1's nine, the two weight sets) has a ``BUFx12`` at the centre of its clock pins,
+  and each memory a ``BUFx8`` beside its pins;
+- the group's buffer is fed from the clock port or from a net of the ungated tree, whichever brings the group's mean clock
+  arrival nearest 70 ps before the registers' mean arrival (the memories' 50 ps of input hold, the 8 ps of hold uncertainty
+  and the derates); the choice is measured and made again over four rounds, and the best one kept.
+
+The feeds load the root of the tree and move the registers' mean arrival too, so each round measures both again. On the
+first full netlist the memories' clock pins arrive 86 to 93 ps before the registers' mean of 284 ps at the slow corner, a
+little more than the 70 ps aimed at, because the trunk of a lane's branch alone takes about 180 ps from the port.
+
+The early branch meets the memories' input hold by skew rather than by delay cells, and gives their read paths the same
+time. After the tree the constraints are read again, so that port budgets count from the registers' mean clock arrival,
+and setup and hold are repaired on placement wires.
 
 Stages
 ------
@@ -220,10 +242,14 @@ Stages
    * - setup repair at both corners, on placement wires and then on global routes
      - ``flow/place_repair.tcl``
      - ``place_repair.odb``
+   * - clock tree with the memories' early branch, setup and hold repair
+     - ``flow/cts.tcl``
+     - ``cts.odb``
 
-Each stage writes a database of the layout tool and a DEF in ``build/nie``. A stage runs again only when the content of one of its
-inputs changes (``build/nie/stamps``). ``make place`` runs all of them, ``make image`` draws ``doc/layout.png`` from the placed
-DEF, and ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on it.
+Each stage writes a database of the layout tool and a DEF in ``build/nie``. A stage runs again only when the content of one
+of its inputs changes (``build/nie/stamps``). ``make place`` runs the stages up to the placed design and ``make cts`` the
+tree. ``make image`` draws ``doc/layout.png`` from the placed DEF, and ``make check-floorplan`` runs
+``scripts/check_floorplan.tcl`` on it.
 
 Floorplan check
 ---------------

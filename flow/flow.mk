@@ -7,7 +7,7 @@ LOGS := $(BUILD)/logs
 RTL_FILES := $(sort $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
 MEMORIES := fakeregfile_128x64 fakeram7_64x256
 
-LAYOUT_STAGES := floorplan grid scan_replace place_global scan_stitch place_detail place_repair
+LAYOUT_STAGES := floorplan grid scan_replace place_global scan_stitch place_detail place_repair cts
 COMMON_INPUTS := flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
 TIMED_INPUTS := flow/constraints.tcl constraints/func.sdc
 
@@ -19,12 +19,14 @@ INPUTS_place_global := flow/place_global.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(
 INPUTS_scan_stitch := flow/scan_stitch.tcl $(COMMON_INPUTS) $(BUILD)/place_global.odb
 INPUTS_place_detail := flow/place_detail.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/scan_stitch.odb
 INPUTS_place_repair := flow/place_repair.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/place_detail.odb
+INPUTS_cts := flow/cts.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/place_repair.odb
 
-.PHONY: synth floorplan place outline image check-floorplan FORCE
+.PHONY: synth floorplan place cts outline image check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/grid.odb
 place: $(BUILD)/place_repair.odb
+cts: $(BUILD)/cts.odb
 
 # A stage runs again only when the content of one of its inputs changes: each stamp holds the inputs' sums and is
 # rewritten only when they differ, whatever the files' dates.

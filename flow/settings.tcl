@@ -37,6 +37,12 @@ set place_density 0.70
 # scan
 set core_chains 16
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_lead 70
+
 # repair
 # routes drawn again after a repair differ a little, so setup is repaired with some slack in hand
 set setup_margin 10

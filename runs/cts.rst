@@ -1,8 +1,8 @@
 Clock tree with the memories' early branch
 ==========================================
 
-The first tree was built on placed_6 (commit 8c9af0c). The register tree of core_clk came out at 243 to 260 ps with 15 ps of
-skew at the registers; the memories were then hung on a branch of their own. Figures are at the slow corner for setup and
+The tree was first built on placed_5 and then on placed_6 (commit 8c9af0c). The register tree of core_clk came out at 244 to
+260 ps with 15 ps of skew at the registers; the memories were then hung on a branch of their own. Figures are at the slow corner for setup and
 the fast corner for hold, on placement wires with propagated clocks. The memories' views are typical only, so the figures
 that cross them are estimates.
 
@@ -33,13 +33,13 @@ registers' mean from 243 to 287 ps in the first round. Each round now measures b
      - setup WNS (ps)
      - hold WNS (ps)
      - hold buffers
-   * - each memory from the nearest tree net
+   * - each memory from the nearest tree net (placed_5)
      - 192.9 to 260.7
      - 251.2
      - 7.5
      - 0.9
      - 2,857
-   * - groups from the port or the ungated tree, measured again each round
+   * - groups from the port or the ungated tree, measured again each round (placed_6)
      - 190.6 to 198.1
      - 283.7
      - 22.2

@@ -1,0 +1,73 @@
+# the flow's own gate for CI: constraints, placement, supplies, routing and slack of one saved stage
+source flow/settings.tcl
+set_thread_count $threads
+set stage $::env(CHECK_STAGE)
+read_db $build/$stage.odb
+source flow/libraries.tcl
+source flow/constraints.tcl
+
+# constraints
+puts "CHECK begin check_setup"
+check_setup -verbose
+puts "CHECK end check_setup"
+
+# inputs that the constraints bound by set_max_delay alone, and the endpoints they reach
+set text [read [open constraints/func.sdc]]
+foreach {match port} [regexp -all -inline {set_max_delay[^\n]*-from \[get_ports ([^\]]+)\]} $text] {
+  puts "BOUND port $port"
+  foreach pin [get_fanout -from [get_ports $port] -endpoints_only] {
+    puts "BOUND endpoint [get_full_name $pin]"
+  }
+}
+
+# placement and macros
+set illegal [catch {check_placement -verbose} message]
+puts "METRIC placement_illegal $illegal"
+if {$illegal} { puts "CHECK placement $message" }
+
+# supplies, once the cells sit on their rows
+foreach net [expr {[regexp {^(place_detail|place_repair|cts|route|final|eco)} $stage] ? {VDD VSS} : {}}] {
+  set open [catch {check_power_grid -net $net} message]
+  puts "METRIC supply_open_$net $open"
+  if {$open} { puts "CHECK supply $net $message" }
+}
+
+# routing
+set unrouted 0
+set routed_stage [regexp {^(route|final|eco)} $stage]
+if {$routed_stage} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+  }
+}
+puts "METRIC routed_stage $routed_stage"
+puts "METRIC unrouted_nets $unrouted"
+
+# slack
+if {[regexp {^(cts|route|final|eco)} $stage]} {
+  set_propagated_clock [all_clocks]
+  puts "METRIC clock_tree built"
+} else {
+  puts "METRIC clock_tree ideal"
+}
+set spef $build/$stage.slow.spef
+if {$routed_stage && [file exists $spef]} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $build/$stage.fast.spef
+  puts "METRIC parasitics extracted"
+} elseif {$routed_stage} {
+  estimate_parasitics -global_routing
+  puts "METRIC parasitics global_route"
+} else {
+  estimate_parasitics -placement
+  puts "METRIC parasitics placement"
+}
+foreach corner {slow fast} {
+  puts [format "METRIC setup_wns_%s_ps %.1f" $corner [worst_slack -max -corner $corner]]
+  puts [format "METRIC hold_wns_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
+  puts [format "METRIC setup_tns_%s_ps %.1f" $corner [total_negative_slack -max -corner $corner]]
+  puts [format "METRIC hold_tns_%s_ps %.1f" $corner [total_negative_slack -min -corner $corner]]
+}
+puts "CHECK done"

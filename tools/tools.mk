@@ -22,3 +22,10 @@ TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 
 # gate-level simulation of the project's own checks, from X, without cell delays
 SIM_NETLIST_RUN = $(SIM) sim -nospecify --top
+
+# the tools that the flow needs, checked before CI runs
+TOOLS_NEEDED := $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad klayout verilator yosys
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOLS_NEEDED); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present: $(TOOLS_NEEDED)"

@@ -4,7 +4,7 @@ CELL_MODELS := build/cells/asap7_cells.v
 CHECK_STAGE ?= place_repair
 XPROP_NETLIST ?= $(BUILD)/synth.v
 
-.PHONY: xprop scan-sim networks
+.PHONY: xprop scan-sim networks flow-check ci
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
@@ -33,3 +33,12 @@ scan-sim: $(BUILD)/$(CHECK_STAGE).v $(BUILD)/scan_chains.tsv $(CELL_MODELS)
 networks: $(BUILD)/$(CHECK_STAGE).odb
 	NETWORK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/report_networks.tcl > $(LOGS)/networks.log 2>&1 || { tail -20 $(LOGS)/networks.log; exit 1; }
 	@cat $(BUILD)/reports/networks_$(CHECK_STAGE).txt
+
+# the flow's own gate on one saved stage, for CI
+flow-check: $(BUILD)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/flow_checks.tcl > $(LOGS)/flow_check_$(CHECK_STAGE).log 2>&1 || { tail -20 $(LOGS)/flow_check_$(CHECK_STAGE).log; exit 1; }
+	python3 scripts/check_flow.py $(LOGS)/flow_check_$(CHECK_STAGE).log signoff/pending $(wildcard $(BUILD)/reports/route_metrics.txt)
+
+# continuous integration, the README's test command
+ci:
+	bash scripts/ci.sh

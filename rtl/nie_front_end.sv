@@ -47,8 +47,8 @@ module nie_front_end (
   output logic [15:0] cnt_slot
 );
 
-  // antenna 63 leaves the port register nine cycles before the lanes write its last z
-  localparam logic [3:0] TAIL_CYCLES = 4'd8;
+  // the lanes write the last z of a tone eleven cycles after its antenna 63 is decided
+  localparam logic [3:0] TAIL_CYCLES = 4'd10;
 
   logic        smp_valid_q;
   logic [11:0] smp_i_q;
@@ -258,8 +258,9 @@ module nie_front_end (
     bcast_group_sample_q <= {2{bcast_sample_q}};
   end
 
+  // loaded in every ready cycle: a sample is held two cycles, which is as long as the broadcast needs it
   always_ff @(posedge clk) begin
-    if (use_sample) begin
+    if (ready_seen_q) begin
       issue_sample_q <= {smp_q_q, smp_i_q};
     end
   end

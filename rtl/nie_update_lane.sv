@@ -59,11 +59,11 @@ module nie_update_lane #(
   localparam logic [BEAM_BITS-1:0] LAST_COLUMN = BEAM_BITS'(entry_column(LAST));
 
   logic gclk;
-  logic gate_en;
+  logic gate_q;
 
   nie_clock_gate u_gate (
     .clk    (clk),
-    .en     (gate_en),
+    .en     (gate_q),
     .test_en(scan_en),
     .gclk   (gclk)
   );
@@ -82,7 +82,8 @@ module nie_update_lane #(
   logic [2:0]           kcode_q;
   logic [BEAMS*24-1:0]  z_q;
 
-  assign copy_take = ~tone_q & copy_ready & ~hold;
+  // A tone that becomes ready while the lane's clock is off is taken a cycle later, once the enable has opened.
+  assign copy_take = ~tone_q & copy_ready & ~hold & gate_q;
   assign issue = ~stall_q;
   assign last_entry = row_q == LAST_ROW && column_q == LAST_COLUMN;
   assign tone_next = copy_take | (tone_q & ~(issue & last_entry));
@@ -333,7 +334,19 @@ module nie_update_lane #(
     end
   end
 
-  assign gate_en = clearing_q | copy_take | read_any | valid_1_q | valid_2_q | valid_3_q | valid_4_q;
+
+  // clock enable, a cycle ahead like the stall
+  logic clearing_next;
+
+  assign clearing_next = clearing_q & ~&clear_count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gate_q <= 1'b1;
+    end else begin
+      gate_q <= clearing_next | tone_next | rdo_claim | issue | valid_1_q | valid_2_q | valid_3_q | (copy_ready & ~hold);
+    end
+  end
 
   // covariance memories
   for (genvar k = 0; k < RAMS; k++) begin : g_ram

@@ -63,7 +63,7 @@ module nie_front_end (
   logic        open_q;
   logic        noset_q;
   logic [5:0]  antenna_q;
-  logic        at63_q;
+  logic        final_q;
   logic        tone_set_q;
   logic [3:0]  tone_subband_q;
   logic [3:0]  tone_s_q;
@@ -77,7 +77,6 @@ module nie_front_end (
   logic [5:0]  rd_addr_q;
   logic        rd_set_q;
 
-  logic        issue_valid_q;
   logic        issue_first_q;
   logic        issue_end_q;
   logic [3:0]  issue_s_q;
@@ -132,8 +131,9 @@ module nie_front_end (
   logic        drop_open;
   logic        drop_single;
   logic        drop_running;
-  logic        at63_next;
+  logic        final_next;
   logic        tail_done;
+  logic [16:0] frame_sum;
 
   // sample port
   always_ff @(posedge clk) begin
@@ -155,7 +155,7 @@ module nie_front_end (
   assign opens       = taken && smp_first_q;
   assign continues   = taken && !smp_first_q && open_q;
   assign at_end      = antenna_q == 6'd63;
-  assign complete    = continues && !noset_q && smp_last_q && at_end;
+  assign complete    = taken && !smp_first_q && smp_last_q && final_q;
   assign use_sample  = (opens && has_set) || (continues && !noset_q);
 
   assign drop_open    = opens && live;
@@ -167,22 +167,26 @@ module nie_front_end (
       open_q    <= 1'b0;
       noset_q   <= 1'b0;
       antenna_q <= 6'd0;
-      at63_q    <= 1'b0;
     end else if (opens) begin
       open_q    <= !smp_last_q;
       noset_q   <= !has_set;
       antenna_q <= 6'd1;
-      at63_q    <= 1'b0;
     end else if (continues) begin
       open_q    <= !smp_last_q && !at_end;
       antenna_q <= antenna_q + 6'd1;
-      at63_q    <= at63_next;
-    end else if (taken) begin
-      at63_q    <= 1'b0;
     end
   end
 
-  assign at63_next = taken ? (continues && !noset_q && !smp_last_q && antenna_q == 6'd62) : at63_q;
+  // the next sample is antenna 63 of a tone that reaches the lanes
+  assign final_next = taken ? (continues && !noset_q && !smp_last_q && antenna_q == 6'd62) : final_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_q <= 1'b0;
+    end else begin
+      final_q <= final_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (opens) begin
@@ -195,14 +199,14 @@ module nie_front_end (
     end
   end
 
-  // ready, held off antenna 63 while z_out or the tail is taken
+  // ready, held off antenna 63 while z_out or the tail is occupied
   always_ff @(posedge clk) begin
     if (rst) begin
       smp_ready_q  <= 1'b0;
       ready_seen_q <= 1'b0;
       stall_q      <= 1'b0;
     end else begin
-      smp_ready_q  <= !smp_ready_q && mem_ready && !(at63_next && stall_q);
+      smp_ready_q  <= !smp_ready_q && mem_ready && !(final_next && stall_q);
       ready_seen_q <= smp_ready_q;
       stall_q      <= complete || tail_q || (zout_valid_q && !zout_release);
     end
@@ -229,13 +233,11 @@ module nie_front_end (
   // sample broadcast, aligned with the weight word
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_valid_q       <= 1'b0;
       fetch_valid_q       <= 1'b0;
       bcast_valid_q       <= 1'b0;
       bcast_group_valid_q <= 2'b00;
     end else begin
-      issue_valid_q       <= use_sample;
-      fetch_valid_q       <= issue_valid_q;
+      fetch_valid_q       <= rd_valid_q;
       bcast_valid_q       <= fetch_valid_q;
       bcast_group_valid_q <= {2{bcast_valid_q}};
     end
@@ -305,7 +307,9 @@ module nie_front_end (
     end
   end
 
-  // error counters
+  // error counters; a first sample can drop two tones at once
+  assign frame_sum = {1'b0, frame_count_q} + {15'd0, frame_event_q};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       noset_event_q <= 1'b0;
@@ -314,7 +318,7 @@ module nie_front_end (
       slot_event_q  <= 1'b0;
     end else begin
       noset_event_q <= opens && !has_set;
-      frame_event_q <= {1'b0, drop_open || drop_single || drop_running} + {1'b0, drop_open && drop_single};
+      frame_event_q <= 2'(drop_open) + 2'(drop_single) + 2'(drop_running);
       stray_event_q <= taken && !smp_first_q && !open_q;
       slot_event_q  <= taken && !smp_first_q && smp_slot_q;
     end
@@ -330,9 +334,7 @@ module nie_front_end (
       if (noset_event_q && noset_count_q != 16'hFFFF) begin
         noset_count_q <= noset_count_q + 16'd1;
       end
-      if (frame_event_q != 2'd0) begin
-        frame_count_q <= (frame_count_q > 16'hFFFF - {14'd0, frame_event_q}) ? 16'hFFFF : frame_count_q + {14'd0, frame_event_q};
-      end
+      frame_count_q <= frame_sum[16] ? 16'hFFFF : frame_sum[15:0];
       if (stray_event_q && stray_count_q != 16'hFFFF) begin
         stray_count_q <= stray_count_q + 16'd1;
       end
@@ -357,7 +359,7 @@ module nie_front_end (
   assign zout_kcode   = zout_kcode_q;
   assign zout_p       = zout_p_q;
   assign zout_t       = zout_t_q;
-  assign tail_valid   = tail_q || (taken && smp_last_q && !smp_first_q && at63_q);
+  assign tail_valid   = tail_q || complete;
   assign tail_subband = tail_subband_q;
   assign cnt_noset    = noset_count_q;
   assign cnt_frame    = frame_count_q;

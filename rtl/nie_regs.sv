@@ -58,7 +58,7 @@ module nie_regs #(
   logic         execute;
   logic [31:0]  read_word;
 
-  // cfg_clk side
+  // cfg_clk side; only the CONFIG fields of the write data are kept
   always_ff @(posedge cfg_clk) begin
     req_in_q   <= cfg_req;
     write_in_q <= cfg_write;

@@ -331,16 +331,10 @@ module nie_front_end (
       stray_count_q <= 16'd0;
       slot_count_q  <= 16'd0;
     end else begin
-      if (noset_event_q && noset_count_q != 16'hFFFF) begin
-        noset_count_q <= noset_count_q + 16'd1;
-      end
-      frame_count_q <= frame_sum[16] ? 16'hFFFF : frame_sum[15:0];
-      if (stray_event_q && stray_count_q != 16'hFFFF) begin
-        stray_count_q <= stray_count_q + 16'd1;
-      end
-      if (slot_event_q && slot_count_q != 16'hFFFF) begin
-        slot_count_q <= slot_count_q + 16'd1;
-      end
+      noset_count_q <= noset_count_q + {15'd0, noset_event_q && noset_count_q != 16'hFFFF};
+      frame_count_q <= frame_sum[15:0] | {16{frame_sum[16]}};
+      stray_count_q <= stray_count_q + {15'd0, stray_event_q && stray_count_q != 16'hFFFF};
+      slot_count_q  <= slot_count_q + {15'd0, slot_event_q && slot_count_q != 16'hFFFF};
     end
   end
 

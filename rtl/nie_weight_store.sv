@@ -184,12 +184,8 @@ module nie_weight_store #(
       short_count_q <= 16'd0;
       long_count_q  <= 16'd0;
     end else begin
-      if (short_event_q && short_count_q != 16'hFFFF) begin
-        short_count_q <= short_count_q + 16'd1;
-      end
-      if (long_event_q && long_count_q != 16'hFFFF) begin
-        long_count_q <= long_count_q + 16'd1;
-      end
+      short_count_q <= short_count_q + {15'd0, short_event_q && short_count_q != 16'hFFFF};
+      long_count_q  <= long_count_q + {15'd0, long_event_q && long_count_q != 16'hFFFF};
     end
   end
 

@@ -78,6 +78,7 @@ module nie_weight_store #(
   assign taken    = wgt_valid_q && ready_seen_q;
   assign complete = taken && wgt_last_q && beats_q == 8'd127 && !long_q;
   assign write    = taken && !beats_q[7] && beats_q[0];
+  // with no set active, set A takes the first load
   assign idle     = active_q ? !active_set_q : active_set_q;
 
   always_ff @(posedge clk) begin
@@ -114,6 +115,8 @@ module nie_weight_store #(
   end
 
   // loaded set, its age and the swap
+  // Ripe rises nine cycles after the final beat was taken, when a first sample taken eight cycles after that beat
+  // is decided, so the swap follows from the two handshake cycles alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       loaded_q     <= 1'b0;

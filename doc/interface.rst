@@ -241,6 +241,8 @@ The three valid/ready inputs take at most one transfer every two cycles. Every r
 without the current cycle's valid, so a ready that is high in one cycle is low in the next. While a port can take transfers its
 ready is high in every other cycle. A source may raise valid in any cycle, and must hold valid and its data until the transfer.
 No ready is high while the logic behind it is in reset or while the covariance memories are being cleared after a core reset.
+The internal reset follows the reset pin by two cycles, so a ready can still be high in the first two cycles after the pin
+falls, and a transfer taken then is lost in the reset.
 
 Sample stream
 -------------
@@ -272,7 +274,8 @@ Weight sets
 
 The block holds two weight sets. One may be active and is read by the projection. The other is idle and takes loads.
 
-A load starts with the first beat after reset or after a ``wgt_last``, and writes the idle set. ``wgt_last`` always ends a load. If
+A load starts with the first beat after reset or after a ``wgt_last``, and writes the idle set. The first load after a core reset
+goes to set A. ``wgt_last`` always ends a load. If
 it comes with the 128th beat the set is loaded and waits for a slot boundary. A ``wgt_last`` on an earlier beat ends a short load:
 the set is not loaded and ``WGT_SHORT`` counts it. Beats after the 128th are dropped until ``wgt_last``, the set is not loaded, and
 ``WGT_LONG`` counts the load once. A failed load leaves the idle set's contents undefined. ``wgt_ready`` stays low while a loaded set

@@ -124,10 +124,12 @@ store, one group register for each half of the lanes, then the lane's operand re
 Each lane takes its 32-bit slice of the weight word (two beams). A sample occupies the lane for two cycles, one for each beam,
 so a single complex multiplier serves both beams.
 
-Pipeline, one register between stages: operand registers; four 12x8 partial-product trees reduced to carry-save; carry-propagate
-and complex combine (21 bits); 27-bit accumulate, loaded instead of added on antenna 0. On the end bit each beam's accumulator is
-rounded, shifted by the tone's s and saturated into the lane's part of z_out. A clock gate on the lane is enabled while any
-stage holds a valid sample.
+Pipeline, seven stages with a register after each: operand registers, with the weight recoded to radix-4 digits on its way in;
+four 12x8 partial-product trees reduced to carry-save; the complex combine reduced to carry-save (real ii - qq, imaginary
+iq + qi); carry-propagate to 21 bits, with the rounding term 2^(s-1) added to antenna 0's product; 27-bit accumulate, loaded
+instead of added on antenna 0, the two beams swapping places every cycle; the arithmetic shift by s; the saturation into the
+lane's part of z_out. z_out is written 12 cycles after the handshake of antenna 63. A clock gate on the lane is enabled while
+any stage holds a valid sample.
 
 z_out, energy and median
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,5 +34,10 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset is asynchronous at the pin and passes a two-flop synchronizer before it acts synchronously"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wdata[7]", "cfg_addr[0]", "cfg_addr[1]"]
+reason = "CONFIG is the only writable register and has no field in these data bits; registers are word-aligned, so the low address bits are ignored"
+
 [power]
 workload = "test=workload"

@@ -1,0 +1,1696 @@
+`timescale 1ns/1ps
+
+module nie_tb;
+
+  import nie_model_pkg::*;
+
+  localparam int SETTLE_CYCLES = 1000;
+  localparam int READOUT_WAIT_LIMIT = 4000;
+  localparam int ACCESS_CYCLES = 12;
+  localparam int ACCESS_LIMIT = 60;
+  localparam int CLEAR_CYCLES = 128;
+  localparam int MAX_ERRORS = 20;
+
+  localparam int WEIGHTS_RANDOM = 0;
+  localparam int WEIGHTS_IDENTITY = 1;
+  localparam int WEIGHTS_EXTREME = 2;
+
+  localparam int OUTCOME_NORMAL = 0;
+  localparam int OUTCOME_BEFORE_RESET = 1;
+  localparam int OUTCOME_AFTER_RESET = 2;
+  localparam int OUTCOME_ABORTED = 3;
+  localparam int OUTCOME_TIMEOUT = 4;
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 0.678;
+  real cfg_period = 5.0;
+  real cfg_phase = 1.113;
+  longint watchdog_cycles = 200000;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  // sample port
+  logic smp_valid = 1'b0;
+  logic smp_ready;
+  logic [11:0] smp_i = '0;
+  logic [11:0] smp_q = '0;
+  logic [3:0] smp_subband = '0;
+  logic smp_first = 1'b0;
+  logic smp_last = 1'b0;
+  logic smp_slot = 1'b0;
+
+  // weight port
+  logic wgt_valid = 1'b0;
+  logic wgt_ready;
+  logic [127:0] wgt_data = '0;
+  logic wgt_last = 1'b0;
+
+  // readout ports
+  logic rdo_req_valid = 1'b0;
+  logic rdo_req_ready;
+  logic [3:0] rdo_req_subband = '0;
+  logic rdo_valid;
+  logic rdo_last;
+  logic [7:0] rdo_index;
+  logic [23:0] rdo_i;
+  logic [23:0] rdo_q;
+
+  // register port
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+
+  // pass-through and scan
+  logic pt_in_valid = 1'b0;
+  logic [511:0] pt_in_data = '0;
+  logic pt_out_valid;
+  logic [511:0] pt_out_data;
+  logic scan_en = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+
+  nie_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .smp_subband(smp_subband),
+    .smp_first(smp_first),
+    .smp_last(smp_last),
+    .smp_slot(smp_slot),
+    .wgt_valid(wgt_valid),
+    .wgt_ready(wgt_ready),
+    .wgt_data(wgt_data),
+    .wgt_last(wgt_last),
+    .rdo_req_valid(rdo_req_valid),
+    .rdo_req_ready(rdo_req_ready),
+    .rdo_req_subband(rdo_req_subband),
+    .rdo_valid(rdo_valid),
+    .rdo_last(rdo_last),
+    .rdo_index(rdo_index),
+    .rdo_i(rdo_i),
+    .rdo_q(rdo_q),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .pt_in_valid(pt_in_valid),
+    .pt_in_data(pt_in_data),
+    .pt_out_valid(pt_out_valid),
+    .pt_out_data(pt_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  nie_model model;
+
+  // results
+  longint cycle = 0;
+  longint cfg_cycle = 0;
+  event core_tick;
+  event cfg_tick;
+  int errors = 0;
+  int entries_compared = 0;
+  int readouts_done = 0;
+  int reads_compared = 0;
+  int samples_taken = 0;
+  int beats_taken = 0;
+  int requests_taken = 0;
+  int first_samples = 0;
+  longint last_first_cycle = NEVER;
+  longint last_beat_cycle = NEVER;
+  longint last_sample_cycle = NEVER;
+  longint last_tone_end = NEVER;
+  longint tone_starts[$];
+  longint readout_ends[$];
+  longint swap_cycles[$];
+  int kept_gaps[$];
+  int swap_gaps[$];
+  int exact_starts = 0;
+  int offset_bins[6] = '{default: 0};
+  int request_bins[3] = '{default: 0};
+  int first_cycle_accesses = 0;
+  int stall_cycles = 0;
+  int first_cycle_transfers = 0;
+  int reset_outcomes[3] = '{default: 0};
+  longint last_request_cycle = NEVER;
+  longint last_ack_cycle = NEVER;
+
+  function void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("stopped after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function void note(string message);
+    $display("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // random numbers
+  typedef longint unsigned word64_t;
+  word64_t rng = 64'h2545_F491_4F6C_DD1D;
+
+  function word64_t rand64();
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return rng;
+  endfunction
+
+  function int rand_int(int low, int high);
+    return low + int'(rand64() % word64_t'(high - low + 1));
+  endfunction
+
+  function bit chance(int percent);
+    return rand_int(0, 99) < percent;
+  endfunction
+
+  // sources
+  typedef struct {
+    logic [11:0] i;
+    logic [11:0] q;
+    logic [3:0] subband;
+    bit first;
+    bit last;
+    bit slot;
+    int gap;
+    longint not_before;
+  } sample_item_t;
+
+  typedef struct {
+    logic [127:0] data;
+    bit last;
+    int gap;
+    bit hold;
+  } beat_item_t;
+
+  typedef struct {
+    logic [3:0] subband;
+    int gap;
+  } request_item_t;
+
+  sample_item_t sample_queue[$];
+  beat_item_t beat_queue[$];
+  request_item_t request_queue[$];
+  bit sample_offering = 1'b0;
+  bit beat_offering = 1'b0;
+  bit request_offering = 1'b0;
+  bit sample_head_seen = 1'b0;
+  bit beat_head_seen = 1'b0;
+  bit request_head_seen = 1'b0;
+  int sample_gap_left = 0;
+  int beat_gap_left = 0;
+  int request_gap_left = 0;
+  bit beat_release = 1'b0;
+  bit flush_on_reset = 1'b1;
+  bit idle_junk = 1'b1;
+  int pt_valid_percent = 90;
+
+  // core reset tracking, in the cycles that first sample a new level
+  longint reset_fall_cycle = 1;
+  longint reset_rise_cycle = NEVER;
+  longint ports_open_cycle = NEVER;
+  bit core_rst_seen = 1'b0;
+  int core_resets = 0;
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = -1.0;
+  logic [31:0] config_before_reset = CONFIG_RESET;
+
+  // protocol history
+  logic [512:0] pt_history[2] = '{default: '0};
+  logic smp_ready_before = 1'b0;
+  logic wgt_ready_before = 1'b0;
+  logic rdo_req_ready_before = 1'b0;
+  bit smp_held = 1'b0;
+  bit wgt_held = 1'b0;
+  bit req_held = 1'b0;
+  logic [30:0] smp_held_data = '0;
+  logic [128:0] wgt_held_data = '0;
+  logic [3:0] req_held_data = '0;
+  bit sources_flushed = 1'b0;
+
+  // readout tracker
+  bit readout_pending = 1'b0;
+  bit readout_streaming = 1'b0;
+  bit readout_exact = 1'b0;
+  int readout_subband = 0;
+  int readout_next = 0;
+  longint readout_h = NEVER;
+  longint readout_end = NEVER;
+  longint request_raise = NEVER;
+  logic [47:0] readout_expect[ENTRIES];
+
+  // levels that the tasks set and the clocked blocks drive
+  logic core_rst_next = 1'b0;
+  logic cfg_rst_next = 1'b0;
+  logic cfg_req_next = 1'b0;
+  logic cfg_write_next = 1'b0;
+  logic [15:0] cfg_addr_next = '0;
+  logic [31:0] cfg_wdata_next = '0;
+
+  // register port state
+  bit cfg_busy = 1'b0;
+  bit config_write_inflight = 1'b0;
+  logic [31:0] config_write_value = '0;
+  bit status_base_known = 1'b0;
+  bit status_base = 1'b0;
+
+  function automatic logic [31:0] config_word(int s, int k, int p, int t);
+    return {16'h0, 4'(t), 4'(p), 1'b0, 3'(k - 1), 4'(s)};
+  endfunction
+
+  function automatic logic [31:0] normal_config(logic [31:0] value);
+    return {16'h0, value[15:12], (value[11:8] == 4'd0) ? 4'd1 : value[11:8], 1'b0, value[6:0]};
+  endfunction
+
+  // pass-through
+  function void check_pass_through();
+    logic [512:0] seen;
+    seen = {pt_out_valid, pt_out_data};
+    if (cycle >= 3 && seen !== pt_history[1])
+      fail($sformatf("pt_out differs from pt_in two cycles earlier (valid %b, expected %b)", pt_out_valid,
+                     pt_history[1][512]));
+    pt_history[1] = pt_history[0];
+    pt_history[0] = {pt_in_valid, pt_in_data};
+  endfunction
+
+  // readies
+  function void check_readies(bit reset_now);
+    bit blocked;
+    blocked = (!reset_now && cycle >= reset_fall_cycle + 4) ||
+              (reset_now && reset_rise_cycle != NEVER && cycle <= reset_rise_cycle + CLEAR_CYCLES + 1);
+    if ($isunknown({smp_ready, wgt_ready, rdo_req_ready, rdo_valid}))
+      fail($sformatf("unknown control output: smp_ready %b wgt_ready %b rdo_req_ready %b rdo_valid %b", smp_ready,
+                     wgt_ready, rdo_req_ready, rdo_valid));
+    if (smp_ready_before === 1'b1 && smp_ready === 1'b1) fail("smp_ready high in two cycles in a row");
+    if (wgt_ready_before === 1'b1 && wgt_ready === 1'b1) fail("wgt_ready high in two cycles in a row");
+    if (rdo_req_ready_before === 1'b1 && rdo_req_ready === 1'b1) fail("rdo_req_ready high in two cycles in a row");
+    if (blocked && (smp_ready === 1'b1 || wgt_ready === 1'b1 || rdo_req_ready === 1'b1))
+      fail($sformatf("ready high during core reset or clearing (reset rise in cycle %0d)", reset_rise_cycle));
+    if (reset_now && wgt_ready === 1'b1 && model.set_waiting)
+      fail($sformatf("wgt_ready high while a loaded set waits (loaded in cycle %0d)", model.loaded_cycle));
+    if (rdo_req_ready === 1'b1 && (readout_pending || readout_streaming))
+      fail($sformatf("rdo_req_ready high while the readout taken in cycle %0d is active", readout_h));
+    if (reset_now && ports_open_cycle == NEVER && (smp_ready === 1'b1 || wgt_ready === 1'b1 || rdo_req_ready === 1'b1))
+      ports_open_cycle = cycle;
+    if (reset_now && smp_valid && smp_ready !== 1'b1 && smp_ready_before !== 1'b1) stall_cycles++;
+    smp_ready_before = smp_ready;
+    wgt_ready_before = wgt_ready;
+    rdo_req_ready_before = rdo_req_ready;
+  endfunction
+
+  // own sources hold valid and data until the transfer
+  function void check_sources(bit smp_taken, bit wgt_taken, bit req_taken);
+    if (!sources_flushed) begin
+      if (smp_held && (smp_valid !== 1'b1 || {smp_i, smp_q, smp_subband, smp_first, smp_last, smp_slot} !== smp_held_data))
+        fail("sample source changed an offered sample before its transfer");
+      if (wgt_held && (wgt_valid !== 1'b1 || {wgt_data, wgt_last} !== wgt_held_data))
+        fail("weight source changed an offered beat before its transfer");
+      if (req_held && (rdo_req_valid !== 1'b1 || rdo_req_subband !== req_held_data))
+        fail("readout source changed an offered request before its transfer");
+    end
+    smp_held = smp_valid && !smp_taken && !sources_flushed;
+    wgt_held = wgt_valid && !wgt_taken && !sources_flushed;
+    req_held = rdo_req_valid && !req_taken && !sources_flushed;
+    sources_flushed = 1'b0;
+    smp_held_data = {smp_i, smp_q, smp_subband, smp_first, smp_last, smp_slot};
+    wgt_held_data = {wgt_data, wgt_last};
+    req_held_data = rdo_req_subband;
+  endfunction
+
+  // readout outputs
+  function void check_readout(bit reset_now);
+    bit reset_acted;
+    reset_acted = !reset_now && cycle >= reset_fall_cycle + 4;
+    if (rdo_valid === 1'b1) begin
+      if (reset_acted) begin
+        fail("rdo_valid high during core reset");
+      end else if (!readout_pending && !readout_streaming) begin
+        fail($sformatf("entry %0d without a readout request", rdo_index));
+      end else begin
+        if (readout_pending) begin
+          if (readout_exact && cycle != readout_h + 5)
+            fail($sformatf("readout of subband %0d taken in cycle %0d: entry 0 in cycle h + %0d, expected h + 5",
+                           readout_subband, readout_h, cycle - readout_h));
+          else if (cycle < readout_h + 5)
+            fail($sformatf("readout taken in cycle %0d started early, in cycle h + %0d", readout_h, cycle - readout_h));
+          if (readout_exact) exact_starts++;
+          readout_pending = 1'b0;
+          readout_streaming = 1'b1;
+          readout_next = 0;
+        end
+        if (rdo_index !== 8'(readout_next))
+          fail($sformatf("rdo_index %0d, expected %0d", rdo_index, readout_next));
+        if (rdo_last !== (readout_next == ENTRIES - 1))
+          fail($sformatf("rdo_last %b on entry %0d", rdo_last, readout_next));
+        if ({rdo_q, rdo_i} !== readout_expect[readout_next])
+          fail($sformatf("subband %0d entry %0d (request in cycle %0d): expected i %0d q %0d, seen i %0d q %0d",
+                         readout_subband, readout_next, readout_h,
+                         $signed(readout_expect[readout_next][23:0]), $signed(readout_expect[readout_next][47:24]),
+                         $signed(rdo_i), $signed(rdo_q)));
+        else
+          entries_compared++;
+        readout_next++;
+        if (readout_next == ENTRIES) begin
+          readout_streaming = 1'b0;
+          readout_end = cycle;
+          readouts_done++;
+          readout_ends.push_back(cycle);
+        end
+      end
+    end else if (readout_streaming) begin
+      readout_streaming = 1'b0;
+      if (reset_now) fail($sformatf("readout stopped after %0d entries", readout_next));
+    end
+    if (reset_acted) begin
+      readout_pending = 1'b0;
+      readout_streaming = 1'b0;
+    end
+    if (readout_pending && cycle > readout_h + READOUT_WAIT_LIMIT) begin
+      fail($sformatf("readout of subband %0d taken in cycle %0d never started", readout_subband, readout_h));
+      readout_pending = 1'b0;
+    end
+  endfunction
+
+  // transfers into the model
+  function void take_sample();
+    int swaps_before;
+    logic [31:0] current;
+    if (smp_first && config_write_inflight) begin
+      current = model.config_value();
+      if (normal_config(config_write_value) != current)
+        fail($sformatf("first sample taken while a CONFIG write of 0x%04h was in flight, so the tone's fields are not known",
+                       config_write_value[15:0]));
+    end
+    swaps_before = model.swaps;
+    if (smp_first && smp_slot && model.set_waiting && cycle < model.loaded_cycle + SWAP_GAP)
+      kept_gaps.push_back(int'(cycle - model.loaded_cycle));
+    model.sample(smp_i, smp_q, smp_subband, smp_first, smp_last, smp_slot, cycle);
+    if (model.swaps != swaps_before) begin
+      swap_cycles.push_back(cycle);
+      swap_gaps.push_back(int'(cycle - model.loaded_cycle));
+    end
+    if (smp_first) begin
+      first_samples++;
+      last_first_cycle = cycle;
+      tone_starts.push_back(cycle);
+    end
+    if (smp_last && !model.last_outlier && model.last_tone_cycle[model.last_subband] == cycle) last_tone_end = cycle;
+    samples_taken++;
+    last_sample_cycle = cycle;
+  endfunction
+
+  function void take_beat();
+    int violations_before;
+    violations_before = model.violations;
+    model.weight_beat(wgt_data, wgt_last, cycle);
+    if (model.violations != violations_before) fail("weight beat taken while a loaded set waits");
+    beats_taken++;
+    if (wgt_last) last_beat_cycle = cycle;
+  endfunction
+
+  function void take_request();
+    int m;
+    longint offset;
+    m = int'(rdo_req_subband);
+    if (readout_pending || readout_streaming) fail("readout request taken while a readout is active");
+    model.snapshot(m, readout_expect);
+    readout_subband = m;
+    readout_h = cycle;
+    readout_pending = 1'b1;
+    readout_exact = cycle - model.last_tone_cycle[m] > SETTLE_CYCLES;
+    if (ports_open_cycle != NEVER && request_raise > ports_open_cycle && request_raise >= readout_end + 2 &&
+        cycle > request_raise + 1)
+      fail($sformatf("idle readout request raised in cycle %0d was taken %0d cycles later", request_raise,
+                     cycle - request_raise));
+    offset = cycle - last_tone_end;
+    if (offset >= 0 && offset < 192) offset_bins[offset / 32]++;
+    requests_taken++;
+  endfunction
+
+  // sources, driven for the next cycle
+  function void drive_sources(bit smp_taken, bit wgt_taken, bit req_taken);
+    sample_item_t sample;
+    beat_item_t beat;
+    request_item_t request;
+
+    if (smp_taken && sample_offering) begin
+      void'(sample_queue.pop_front());
+      sample_offering = 1'b0;
+      sample_head_seen = 1'b0;
+    end
+    if (!sample_offering && sample_queue.size() > 0) begin
+      if (!sample_head_seen) begin
+        sample_gap_left = sample_queue[0].gap;
+        sample_head_seen = 1'b1;
+      end
+      if (sample_gap_left > 0) sample_gap_left--;
+      else if (cycle + 1 >= sample_queue[0].not_before) sample_offering = 1'b1;
+    end
+    smp_valid <= sample_offering;
+    if (sample_offering) begin
+      sample = sample_queue[0];
+      smp_i <= sample.i;
+      smp_q <= sample.q;
+      smp_subband <= sample.subband;
+      smp_first <= sample.first;
+      smp_last <= sample.last;
+      smp_slot <= sample.slot;
+    end else if (idle_junk) begin
+      {smp_i, smp_q, smp_subband, smp_first, smp_last, smp_slot} <= 31'(rand64());
+    end
+
+    if (wgt_taken && beat_offering) begin
+      void'(beat_queue.pop_front());
+      beat_offering = 1'b0;
+      beat_head_seen = 1'b0;
+    end
+    if (!beat_offering && beat_queue.size() > 0) begin
+      if (!beat_head_seen) begin
+        beat_gap_left = beat_queue[0].gap;
+        beat_head_seen = 1'b1;
+      end
+      if (beat_gap_left > 0) beat_gap_left--;
+      else if (!beat_queue[0].hold || beat_release) begin
+        beat_offering = 1'b1;
+        beat_release = 1'b0;
+      end
+    end
+    wgt_valid <= beat_offering;
+    if (beat_offering) begin
+      beat = beat_queue[0];
+      wgt_data <= beat.data;
+      wgt_last <= beat.last;
+    end else if (idle_junk) begin
+      wgt_data <= {rand64(), rand64()};
+      wgt_last <= 1'(rand64());
+    end
+
+    if (req_taken && request_offering) begin
+      void'(request_queue.pop_front());
+      request_offering = 1'b0;
+      request_head_seen = 1'b0;
+    end
+    if (!request_offering && request_queue.size() > 0) begin
+      if (!request_head_seen) begin
+        request_gap_left = request_queue[0].gap;
+        request_head_seen = 1'b1;
+      end
+      if (request_gap_left > 0) request_gap_left--;
+      else request_offering = 1'b1;
+    end
+    if (request_offering && !(rdo_req_valid && !req_taken)) request_raise = cycle + 1;
+    rdo_req_valid <= request_offering;
+    if (request_offering) begin
+      request = request_queue[0];
+      rdo_req_subband <= request.subband;
+    end else if (idle_junk) begin
+      rdo_req_subband <= 4'(rand64());
+    end
+
+    pt_in_valid <= rand_int(0, 99) < pt_valid_percent;
+    pt_in_data <= {rand64(), rand64(), rand64(), rand64(), rand64(), rand64(), rand64(), rand64()};
+  endfunction
+
+  function void cancel_requests();
+    while (request_queue.size() > (request_offering ? 1 : 0)) void'(request_queue.pop_back());
+  endfunction
+
+  function void flush_sources();
+    sample_queue.delete();
+    beat_queue.delete();
+    request_queue.delete();
+    sample_offering = 1'b0;
+    beat_offering = 1'b0;
+    request_offering = 1'b0;
+    sample_head_seen = 1'b0;
+    beat_head_seen = 1'b0;
+    request_head_seen = 1'b0;
+    beat_release = 1'b0;
+    sources_flushed = 1'b1;
+  endfunction
+
+  // core side monitor and drivers
+  always @(posedge core_clk) begin
+    bit reset_now;
+    bit smp_taken;
+    bit wgt_taken;
+    bit req_taken;
+
+    cycle++;
+    reset_now = core_rst_n;
+    if (!reset_now && core_rst_seen) begin
+      reset_fall_cycle = cycle;
+      config_before_reset = model.config_value();
+      model.core_reset();
+      status_base_known = 1'b0;
+      if (flush_on_reset) flush_sources();
+    end
+    if (reset_now && !core_rst_seen) begin
+      reset_rise_cycle = cycle;
+      ports_open_cycle = NEVER;
+    end
+    core_rst_seen = reset_now;
+
+    check_pass_through();
+    if (cycle >= 5) begin
+      check_readies(reset_now);
+      check_readout(reset_now);
+    end
+
+    smp_taken = smp_valid && smp_ready === 1'b1;
+    wgt_taken = wgt_valid && wgt_ready === 1'b1;
+    req_taken = rdo_req_valid && rdo_req_ready === 1'b1;
+    check_sources(smp_taken, wgt_taken, req_taken);
+    if (reset_now) begin
+      if ((smp_taken || wgt_taken || req_taken) && cycle <= ports_open_cycle + 4 && reset_rise_cycle > 1)
+        first_cycle_transfers++;
+      if (smp_taken) take_sample();
+      if (wgt_taken) take_beat();
+      if (req_taken) take_request();
+    end
+
+    drive_sources(smp_taken, wgt_taken, req_taken);
+    core_rst_n <= core_rst_next;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running", test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    -> core_tick;
+  end
+
+  // register port monitor
+  bit cfg_rst_seen = 1'b0;
+  longint cfg_reset_fall = 1;
+  longint cfg_reset_rise = NEVER;
+  logic cfg_ack_before = 1'b0;
+  logic cfg_req_before = 1'b0;
+  logic cfg_write_before = 1'b0;
+  logic [31:0] cfg_rdata_before = '0;
+
+  always @(posedge cfg_clk) begin
+    bit reset_now;
+    bit settled;
+    cfg_cycle++;
+    reset_now = cfg_rst_n;
+    if (!reset_now && cfg_rst_seen) cfg_reset_fall = cfg_cycle;
+    if (reset_now && !cfg_rst_seen) cfg_reset_rise = cfg_cycle;
+    cfg_rst_seen = reset_now;
+    settled = reset_now && cfg_reset_rise != NEVER && cfg_cycle >= cfg_reset_rise + 3;
+    if (cfg_cycle >= 5) begin
+      if (!reset_now && cfg_cycle >= cfg_reset_fall + 4 && cfg_ack !== 1'b0)
+        fail("cfg_ack not low during cfg reset");
+      if (settled) begin
+        if ($isunknown(cfg_ack)) fail("cfg_ack unknown");
+        if (cfg_ack === 1'b1 && cfg_ack_before !== 1'b1 && cfg_req_before !== 1'b1)
+          fail("cfg_ack rose without a request");
+        if (cfg_ack_before === 1'b1 && cfg_ack === 1'b0 && cfg_req_before === 1'b1)
+          fail("cfg_ack fell while cfg_req was high");
+        if (cfg_ack_before === 1'b1 && cfg_ack === 1'b1 && !cfg_write_before && cfg_rdata !== cfg_rdata_before)
+          fail("cfg_rdata changed while cfg_ack was high");
+      end
+    end
+    cfg_ack_before = cfg_ack;
+    cfg_req_before = cfg_req;
+    cfg_write_before = cfg_write;
+    cfg_rdata_before = cfg_rdata;
+    cfg_rst_n <= cfg_rst_next;
+    cfg_req <= cfg_req_next;
+    cfg_write <= cfg_write_next;
+    cfg_addr <= cfg_addr_next;
+    cfg_wdata <= cfg_wdata_next;
+    -> cfg_tick;
+  end
+
+  // stimulus scratch and background traffic switch
+  int tone_i[ANTENNAS];
+  int tone_q[ANTENNAS];
+  bit traffic_on = 1'b0;
+
+  // run sequences, kept in a class so that the simulator builds each task once
+  class bench_runs;
+
+    // register access as the master; call it just after a cfg_clk edge when immediate is set
+    task cfg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output int outcome, output logic [31:0] expect_req,
+                              output logic [31:0] expect_ack, input bit immediate = 1'b0);
+      int waited;
+      int resets_at_request;
+      bit issued_in_reset;
+      longint request_cycle;
+      logic [15:0] word;
+
+      word = {addr[15:2], 2'b00};
+      rdata = '0;
+      while (cfg_busy) @(cfg_tick);
+      cfg_busy = 1'b1;
+      if (!immediate) begin
+        waited = 0;
+        do begin
+          @(cfg_tick);
+          waited++;
+          if (!cfg_rst_next) begin
+            outcome = OUTCOME_ABORTED;
+            expect_req = '0;
+            expect_ack = '0;
+            cfg_busy = 1'b0;
+            return;
+          end
+          if (waited > ACCESS_LIMIT) fail("cfg_ack did not fall before a new access");
+        end while (cfg_ack !== 1'b0 && waited <= ACCESS_LIMIT);
+      end
+
+      cfg_req_next = 1'b1;
+      cfg_write_next = write;
+      cfg_addr_next = addr;
+      cfg_wdata_next = wdata;
+      request_cycle = cycle;
+      resets_at_request = core_resets;
+      issued_in_reset = !core_rst_n;
+      expect_req = model.reg_read(addr);
+      if (write && word == ADDR_CONFIG) begin
+        config_write_inflight = 1'b1;
+        config_write_value = wdata;
+      end
+
+      outcome = OUTCOME_NORMAL;
+      waited = 0;
+      forever begin
+        @(cfg_tick);
+        if (!cfg_rst_next) begin
+          outcome = OUTCOME_ABORTED;
+          break;
+        end
+        if (cfg_ack === 1'b1) break;
+        if (!core_rst_n || core_rise_time >= 0.0 && $realtime - core_rise_time < 100.0) waited = 0;
+        else waited++;
+        if (waited > ACCESS_LIMIT) begin
+          fail($sformatf("no cfg_ack for the access to 0x%04h raised in cycle %0d", addr, request_cycle));
+          outcome = OUTCOME_TIMEOUT;
+          break;
+        end
+      end
+
+      expect_ack = model.reg_read(addr);
+      if (outcome == OUTCOME_NORMAL) begin
+        rdata = cfg_rdata;
+        last_request_cycle = request_cycle;
+        last_ack_cycle = cycle;
+        if (core_resets != resets_at_request || issued_in_reset) begin
+          if (!core_rst_n) begin
+            outcome = OUTCOME_BEFORE_RESET;
+            if (issued_in_reset) fail("an access raised during a core reset was acknowledged during it");
+          end else begin
+            outcome = OUTCOME_AFTER_RESET;
+          end
+        end else if (cycle - request_cycle > longint'(ACCESS_CYCLES) * longint'(cfg_period / core_period + 1.0)) begin
+          fail($sformatf("access to 0x%04h took %0d core cycles", addr, cycle - request_cycle));
+        end
+        if (write && outcome != OUTCOME_BEFORE_RESET) model.reg_write(addr, wdata);
+      end
+      config_write_inflight = 1'b0;
+      cfg_req_next = 1'b0;
+
+      if (outcome == OUTCOME_NORMAL || outcome == OUTCOME_BEFORE_RESET || outcome == OUTCOME_AFTER_RESET) begin
+        waited = 0;
+        forever begin
+          @(cfg_tick);
+          if (!cfg_rst_next || cfg_ack === 1'b0) break;
+          if (!core_rst_n) waited = 0;
+          else waited++;
+          if (waited > ACCESS_LIMIT) begin
+            fail($sformatf("cfg_ack stayed high after the access to 0x%04h", addr));
+            break;
+          end
+        end
+      end
+      cfg_busy = 1'b0;
+    endtask
+
+    task cfg_write_reg(logic [15:0] addr, logic [31:0] data);
+      logic [31:0] rdata;
+      logic [31:0] expect_req;
+      logic [31:0] expect_ack;
+      int outcome;
+      cfg_access(1'b1, addr, data, rdata, outcome, expect_req, expect_ack);
+    endtask
+
+    function void compare_status(logic [31:0] seen, logic [31:0] expected, bit readout_active);
+      if (seen[0] !== 1'b1) fail("STATUS.ready low at a quiet point");
+      if (seen[1] !== expected[1]) fail($sformatf("STATUS set active %b, expected %b", seen[1], expected[1]));
+      if (seen[3] !== expected[3]) fail($sformatf("STATUS set waiting %b, expected %b", seen[3], expected[3]));
+      if (seen[4] !== readout_active) fail($sformatf("STATUS readout active %b, expected %b", seen[4], readout_active));
+      if (seen[31:5] !== '0) fail($sformatf("STATUS unlisted bits set: 0x%08h", seen));
+      if (expected[1]) begin
+        if (!status_base_known) begin
+          status_base = seen[2] ^ expected[2];
+          status_base_known = 1'b1;
+        end else if (seen[2] !== (expected[2] ^ status_base)) begin
+          fail($sformatf("STATUS active set %b did not follow the swaps", seen[2]));
+        end
+      end
+      reads_compared++;
+    endfunction
+
+    // read one register whose value the model knows and compare it
+    task reg_check(logic [15:0] addr, bit readout_active = 1'b0);
+      logic [31:0] rdata;
+      logic [31:0] expect_req;
+      logic [31:0] expect_ack;
+      logic [31:0] expected;
+      int outcome;
+      cfg_access(1'b0, addr, '0, rdata, outcome, expect_req, expect_ack);
+      if (outcome == OUTCOME_ABORTED || outcome == OUTCOME_TIMEOUT) return;
+      expected = (outcome == OUTCOME_BEFORE_RESET) ? expect_req : expect_ack;
+      if (addr == ADDR_STATUS) begin
+        compare_status(rdata, expected, readout_active);
+      end else if (rdata !== expected) begin
+        fail($sformatf("register 0x%04h read 0x%08h, expected 0x%08h", addr, rdata, expected));
+      end else begin
+        reads_compared++;
+      end
+    endtask
+
+    task check_registers();
+      reg_check(ADDR_ID);
+      reg_check(ADDR_CONFIG);
+      reg_check(ADDR_STATUS);
+      for (logic [15:0] addr = ADDR_NOSET_TONES; addr <= ADDR_UPDATE_TONES; addr += 4) reg_check(addr);
+      for (int m = 0; m < SUBBANDS; m++) reg_check(ADDR_MEDIAN + 16'(4 * m));
+      reg_check(16'h000C);
+      reg_check(16'h0030);
+      reg_check(16'h0082);
+    endtask
+
+    // waiting
+    task wait_cycles(int n);
+      repeat (n) @(core_tick);
+    endtask
+
+    task wait_samples();
+      while (sample_queue.size() > 0) @(core_tick);
+    endtask
+
+    task wait_beats();
+      while (beat_queue.size() > 0) @(core_tick);
+    endtask
+
+    task wait_readouts();
+      while (request_queue.size() > 0 || request_offering || readout_pending || readout_streaming) @(core_tick);
+    endtask
+
+    task wait_idle(int extra = SETTLE_CYCLES);
+      wait_samples();
+      wait_readouts();
+      wait_cycles(extra);
+    endtask
+
+    task wait_first_sample();
+      int seen;
+      seen = first_samples;
+      while (first_samples == seen) @(core_tick);
+    endtask
+
+      function void fill_zero();
+      for (int a = 0; a < ANTENNAS; a++) begin
+        tone_i[a] = 0;
+        tone_q[a] = 0;
+      end
+    endfunction
+
+    function void fill_random(int amplitude);
+      for (int a = 0; a < ANTENNAS; a++) begin
+        tone_i[a] = rand_int(-amplitude, amplitude);
+        tone_q[a] = rand_int(-amplitude, amplitude);
+      end
+    endfunction
+
+    function void fill_extreme();
+      for (int a = 0; a < ANTENNAS; a++) begin
+        tone_i[a] = chance(50) ? 2047 : -2048;
+        tone_q[a] = chance(50) ? 2047 : -2048;
+      end
+    endfunction
+
+    // with the identity set and s = 0 the energy is the sum of squares of antennas 0 to 15
+    function void fill_energy(longint energy);
+      longint left;
+      longint root;
+      fill_random(2047);
+      left = energy;
+      for (int n = 0; n < 2 * BEAMS; n++) begin
+        root = 0;
+        while ((root + 1) * (root + 1) <= left && root < 2047) root++;
+        left -= root * root;
+        if (n % 2 == 0) tone_i[n / 2] = chance(50) ? int'(root) : -int'(root);
+        else tone_q[n / 2] = chance(50) ? int'(root) : -int'(root);
+      end
+      if (left != 0) fail($sformatf("energy %0d cannot be built from 32 squares", energy));
+    endfunction
+
+    task push_sample(int i, int q, int subband, bit first, bit last, bit slot, int gap = 0,
+                               longint not_before = 0);
+      sample_item_t item;
+      item.i = 12'(i);
+      item.q = 12'(q);
+      item.subband = 4'(subband);
+      item.first = first;
+      item.last = last;
+      item.slot = slot;
+      item.gap = gap;
+      item.not_before = not_before;
+      sample_queue.push_back(item);
+    endtask
+
+    // a whole tone from tone_i and tone_q; sample_gaps is the percentage of samples preceded by a gap
+    task push_tone(int subband, bit slot, int first_gap = 0, int sample_gaps = 0, longint not_before = 0);
+      for (int a = 0; a < ANTENNAS; a++)
+        push_sample(tone_i[a], tone_q[a], subband, a == 0, a == ANTENNAS - 1, slot && a == 0,
+                    (a == 0) ? first_gap : (chance(sample_gaps) ? rand_int(1, 6) : 0), (a == 0) ? not_before : 0);
+    endtask
+
+    function logic [127:0] make_beat(int kind, int beat);
+      logic [127:0] data;
+      int antenna;
+      data = '0;
+      antenna = beat / 2;
+      case (kind)
+        WEIGHTS_IDENTITY:
+          if (antenna < BEAMS && antenna / 8 == beat % 2) data[16 * (antenna % 8) +: 8] = 8'd1;
+        WEIGHTS_EXTREME:
+          for (int b = 0; b < 8; b++) begin
+            data[16 * b +: 8] = chance(50) ? 8'h7F : 8'h80;
+            data[16 * b + 8 +: 8] = chance(50) ? 8'h7F : 8'h80;
+          end
+        default:
+          data = {rand64(), rand64()};
+      endcase
+      return data;
+    endfunction
+
+    task push_load(int kind, int beats = BEATS, bit hold_last = 1'b0, int beat_gaps = 0);
+      beat_item_t item;
+      for (int n = 0; n < beats; n++) begin
+        item.data = make_beat(kind, n % BEATS);
+        item.last = n == beats - 1;
+        item.gap = chance(beat_gaps) ? rand_int(1, 4) : 0;
+        item.hold = hold_last && n == beats - 1;
+        beat_queue.push_back(item);
+      end
+    endtask
+
+    task push_request(int subband, int gap = 0);
+      request_item_t item;
+      item.subband = 4'(subband);
+      item.gap = gap;
+      request_queue.push_back(item);
+    endtask
+
+    // finish the queued loads, giving each loaded set a slot tone
+    task drain_loads();
+      longint start;
+      start = cycle;
+      while ((beat_queue.size() > 0 || model.set_waiting) && cycle < start + 20000) begin
+        if (model.set_waiting && sample_queue.size() == 0 && cycle >= model.loaded_cycle + SWAP_GAP) begin
+          fill_random(400);
+          push_tone(0, 1'b1);
+        end
+        @(core_tick);
+      end
+      if (beat_queue.size() > 0) fail("queued weight loads did not drain");
+    endtask
+
+    // load a set and take it with a slot tone
+    task activate_set(int kind, int subband, int amplitude = 0);
+      int swaps_before;
+      longint start;
+      swaps_before = model.swaps;
+      push_load(kind);
+      wait_beats();
+      wait_cycles(SWAP_GAP + 2);
+      if (amplitude > 0) fill_random(amplitude);
+      else fill_zero();
+      push_tone(subband, 1'b1);
+      start = cycle;
+      while (model.swaps == swaps_before && cycle < start + 20000) @(core_tick);
+      if (model.swaps == swaps_before) fail("the slot tone did not take the loaded set");
+    endtask
+
+    task core_reset_begin();
+      core_rst_next = 1'b0;
+      core_resets++;
+      core_fall_time = $realtime;
+    endtask
+
+    task core_reset_end();
+      core_rst_next = 1'b1;
+      core_rise_time = $realtime;
+    endtask
+
+    task core_reset_pulse(int low_cycles);
+      core_reset_begin();
+      wait_cycles(low_cycles);
+      core_reset_end();
+    endtask
+
+    task bring_up();
+      logic [31:0] rdata;
+      logic [31:0] expect_req;
+      logic [31:0] expect_ack;
+      int outcome;
+      int polls;
+      longint request_cycle;
+      wait_cycles(40);
+      @(cfg_tick);
+      cfg_rst_next = 1'b1;
+      @(core_tick);
+      core_rst_next = 1'b1;
+      core_rise_time = $realtime;
+      polls = 0;
+      do begin
+        request_cycle = cycle;
+        cfg_access(1'b0, ADDR_STATUS, '0, rdata, outcome, expect_req, expect_ack);
+        polls++;
+        if (rdata[0] !== 1'b1 && ports_open_cycle != NEVER && ports_open_cycle + 2 < request_cycle)
+          fail($sformatf("STATUS.ready low in an access raised in cycle %0d, after a port was ready in cycle %0d",
+                         request_cycle, ports_open_cycle));
+      end while (rdata[0] !== 1'b1 && polls < 40);
+      if (rdata[0] !== 1'b1) fail("STATUS.ready never rose");
+      reg_check(ADDR_ID);
+      reg_check(ADDR_STATUS);
+    endtask
+
+    task finish_run(int min_entries, int min_reads);
+      wait_cycles(10);
+      $display("test %s seed %0d: %0d cycles, %0d samples, %0d beats, %0d readouts, %0d entries and %0d registers compared",
+               test_name, seed, cycle, samples_taken, beats_taken, readouts_done, entries_compared, reads_compared);
+      $display("sample stall cycles %0d, readouts started at h + 5 %0d, swaps %0d, tones kept on the old set %0d",
+               stall_cycles, exact_starts, swap_cycles.size(), kept_gaps.size());
+      if (entries_compared < min_entries)
+        fail($sformatf("only %0d entries compared, at least %0d needed", entries_compared, min_entries));
+      if (reads_compared < min_reads)
+        fail($sformatf("only %0d register reads compared, at least %0d needed", reads_compared, min_reads));
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    // background traffic for the reset runs
+
+    task run_traffic();
+      while (traffic_on) begin
+        if (core_rst_n && cycle > reset_rise_cycle + CLEAR_CYCLES) begin
+          if (sample_queue.size() < ANTENNAS) begin
+            fill_random(rand_int(100, 900));
+            push_tone(rand_int(0, 3), chance(30), chance(20) ? rand_int(1, 200) : 0, 10);
+          end
+          if (beat_queue.size() == 0) push_load(WEIGHTS_RANDOM, BEATS, 1'b0, 10);
+          if (request_queue.size() == 0 && !request_offering) push_request(rand_int(0, 3), rand_int(0, 400));
+        end
+        @(core_tick);
+      end
+    endtask
+
+    // runs
+
+    task test_workload();
+      int tones;
+      int window;
+      longint window_start;
+      longint window_stop;
+      int readouts_in_window;
+      int swaps_in_window;
+      real figure;
+
+      tones = 264;
+      window = 256;
+      watchdog_cycles = 60000;
+      idle_junk = 1'b0;
+      bring_up();
+      cfg_write_reg(ADDR_CONFIG, config_word(9, 4, 1, 3));
+      push_load(WEIGHTS_RANDOM);
+      wait_beats();
+      wait_cycles(SWAP_GAP + 2);
+      tone_starts.delete();
+      for (int n = 0; n < tones; n++) begin
+        fill_random(n % 37 == 29 ? 2047 : 600);
+        push_tone(rand_int(0, SUBBANDS - 1), n % 32 == 0);
+      end
+      for (int n = 0; n < tones / 32; n++) push_load(WEIGHTS_RANDOM);
+      for (int n = 0; n < tones / 3; n++) push_request(rand_int(0, SUBBANDS - 1), rand_int(200, 320));
+      wait_samples();
+      cancel_requests();
+      wait_idle();
+
+      window_start = tone_starts[1];
+      window_stop = tone_starts[1 + window];
+      readouts_in_window = 0;
+      foreach (readout_ends[n])
+        if (readout_ends[n] >= window_start && readout_ends[n] < window_stop) readouts_in_window++;
+      swaps_in_window = 0;
+      foreach (swap_cycles[n])
+        if (swap_cycles[n] > window_start && swap_cycles[n] < window_stop) swaps_in_window++;
+      figure = real'(window_stop - window_start - 70 * readouts_in_window) / real'(window);
+      $display("window of %0d tones: %0d cycles, %0d readouts, %0d swaps, %0d outliers", window,
+               window_stop - window_start, readouts_in_window, swaps_in_window, model.outlier_tones);
+      $display("FIGURE tone_cycles %0.2f", figure);
+      if (swaps_in_window < 4) fail($sformatf("only %0d weight swaps in the window", swaps_in_window));
+      if (readouts_in_window < 40) fail($sformatf("only %0d readouts in the window", readouts_in_window));
+      if (figure > 128.0) fail($sformatf("throughput %0.2f cycles a tone, limit 128", figure));
+      check_registers();
+      finish_run(ENTRIES * 40, 20);
+    endtask
+
+    task test_random();
+      int pool[4];
+      int tones;
+      watchdog_cycles = 90000;
+      tones = 110;
+      foreach (pool[n]) pool[n] = rand_int(0, SUBBANDS - 1);
+      bring_up();
+      cfg_write_reg(ADDR_CONFIG, config_word(9, rand_int(1, 8), rand_int(1, 6), rand_int(2, 5)));
+      activate_set(WEIGHTS_RANDOM, pool[0], 300);
+      for (int n = 0; n < tones; n++) begin
+        fill_random(rand_int(20, 1500));
+        push_tone(chance(80) ? pool[rand_int(0, 3)] : rand_int(0, SUBBANDS - 1), chance(20),
+                  chance(50) ? 0 : rand_int(0, 300), chance(50) ? 25 : 0);
+      end
+      for (int n = 0; n < 6; n++) push_load(WEIGHTS_RANDOM, BEATS, 1'b0, 20);
+      for (int n = 0; n < 70; n++) push_request(chance(70) ? pool[rand_int(0, 3)] : rand_int(0, SUBBANDS - 1),
+                                                chance(35) ? 0 : rand_int(0, 300));
+      wait_samples();
+      wait_readouts();
+
+      // one subband fed in every cycle while it is read back to back
+      note("one subband fed in every cycle while it is read back to back");
+      for (int n = 0; n < 12; n++) begin
+        fill_random(rand_int(200, 1500));
+        push_tone(pool[1], chance(10));
+        push_request(pool[1]);
+      end
+      wait_samples();
+      wait_readouts();
+      wait_cycles(SETTLE_CYCLES);
+      for (int m = 0; m < SUBBANDS; m++) push_request(m, rand_int(0, 7));
+      wait_idle(100);
+      check_registers();
+      for (int bin = 0; bin < 5; bin++)
+        if (offset_bins[bin] == 0)
+          fail($sformatf("no readout requested %0d to %0d cycles after a tone's last sample", 32 * bin, 32 * bin + 31));
+      $display("readout offsets after a tone's end, by 32 cycles: %p; exact starts %0d", offset_bins, exact_starts);
+      finish_run(ENTRIES * 40, 20);
+    endtask
+
+    task test_arith();
+      longint energy;
+      int outliers;
+      watchdog_cycles = 90000;
+      bring_up();
+      activate_set(WEIGHTS_IDENTITY, 15);
+
+      // median of subband 0 down to zero, then E = M = 0
+      note("median of subband 0 down to zero, then E = M = 0");
+      cfg_write_reg(ADDR_CONFIG, config_word(0, 4, 1, 4));
+      fill_zero();
+      repeat (31) push_tone(0, 1'b0);
+      wait_samples();
+      if (model.median[0] != 0) fail($sformatf("median of subband 0 is %0d, not 0", model.median[0]));
+      reg_check(ADDR_MEDIAN);
+
+      // below 2^p the median moves by one
+      note("below 2^p the median moves by one");
+      cfg_write_reg(ADDR_CONFIG, config_word(0, 4, 4, 4));
+      for (int n = 0; n < 5; n++) begin
+        fill_energy(3 + 2 * n);
+        push_tone(0, 1'b0);
+      end
+      wait_samples();
+      fill_energy(model.median[0]);
+      push_tone(0, 1'b0);
+      wait_samples();
+      reg_check(ADDR_MEDIAN);
+      push_request(0);
+      wait_readouts();
+
+      // outlier, then a readout at once
+      note("outlier, then a readout at once");
+      outliers = model.outlier_tones;
+      energy = (model.median[0] << 4) + 1;
+      fill_energy(energy);
+      push_tone(0, 1'b0);
+      while (sample_queue.size() > 1) @(core_tick);
+      push_request(0);
+      wait_readouts();
+      if (model.outlier_tones != outliers + 1) fail("the outlier tone was not decided as one");
+
+      // dropped tone, then a readout at once
+      note("dropped tone, then a readout at once");
+      fill_energy(5);
+      for (int a = 0; a <= 20; a++) push_sample(tone_i[a], tone_q[a], 0, a == 0, a == 20, 1'b0);
+      while (sample_queue.size() > 1) @(core_tick);
+      push_request(0);
+      wait_readouts();
+
+      // E = M at a large median
+      note("E = M at a large median");
+      cfg_write_reg(ADDR_CONFIG, config_word(0, 4, 1, 4));
+      fill_zero();
+      repeat (3) push_tone(1, 1'b0);
+      wait_samples();
+      fill_energy(model.median[1]);
+      push_tone(1, 1'b0);
+      wait_samples();
+      fill_energy(model.median[1] - 1);
+      push_tone(1, 1'b0);
+      wait_samples();
+
+      // entries at P = 2^23 with k = 1
+      note("entries at P = 2^23 with k = 1");
+      cfg_write_reg(ADDR_CONFIG, config_word(0, 1, 4, 15));
+      for (int a = 0; a < ANTENNAS; a++) begin
+        tone_i[a] = -2048;
+        tone_q[a] = -2048;
+      end
+      repeat (26) push_tone(7, 1'b0);
+      wait_samples();
+
+      // saturation of z: extreme weights and samples, small s
+      note("saturation of z: extreme weights and samples, small s");
+      activate_set(WEIGHTS_EXTREME, 15);
+      for (int s = 0; s < 3; s++) begin
+        cfg_write_reg(ADDR_CONFIG, config_word(s, 4, 4, 4));
+        repeat (2) begin
+          fill_extreme();
+          push_tone(2 + s, 1'b0);
+        end
+        wait_samples();
+      end
+      cfg_write_reg(ADDR_CONFIG, config_word(15, 4, 4, 4));
+      repeat (3) begin
+        fill_extreme();
+        push_tone(5, 1'b0);
+      end
+      wait_samples();
+
+      // k = 1 and k = 8
+      note("k = 1 and k = 8");
+      activate_set(WEIGHTS_RANDOM, 15);
+      cfg_write_reg(ADDR_CONFIG, config_word(9, 1, 4, 4));
+      repeat (4) begin
+        fill_random(1200);
+        push_tone(6, 1'b0);
+      end
+      wait_samples();
+      cfg_write_reg(ADDR_CONFIG, config_word(9, 8, 4, 4));
+      repeat (4) begin
+        fill_random(1200);
+        push_tone(8, 1'b0);
+      end
+      wait_samples();
+
+      wait_idle();
+      for (int m = 0; m < 9; m++) push_request(m, 3);
+      wait_idle(100);
+      check_registers();
+      finish_run(ENTRIES * 12, 30);
+    endtask
+
+    task test_burst();
+      longint offset;
+      int first;
+      int trial;
+      watchdog_cycles = 80000;
+      bring_up();
+      cfg_write_reg(ADDR_CONFIG, config_word(9, 3, 4, 4));
+      activate_set(WEIGHTS_RANDOM, 0, 500);
+
+      // burst, long gap, readout of the last tone's subband
+      note("burst, long gap, readout of the last tone's subband");
+      first = tone_starts.size();
+      for (int n = 0; n < 23; n++) begin
+        fill_random(700);
+        push_tone(rand_int(0, 8), 1'b0);
+      end
+      fill_random(700);
+      push_tone(9, 1'b0);
+      fill_random(700);
+      push_tone(9, 1'b0, 0, 0, 0);
+      wait_samples();
+      if (tone_starts[first + 24] - tone_starts[first] != 24 * 128)
+        fail($sformatf("24 tones offered in every cycle without readouts took %0d cycles, not %0d",
+                       tone_starts[first + 24] - tone_starts[first], 24 * 128));
+      wait_cycles(3000);
+      push_request(9);
+      while (!readout_pending) @(core_tick);
+      reg_check(ADDR_STATUS, 1'b1);
+      wait_readouts();
+      if (exact_starts < 1) fail("the readout after the burst was not judged against h + 5");
+
+      // readout requested around the end of a tone of its subband
+      note("readout requested around the end of a tone of its subband");
+      trial = 0;
+      while ((request_bins[0] == 0 || request_bins[1] == 0 || request_bins[2] == 0) && trial < 24) begin
+        fill_random(700);
+        push_tone(10 + trial % 4, 1'b0);
+        while (sample_queue.size() > trial % 3) @(core_tick);
+        wait_cycles((trial / 3) % 2);
+        push_request(10 + trial % 4);
+        wait_readouts();
+        offset = readout_h - last_tone_end;
+        request_bins[offset < 0 ? 0 : (offset == 0 ? 1 : 2)]++;
+        wait_cycles(rand_int(0, 300));
+        trial++;
+      end
+      $display("requests before, at and after the tone's last sample: %p", request_bins);
+      if (request_bins[0] == 0 || request_bins[1] == 0 || request_bins[2] == 0)
+        fail("readout requests did not meet a tone's last sample before, at and after it");
+
+      // idle requests from any cycle
+      note("idle requests from any cycle");
+      wait_cycles(SETTLE_CYCLES);
+      for (int n = 0; n < 8; n++) begin
+        push_request(rand_int(10, 13), rand_int(1, 9));
+        wait_readouts();
+      end
+      wait_idle(100);
+      check_registers();
+      finish_run(ENTRIES * 10, 20);
+    endtask
+
+    // a load whose final beat waits, then a slot tone offered from offset cycles after that beat
+    task timed_swap(int offset, int delay, int subband, output int gap);
+      int taken;
+      int first_seen;
+      longint loaded;
+      taken = beats_taken;
+      push_load(WEIGHTS_RANDOM, BEATS, 1'b1);
+      while (beats_taken < taken + BEATS - 1) @(core_tick);
+      wait_cycles(4 + delay);
+      beat_release = 1'b1;
+      while (beats_taken < taken + BEATS) @(core_tick);
+      loaded = last_beat_cycle;
+      first_seen = first_samples;
+      fill_random(600);
+      push_tone(subband, 1'b1, 0, 0, loaded + offset);
+      while (first_samples == first_seen) @(core_tick);
+      gap = int'(last_first_cycle - loaded);
+      wait_samples();
+    endtask
+
+    task test_weights();
+      int gap;
+      int attempt;
+      int swaps_before;
+      watchdog_cycles = 90000;
+      bring_up();
+      cfg_write_reg(ADDR_CONFIG, config_word(9, 3, 4, 4));
+
+      // slot tone with no loaded set
+      note("slot tone with no loaded set");
+      fill_random(500);
+      push_tone(1, 1'b1);
+      wait_samples();
+
+      // exactly 8 cycles: the new set, tried first from the ready phases that a reset leaves
+      note("exactly 8 cycles: the new set, tried first from the ready phases that a reset leaves");
+      attempt = 0;
+      gap = 0;
+      while (gap != SWAP_GAP && attempt < 4) begin
+        if (attempt == 2) begin
+          core_reset_pulse(20);
+          wait_cycles(CLEAR_CYCLES + 20);
+        end
+        timed_swap(SWAP_GAP, attempt % 2, 2 + attempt, gap);
+        attempt++;
+      end
+      if (gap != SWAP_GAP) fail("no slot tone met a load exactly 8 cycles after its final beat");
+      wait_cycles(20);
+      reg_check(ADDR_STATUS);
+
+      // final beat fewer than 8 cycles before the slot: the old set stays
+      note("final beat fewer than 8 cycles before the slot: the old set stays");
+      swaps_before = model.swaps;
+      timed_swap(3, 0, 3, gap);
+      if (gap >= SWAP_GAP || model.swaps != swaps_before) fail($sformatf("slot tone %0d cycles after the load", gap));
+      wait_cycles(20);
+      reg_check(ADDR_STATUS);
+
+      // back-to-back load offered while the set waits, then the slot
+      note("back-to-back load offered while the set waits, then the slot");
+      push_load(WEIGHTS_RANDOM);
+      wait_cycles(300);
+      fill_random(500);
+      push_tone(4, 1'b1);
+      wait_samples();
+      reg_check(ADDR_STATUS);
+      wait_beats();
+      wait_cycles(SWAP_GAP + 2);
+      fill_random(500);
+      push_tone(5, 1'b1);
+      wait_samples();
+      reg_check(ADDR_STATUS);
+      $display("slot gaps: kept %p, swapped %p", kept_gaps, swap_gaps);
+      wait_idle(100);
+      for (int m = 0; m < 7; m++) push_request(m, 2);
+      wait_idle(100);
+      check_registers();
+
+      // short and long loads, then a good one
+      note("short and long loads, then a good one");
+      push_load(WEIGHTS_RANDOM, 60);
+      push_load(WEIGHTS_RANDOM, 140);
+      push_load(WEIGHTS_RANDOM, 1);
+      wait_beats();
+      activate_set(WEIGHTS_RANDOM, 7, 500);
+      wait_idle(100);
+      push_request(7);
+      wait_idle(100);
+      reg_check(ADDR_WGT_SHORT);
+      reg_check(ADDR_WGT_LONG);
+
+      // core reset in mid-load, the source restarting afresh
+      note("core reset in mid-load, the source restarting afresh");
+      push_load(WEIGHTS_RANDOM);
+      while (beat_queue.size() > 68) @(core_tick);
+      core_reset_pulse(20);
+      wait_cycles(CLEAR_CYCLES + 20);
+      activate_set(WEIGHTS_RANDOM, 8, 500);
+      wait_idle(100);
+      push_request(8);
+      wait_idle(100);
+      reg_check(ADDR_WGT_SHORT);
+      reg_check(ADDR_WGT_LONG);
+
+      // core reset in mid-load, the source carrying on with the rest
+      note("core reset in mid-load, the source carrying on with the rest");
+      flush_on_reset = 1'b0;
+      push_load(WEIGHTS_RANDOM);
+      while (beat_queue.size() > 40) @(core_tick);
+      core_reset_pulse(20);
+      wait_beats();
+      flush_on_reset = 1'b1;
+      activate_set(WEIGHTS_RANDOM, 9, 500);
+      wait_idle(100);
+      push_request(9);
+      push_request(8);
+      wait_idle(100);
+      check_registers();
+      finish_run(ENTRIES * 10, 30);
+    endtask
+
+    task test_framing();
+      watchdog_cycles = 400000;
+      bring_up();
+      cfg_write_reg(ADDR_CONFIG, config_word(9, 3, 4, 4));
+
+      // no active set: a good tone, a short one and a slot tone
+      note("no active set: a good tone, a short one and a slot tone");
+      fill_random(400);
+      push_tone(1, 1'b0);
+      for (int a = 0; a <= 40; a++) push_sample(tone_i[a], tone_q[a], 1, a == 0, a == 40, 1'b0);
+      push_tone(1, 1'b1);
+      wait_idle(200);
+      check_registers();
+
+      activate_set(WEIGHTS_RANDOM, 2, 400);
+      fill_random(400);
+      push_tone(2, 1'b0);
+
+      // last off antenna 63
+      note("last off antenna 63");
+      fill_random(400);
+      for (int a = 0; a <= 10; a++) push_sample(tone_i[a], tone_q[a], 2, a == 0, a == 10, 1'b0);
+      // first with last
+      note("first with last");
+      push_sample(100, -100, 2, 1'b1, 1'b1, 1'b0);
+      // antenna 63 without last, then stray samples
+      note("antenna 63 without last, then stray samples");
+      fill_random(400);
+      for (int a = 0; a < ANTENNAS; a++) push_sample(tone_i[a], tone_q[a], 2, a == 0, 1'b0, 1'b0);
+      for (int n = 0; n < 3; n++) push_sample(n, -n, 2, 1'b0, n == 2, 1'b0);
+      // first inside a tone, the new tone complete
+      note("first inside a tone, the new tone complete");
+      fill_random(400);
+      for (int a = 0; a < 30; a++) push_sample(tone_i[a], tone_q[a], 2, a == 0, 1'b0, 1'b0);
+      fill_random(400);
+      push_tone(3, 1'b0);
+      // stray samples alone, one with slot
+      note("stray samples alone, one with slot");
+      for (int n = 0; n < 5; n++) push_sample(7 * n, 3 - n, 3, 1'b0, 1'b0, n == 4, 9);
+      // slot without first inside a good tone
+      note("slot without first inside a good tone");
+      fill_random(400);
+      for (int a = 0; a < ANTENNAS; a++)
+        push_sample(tone_i[a], tone_q[a], 3, a == 0, a == ANTENNAS - 1, a == 17);
+      // readout of subband 2 right after a dropped tone of it
+      note("readout of subband 2 right after a dropped tone of it");
+      fill_random(400);
+      for (int a = 0; a < 50; a++) push_sample(tone_i[a], tone_q[a], 2, a == 0, a == 49, 1'b0);
+      while (sample_queue.size() > 1) @(core_tick);
+      push_request(2);
+      wait_idle(200);
+      push_request(3);
+      push_request(1);
+      wait_idle(100);
+      check_registers();
+
+      // counters saturate
+      note("counters saturate");
+      for (int n = 0; n < 32770; n++) begin
+        push_sample(n, -n, n % 16, 1'b1, 1'b1, 1'b0);
+        push_sample(n, n, n % 16, 1'b0, 1'b0, 1'b1);
+      end
+      for (int n = 0; n < 65540; n++) push_load(WEIGHTS_RANDOM, 1);
+      wait_samples();
+      for (int n = 0; n < 32770; n++) push_sample(-n, n, 0, 1'b0, n % 2 == 0, 1'b0);
+      wait_samples();
+      wait_beats();
+      wait_cycles(100);
+      check_registers();
+      finish_run(ENTRIES * 3, 30);
+    endtask
+
+    // reset the core at a chosen point of a register access
+    task reset_during_access(int phase);
+      logic [31:0] rdata;
+      logic [31:0] expect_req;
+      logic [31:0] expect_ack;
+      logic [31:0] value;
+      int outcome;
+      bit write;
+      bit done;
+      write = phase % 2 == 0;
+      value = config_word(rand_int(0, 15), rand_int(1, 8), rand_int(1, 15), rand_int(0, 15));
+      done = 1'b0;
+      wait_first_sample();
+      fork
+        begin
+          cfg_access(write, ADDR_CONFIG, value, rdata, outcome, expect_req, expect_ack);
+          done = 1'b1;
+        end
+      join_none
+      @(cfg_tick);
+      if (phase < 6) begin
+        repeat (phase) @(cfg_tick);
+      end else begin
+        while (cfg_ack !== 1'b1) @(cfg_tick);
+        if (phase == 7) repeat (2) @(cfg_tick);
+      end
+      @(core_tick);
+      core_reset_begin();
+      wait_cycles(99);
+
+      // offered from the first cycle after the reset
+      note("offered from the first cycle after the reset");
+      fill_random(500);
+      push_tone(0, 1'b1);
+      push_load(WEIGHTS_RANDOM);
+      push_request(rand_int(0, 3));
+      @(core_tick);
+      core_reset_end();
+      if (!cfg_busy) begin
+        fork reg_check(ADDR_ID); join_none
+        first_cycle_accesses++;
+      end
+      while (!done) @(cfg_tick);
+      $display("reset in phase %0d of a %s: outcome %0d", phase, write ? "write" : "read", outcome);
+      if (outcome <= OUTCOME_AFTER_RESET) reset_outcomes[outcome]++;
+      if (!write) begin
+        if (outcome == OUTCOME_BEFORE_RESET && rdata !== expect_req)
+          fail($sformatf("read raised in cycle %0d, core reset from cycle %0d, acknowledged during it in cycle %0d: 0x%08h, expected the value before the reset 0x%08h",
+                         last_request_cycle, reset_fall_cycle, last_ack_cycle, rdata, expect_req));
+        if (outcome == OUTCOME_AFTER_RESET && rdata !== CONFIG_RESET)
+          fail($sformatf("read executed after the reset returned 0x%08h, expected 0x%08h", rdata, CONFIG_RESET));
+        if (outcome == OUTCOME_NORMAL && rdata !== expect_req)
+          fail($sformatf("read before the reset returned 0x%08h, expected 0x%08h", rdata, expect_req));
+      end
+      while (cfg_busy) @(cfg_tick);
+      reg_check(ADDR_CONFIG);
+      wait_cycles(2500);
+    endtask
+
+    task test_core_reset();
+      watchdog_cycles = 90000;
+      bring_up();
+      cfg_write_reg(ADDR_CONFIG, config_word(9, 3, 4, 4));
+      activate_set(WEIGHTS_RANDOM, 0, 400);
+      traffic_on = 1'b1;
+      fork run_traffic(); join_none
+      wait_cycles(1500);
+      for (int phase = 0; phase < 8; phase++) reset_during_access(phase);
+      $display("access outcomes across a core reset (normal, before, after): %p", reset_outcomes);
+      if (reset_outcomes[OUTCOME_NORMAL] == 0 || reset_outcomes[OUTCOME_AFTER_RESET] == 0)
+        fail("the core resets did not meet accesses both before and after their execution");
+      traffic_on = 1'b0;
+      drain_loads();
+      wait_idle();
+      for (int m = 0; m < 4; m++) push_request(m);
+      wait_idle(100);
+      check_registers();
+      if (first_cycle_accesses < 2) fail("too few accesses in the first cycle after a core reset");
+      if (first_cycle_transfers < 3) fail("too few transfers right after a core reset");
+      finish_run(ENTRIES * 12, 30);
+    endtask
+
+    task test_cfg_reset();
+      logic [31:0] rdata;
+      logic [31:0] expect_req;
+      logic [31:0] expect_ack;
+      logic [31:0] current;
+      int outcome;
+      bit write;
+      watchdog_cycles = 80000;
+      bring_up();
+      cfg_write_reg(ADDR_CONFIG, config_word(9, 3, 4, 4));
+      activate_set(WEIGHTS_RANDOM, 0, 400);
+      traffic_on = 1'b1;
+      fork run_traffic(); join_none
+      wait_cycles(1500);
+      for (int phase = 0; phase < 4; phase++) begin
+        write = phase % 2 == 1;
+        current = model.config_value();
+        wait_first_sample();
+        fork cfg_access(write, ADDR_CONFIG, current, rdata, outcome, expect_req, expect_ack); join_none
+        @(cfg_tick);
+        repeat (phase) @(cfg_tick);
+        cfg_rst_next = 1'b0;
+        repeat (6) @(cfg_tick);
+        while (cfg_busy) @(cfg_tick);
+
+        // the first cycle after the reset
+        note("the first cycle after the reset");
+        cfg_rst_next = 1'b1;
+        cfg_access(1'b0, ADDR_CONFIG, '0, rdata, outcome, expect_req, expect_ack, 1'b1);
+        if (outcome != OUTCOME_NORMAL || rdata !== expect_ack)
+          fail($sformatf("CONFIG read in the first cycle after a cfg reset: 0x%08h, expected 0x%08h", rdata, expect_ack));
+        else reads_compared++;
+        reg_check(ADDR_ID);
+        wait_cycles(2000);
+      end
+      traffic_on = 1'b0;
+      drain_loads();
+      wait_idle();
+      for (int m = 0; m < 4; m++) push_request(m);
+      wait_idle(100);
+      check_registers();
+      finish_run(ENTRIES * 12, 30);
+    endtask
+
+    task test_config();
+      logic [31:0] value;
+      watchdog_cycles = 60000;
+      bring_up();
+      activate_set(WEIGHTS_RANDOM, 0, 400);
+      for (int n = 0; n < 100; n++) begin
+        fill_random(rand_int(100, 1500));
+        push_tone(rand_int(0, 3), 1'b0, chance(20) ? rand_int(1, 100) : 0);
+      end
+      for (int n = 0; n < 30; n++) push_request(rand_int(0, 3), rand_int(100, 500));
+      for (int n = 0; n < 30; n++) begin
+        value = config_word(rand_int(6, 11), rand_int(1, 8), rand_int(0, 15), rand_int(0, 15));
+        wait_first_sample();
+        wait_cycles(rand_int(0, 20));
+        cfg_write_reg(ADDR_CONFIG, value);
+        if (n % 5 == 0) reg_check(ADDR_CONFIG);
+      end
+      wait_first_sample();
+      cfg_write_reg(ADDR_CONFIG, config_word(9, 5, 0, 3));
+      reg_check(ADDR_CONFIG);
+      cfg_write_reg(ADDR_ID, 32'hFFFF_FFFF);
+      cfg_write_reg(ADDR_UPDATE_TONES, 32'h0000_1234);
+      cfg_write_reg(16'h0030, 32'h5555_5555);
+      reg_check(16'h0007);
+      wait_samples();
+      cancel_requests();
+      wait_idle();
+      for (int m = 0; m < 4; m++) push_request(m);
+      wait_idle(100);
+      check_registers();
+      finish_run(ENTRIES * 12, 30);
+    endtask
+
+  endclass
+
+  bench_runs runs;
+
+  // clocks, options and the run
+  initial begin
+    real ratio;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    rng = rng ^ (word64_t'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    if (rng == 0) rng = 1;
+    ratio = cfg_period / core_period;
+    // keep the two clocks from lining up when the core period divides 5 ns
+    if (ratio - $floor(ratio) < 0.05 || ratio - $floor(ratio) > 0.95) cfg_period = cfg_period * 1.007;
+    model = new();
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(cfg_phase);
+        forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+      end
+    join_none
+    $display("test %s, seed %0d, core_clk %0.3f ns, cfg_clk %0.3f ns", test_name, seed, core_period, cfg_period);
+    runs = new();
+    case (test_name)
+      "workload": runs.test_workload();
+      "random": runs.test_random();
+      "arith": runs.test_arith();
+      "burst": runs.test_burst();
+      "weights": runs.test_weights();
+      "framing": runs.test_framing();
+      "core_reset": runs.test_core_reset();
+      "cfg_reset": runs.test_cfg_reset();
+      "config": runs.test_config();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule

@@ -108,7 +108,8 @@ module nie_regs #(
     .q   (req_seen)
   );
 
-  assign execute = req_seen && !ack_level_q;
+  // nothing executes in reset, or the read-data hold register would take the cleared registers
+  assign execute = req_seen && !ack_level_q && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1500,7 +1500,7 @@ module nie_tb;
       int outcome;
       bit write;
       bit done;
-      write = phase % 2 == 0;
+      write = phase < 8 && phase % 2 == 0;
       value = config_word(rand_int(0, 15), rand_int(1, 8), rand_int(1, 15), rand_int(0, 15));
       done = 1'b0;
       wait_first_sample();
@@ -1513,9 +1513,12 @@ module nie_tb;
       @(cfg_tick);
       if (phase < 6) begin
         repeat (phase) @(cfg_tick);
-      end else begin
+      end else if (phase < 8) begin
         while (cfg_ack !== 1'b1) @(cfg_tick);
         if (phase == 7) repeat (2) @(cfg_tick);
+      end else begin
+        repeat (3) @(cfg_tick);
+        repeat (phase - 8) @(core_tick);
       end
       @(core_tick);
       core_reset_begin();
@@ -1547,7 +1550,7 @@ module nie_tb;
       end
       while (cfg_busy) @(cfg_tick);
       reg_check(ADDR_CONFIG);
-      wait_cycles(2500);
+      wait_cycles(1500);
     endtask
 
     task test_core_reset();
@@ -1558,7 +1561,7 @@ module nie_tb;
       traffic_on = 1'b1;
       fork run_traffic(); join_none
       wait_cycles(1500);
-      for (int phase = 0; phase < 8; phase++) reset_during_access(phase);
+      for (int phase = 0; phase < 23; phase++) reset_during_access(phase);
       $display("access outcomes across a core reset (normal, before, after): %p", reset_outcomes);
       if (reset_outcomes[OUTCOME_NORMAL] == 0 || reset_outcomes[OUTCOME_AFTER_RESET] == 0)
         fail("the core resets did not meet accesses both before and after their execution");

@@ -1239,6 +1239,7 @@ module nie_tb;
     task test_burst();
       longint offset;
       int first;
+      int swaps;
       int trial;
       watchdog_cycles = 80000;
       bring_up();
@@ -1266,6 +1267,24 @@ module nie_tb;
       reg_check(ADDR_STATUS, 1'b1);
       wait_readouts();
       if (exact_starts < 1) fail("the readout after the burst was not judged against h + 5");
+
+      // swaps at two slot boundaries cost no cycle
+      note("swaps at two slot boundaries cost no cycle");
+      push_load(WEIGHTS_RANDOM);
+      push_load(WEIGHTS_RANDOM);
+      wait_cycles(20);
+      first = tone_starts.size();
+      swaps = swap_cycles.size();
+      for (int n = 0; n < 13; n++) begin
+        fill_random(700);
+        push_tone(rand_int(0, 15), n == 4 || n == 8);
+      end
+      wait_samples();
+      if (swap_cycles.size() != swaps + 2) fail($sformatf("%0d swaps in the slot tones, not 2", swap_cycles.size() - swaps));
+      if (tone_starts[first + 12] - tone_starts[first] != 12 * 128)
+        fail($sformatf("12 tones with two swaps took %0d cycles, not %0d", tone_starts[first + 12] - tone_starts[first],
+                       12 * 128));
+      wait_cycles(SETTLE_CYCLES);
 
       // readout requested around the end of a tone of its subband
       note("readout requested around the end of a tone of its subband");

@@ -319,8 +319,9 @@ For a complete tone, with y_a the sample of antenna a and w_ab the weight of ant
 The median steps for every complete tone, outliers too. An outlier updates only the median. Every other complete tone updates all
 136 entries of its subband. The fields s, k, p and t are those in ``CONFIG`` when the tone's first sample was taken.
 
-Note that with k >= 1 the new entry lies between R and P, and both are within 24 bits, so the saturation of entries never acts
-on records that start from zero; it is kept as the arithmetic defines it.
+Note that with k >= 1 the new entry lies between R and P, or below P when P = 2^23 (both z equal to -2048 - 2048j), so it
+always fits in 24 bits and the saturation of entries never acts on records that start from zero. Likewise E is at most 2^27,
+so the median's clamps never act. Both are kept in the rules as the arithmetic defines them.
 
 Readout
 -------

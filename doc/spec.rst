@@ -167,8 +167,14 @@ not marked. A lane does not take an unmarked tone of m from z_out until its own 
 starts once no marked tone remains, reads lane 0's 68 entries and then lane 1's, one a cycle, and has priority on each lane's
 read port for those cycles. Its own capture register, the output register of ``rdo_i`` and ``rdo_q``, takes the memory's output.
 
-From the handshake in cycle h: the request register in h + 1, the start decision and the lane's stall register in h + 2, the
-read address at the memory in h + 3, the memory read at the end of h + 3, and the output register shows entry 0 in h + 5.
+From the handshake in cycle h: the request register in h + 1, the start decision in h + 2, the read address at the memory and
+the lane's stall register in h + 3 (the memory registers the address at the end of h + 3), the memory's output in h + 4, and
+the output register shows entry 0 in h + 5. The lane's stall covers exactly the 68 cycles in which the readout reads it.
+The readout reads the entries in the lane's own order, so it can start while the lane still writes the last entries of a tone
+of the snapshot: each entry is read at least 65 cycles after its write.
+
+The entry saturation is built as the arithmetic defines it, although it cannot act. The median's clamps are not built,
+because E is at most 2^27: a step up from M < E stays below 2^28, and a step down happens only from M >= 1.
 
 Register port
 ~~~~~~~~~~~~~

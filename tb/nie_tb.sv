@@ -260,7 +260,8 @@ module nie_tb;
   longint request_raise = NEVER;
   logic [47:0] readout_expect[ENTRIES];
 
-  // levels that the tasks set and the clocked blocks drive
+  // Levels that the run tasks set and the clocked blocks drive. The tasks run from an initial block, where the simulator
+  // would turn a non-blocking assignment into a blocking one and race the DUT.
   logic core_rst_next = 1'b0;
   logic cfg_rst_next = 1'b0;
   logic cfg_req_next = 1'b0;
@@ -651,10 +652,10 @@ module nie_tb;
   // run sequences, kept in a class so that the simulator builds each task once
   class bench_runs;
 
-    // register access as the master; call it just after a cfg_clk edge when immediate is set
-    task cfg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output int outcome, output logic [31:0] expect_req,
-                              output logic [31:0] expect_ack, input bit immediate = 1'b0);
+    // register access as the master, raised at the current cfg_clk edge when immediate is set
+    task cfg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
+                    output int outcome, output logic [31:0] expect_req, output logic [31:0] expect_ack,
+                    input bit immediate = 1'b0);
       int waited;
       int resets_at_request;
       bit issued_in_reset;
@@ -684,7 +685,7 @@ module nie_tb;
       cfg_req_next = 1'b1;
       cfg_write_next = write;
       cfg_addr_next = addr;
-      cfg_wdata_next = wdata;
+      cfg_wdata_next = write ? wdata : 32'(rand64());
       request_cycle = cycle;
       resets_at_request = core_resets;
       issued_in_reset = !core_rst_n;
@@ -869,8 +870,7 @@ module nie_tb;
       if (left != 0) fail($sformatf("energy %0d cannot be built from 32 squares", energy));
     endfunction
 
-    task push_sample(int i, int q, int subband, bit first, bit last, bit slot, int gap = 0,
-                               longint not_before = 0);
+    task push_sample(int i, int q, int subband, bit first, bit last, bit slot, int gap = 0, longint not_before = 0);
       sample_item_t item;
       item.i = 12'(i);
       item.q = 12'(q);
@@ -883,11 +883,12 @@ module nie_tb;
       sample_queue.push_back(item);
     endtask
 
-    // a whole tone from tone_i and tone_q; sample_gaps is the percentage of samples preceded by a gap
+    // a whole tone from tone_i and tone_q, with a gap before sample_gaps percent of its samples
     task push_tone(int subband, bit slot, int first_gap = 0, int sample_gaps = 0, longint not_before = 0);
       for (int a = 0; a < ANTENNAS; a++)
-        push_sample(tone_i[a], tone_q[a], subband, a == 0, a == ANTENNAS - 1, slot && a == 0,
-                    (a == 0) ? first_gap : (chance(sample_gaps) ? rand_int(1, 6) : 0), (a == 0) ? not_before : 0);
+        push_sample(tone_i[a], tone_q[a], (a == 0) ? subband : rand_int(0, SUBBANDS - 1), a == 0, a == ANTENNAS - 1,
+                    slot && a == 0, (a == 0) ? first_gap : (chance(sample_gaps) ? rand_int(1, 6) : 0),
+                    (a == 0) ? not_before : 0);
     endtask
 
     function logic [127:0] make_beat(int kind, int beat);
@@ -1102,7 +1103,6 @@ module nie_tb;
       wait_samples();
       wait_readouts();
 
-      // one subband fed in every cycle while it is read back to back
       note("one subband fed in every cycle while it is read back to back");
       for (int n = 0; n < 12; n++) begin
         fill_random(rand_int(200, 1500));
@@ -1129,7 +1129,6 @@ module nie_tb;
       bring_up();
       activate_set(WEIGHTS_IDENTITY, 15);
 
-      // median of subband 0 down to zero, then E = M = 0
       note("median of subband 0 down to zero, then E = M = 0");
       cfg_write_reg(ADDR_CONFIG, config_word(0, 4, 1, 4));
       fill_zero();
@@ -1138,7 +1137,6 @@ module nie_tb;
       if (model.median[0] != 0) fail($sformatf("median of subband 0 is %0d, not 0", model.median[0]));
       reg_check(ADDR_MEDIAN);
 
-      // below 2^p the median moves by one
       note("below 2^p the median moves by one");
       cfg_write_reg(ADDR_CONFIG, config_word(0, 4, 4, 4));
       for (int n = 0; n < 5; n++) begin
@@ -1153,7 +1151,6 @@ module nie_tb;
       push_request(0);
       wait_readouts();
 
-      // outlier, then a readout at once
       note("outlier, then a readout at once");
       outliers = model.outlier_tones;
       energy = (model.median[0] << 4) + 1;
@@ -1164,7 +1161,6 @@ module nie_tb;
       wait_readouts();
       if (model.outlier_tones != outliers + 1) fail("the outlier tone was not decided as one");
 
-      // dropped tone, then a readout at once
       note("dropped tone, then a readout at once");
       fill_energy(5);
       for (int a = 0; a <= 20; a++) push_sample(tone_i[a], tone_q[a], 0, a == 0, a == 20, 1'b0);
@@ -1172,7 +1168,6 @@ module nie_tb;
       push_request(0);
       wait_readouts();
 
-      // E = M at a large median
       note("E = M at a large median");
       cfg_write_reg(ADDR_CONFIG, config_word(0, 4, 1, 4));
       fill_zero();
@@ -1185,7 +1180,6 @@ module nie_tb;
       push_tone(1, 1'b0);
       wait_samples();
 
-      // entries at P = 2^23 with k = 1
       note("entries at P = 2^23 with k = 1");
       cfg_write_reg(ADDR_CONFIG, config_word(0, 1, 4, 15));
       for (int a = 0; a < ANTENNAS; a++) begin
@@ -1195,7 +1189,6 @@ module nie_tb;
       repeat (26) push_tone(7, 1'b0);
       wait_samples();
 
-      // saturation of z: extreme weights and samples, small s
       note("saturation of z: extreme weights and samples, small s");
       activate_set(WEIGHTS_EXTREME, 15);
       for (int s = 0; s < 3; s++) begin
@@ -1213,7 +1206,6 @@ module nie_tb;
       end
       wait_samples();
 
-      // k = 1 and k = 8
       note("k = 1 and k = 8");
       activate_set(WEIGHTS_RANDOM, 15);
       cfg_write_reg(ADDR_CONFIG, config_word(9, 1, 4, 4));
@@ -1246,7 +1238,6 @@ module nie_tb;
       cfg_write_reg(ADDR_CONFIG, config_word(9, 3, 4, 4));
       activate_set(WEIGHTS_RANDOM, 0, 500);
 
-      // burst, long gap, readout of the last tone's subband
       note("burst, long gap, readout of the last tone's subband");
       first = tone_starts.size();
       for (int n = 0; n < 23; n++) begin
@@ -1268,7 +1259,6 @@ module nie_tb;
       wait_readouts();
       if (exact_starts < 1) fail("the readout after the burst was not judged against h + 5");
 
-      // swaps at two slot boundaries cost no cycle
       note("swaps at two slot boundaries cost no cycle");
       push_load(WEIGHTS_RANDOM);
       push_load(WEIGHTS_RANDOM);
@@ -1286,7 +1276,6 @@ module nie_tb;
                        12 * 128));
       wait_cycles(SETTLE_CYCLES);
 
-      // readout requested around the end of a tone of its subband
       note("readout requested around the end of a tone of its subband");
       trial = 0;
       while ((request_bins[0] == 0 || request_bins[1] == 0 || request_bins[2] == 0) && trial < 24) begin
@@ -1305,7 +1294,6 @@ module nie_tb;
       if (request_bins[0] == 0 || request_bins[1] == 0 || request_bins[2] == 0)
         fail("readout requests did not meet a tone's last sample before, at and after it");
 
-      // idle requests from any cycle
       note("idle requests from any cycle");
       wait_cycles(SETTLE_CYCLES);
       for (int n = 0; n < 8; n++) begin
@@ -1345,13 +1333,11 @@ module nie_tb;
       bring_up();
       cfg_write_reg(ADDR_CONFIG, config_word(9, 3, 4, 4));
 
-      // slot tone with no loaded set
       note("slot tone with no loaded set");
       fill_random(500);
       push_tone(1, 1'b1);
       wait_samples();
 
-      // exactly 8 cycles: the new set, tried first from the ready phases that a reset leaves
       note("exactly 8 cycles: the new set, tried first from the ready phases that a reset leaves");
       attempt = 0;
       gap = 0;
@@ -1367,7 +1353,6 @@ module nie_tb;
       wait_cycles(20);
       reg_check(ADDR_STATUS);
 
-      // final beat fewer than 8 cycles before the slot: the old set stays
       note("final beat fewer than 8 cycles before the slot: the old set stays");
       swaps_before = model.swaps;
       timed_swap(3, 0, 3, gap);
@@ -1375,7 +1360,6 @@ module nie_tb;
       wait_cycles(20);
       reg_check(ADDR_STATUS);
 
-      // back-to-back load offered while the set waits, then the slot
       note("back-to-back load offered while the set waits, then the slot");
       push_load(WEIGHTS_RANDOM);
       wait_cycles(300);
@@ -1395,7 +1379,6 @@ module nie_tb;
       wait_idle(100);
       check_registers();
 
-      // short and long loads, then a good one
       note("short and long loads, then a good one");
       push_load(WEIGHTS_RANDOM, 60);
       push_load(WEIGHTS_RANDOM, 140);
@@ -1408,7 +1391,6 @@ module nie_tb;
       reg_check(ADDR_WGT_SHORT);
       reg_check(ADDR_WGT_LONG);
 
-      // core reset in mid-load, the source restarting afresh
       note("core reset in mid-load, the source restarting afresh");
       push_load(WEIGHTS_RANDOM);
       while (beat_queue.size() > 68) @(core_tick);
@@ -1421,7 +1403,6 @@ module nie_tb;
       reg_check(ADDR_WGT_SHORT);
       reg_check(ADDR_WGT_LONG);
 
-      // core reset in mid-load, the source carrying on with the rest
       note("core reset in mid-load, the source carrying on with the rest");
       flush_on_reset = 1'b0;
       push_load(WEIGHTS_RANDOM);
@@ -1443,7 +1424,6 @@ module nie_tb;
       bring_up();
       cfg_write_reg(ADDR_CONFIG, config_word(9, 3, 4, 4));
 
-      // no active set: a good tone, a short one and a slot tone
       note("no active set: a good tone, a short one and a slot tone");
       fill_random(400);
       push_tone(1, 1'b0);
@@ -1456,33 +1436,35 @@ module nie_tb;
       fill_random(400);
       push_tone(2, 1'b0);
 
-      // last off antenna 63
       note("last off antenna 63");
       fill_random(400);
       for (int a = 0; a <= 10; a++) push_sample(tone_i[a], tone_q[a], 2, a == 0, a == 10, 1'b0);
-      // first with last
       note("first with last");
       push_sample(100, -100, 2, 1'b1, 1'b1, 1'b0);
-      // antenna 63 without last, then stray samples
       note("antenna 63 without last, then stray samples");
       fill_random(400);
       for (int a = 0; a < ANTENNAS; a++) push_sample(tone_i[a], tone_q[a], 2, a == 0, 1'b0, 1'b0);
       for (int n = 0; n < 3; n++) push_sample(n, -n, 2, 1'b0, n == 2, 1'b0);
-      // first inside a tone, the new tone complete
       note("first inside a tone, the new tone complete");
       fill_random(400);
       for (int a = 0; a < 30; a++) push_sample(tone_i[a], tone_q[a], 2, a == 0, 1'b0, 1'b0);
       fill_random(400);
       push_tone(3, 1'b0);
-      // stray samples alone, one with slot
       note("stray samples alone, one with slot");
       for (int n = 0; n < 5; n++) push_sample(7 * n, 3 - n, 3, 1'b0, 1'b0, n == 4, 9);
-      // slot without first inside a good tone
       note("slot without first inside a good tone");
       fill_random(400);
       for (int a = 0; a < ANTENNAS; a++)
         push_sample(tone_i[a], tone_q[a], 3, a == 0, a == ANTENNAS - 1, a == 17);
-      // readout of subband 2 right after a dropped tone of it
+      note("drops on antenna 61, followed by stray samples and by a tone with last on antenna 1");
+      fill_random(400);
+      for (int a = 0; a < 62; a++) push_sample(tone_i[a], tone_q[a], 2, a == 0, a == 61, 1'b0);
+      push_sample(5, -5, 2, 1'b0, 1'b0, 1'b0);
+      push_sample(6, -6, 2, 1'b0, 1'b1, 1'b0);
+      for (int a = 0; a < 62; a++) push_sample(tone_i[a], tone_q[a], 3, a == 0, a == 61, 1'b0);
+      push_sample(7, -7, 3, 1'b1, 1'b0, 1'b0);
+      push_sample(8, -8, 3, 1'b0, 1'b1, 1'b0);
+
       note("readout of subband 2 right after a dropped tone of it");
       fill_random(400);
       for (int a = 0; a < 50; a++) push_sample(tone_i[a], tone_q[a], 2, a == 0, a == 49, 1'b0);
@@ -1494,7 +1476,6 @@ module nie_tb;
       wait_idle(100);
       check_registers();
 
-      // counters saturate
       note("counters saturate");
       for (int n = 0; n < 32770; n++) begin
         push_sample(n, -n, n % 16, 1'b1, 1'b1, 1'b0);
@@ -1543,7 +1524,6 @@ module nie_tb;
       core_reset_begin();
       wait_cycles(99);
 
-      // offered from the first cycle after the reset
       note("offered from the first cycle after the reset");
       fill_random(500);
       push_tone(0, 1'b1);
@@ -1620,7 +1600,6 @@ module nie_tb;
         repeat (6) @(cfg_tick);
         while (cfg_busy) @(cfg_tick);
 
-        // the first cycle after the reset
         note("the first cycle after the reset");
         cfg_rst_next = 1'b1;
         cfg_access(1'b0, ADDR_CONFIG, '0, rdata, outcome, expect_req, expect_ack, 1'b1);

@@ -28,39 +28,40 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # memory branch
-# Each group of memories (lane 0, lane 1, weight sets) has a buffer at its centre, fed from the clock port or the ungated
-# tree, and each memory a buffer beside its pins. The group's feed is the net that brings the memories' mean arrival
-# nearest the registers' mean less the lead; it is chosen again after each measurement.
+# The memories hang on a trunk of their own from the clock port, so that their arrival does not depend on the load
+# they put on the register tree. Each group of memories (lane 0, lane 1, weight sets) has a feed buffer at the centre of
+# its clock pins and each memory a buffer beside its pins. Delay buffers in front of a feed bring the group's mean arrival
+# to within half a stage of the registers' mean less the lead, and the feed's size then takes up what is left.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-set register_mean [mean_clock_arrival core_clk slow]
-proc clock_port {net} {
-  while {1} {
-    foreach term [$net getBTerms] { return [$term getName] }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-proc arrival {iterm} {
-  get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
+set db [ord::get_db]
 proc location {iterm} {
   lrange [$iterm getAvgXY] 1 2
 }
-set port [$block findBTerm core_clk]
-set root_input [lindex [[$port getNet] getITerms] 0]
-set port_box [$port getBBox]
-set taps [list [list [$port getNet] [arrival $root_input] [$port_box xCenter] [$port_box yCenter]]]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [clock_port $net] ne "core_clk"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend taps [list $net [arrival $iterm] {*}[location $iterm]] }
-  }
+# mean of the early and late arrival at the slow corner, as the registers' mean is taken
+proc arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late
+  expr {($early + $late) / 2}
 }
+proc add_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+set port [$block findBTerm core_clk]
+set port_box [$port getBBox]
+set root [add_buffer $clock_root_buffer memory_clock_root [$port_box xCenter] [expr {[$port_box yCenter] - [ord::microns_to_dbu 2]}] \
+  [$port getNet]]
+set trunk [[$root findITerm Y] getNet]
 
 set groups {}
 foreach iterm $memory_pins {
@@ -69,86 +70,83 @@ foreach iterm $memory_pins {
   set group [expr {[[$memory getMaster] getName] ne "fakeregfile_128x64" ? "weight" : $x < [ord::microns_to_dbu $die_width] / 2 ? "lane0" : "lane1"}]
   dict lappend groups $group $iterm
 }
-set db [ord::get_db]
 set feeds {}
 dict for {group pins} $groups {
   set xs [lmap pin $pins { lindex [location $pin] 0 }]
   set ys [lmap pin $pins { lindex [location $pin] 1 }]
   set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set feed [odb::dbInst_create $block [$db findMaster $clock_root_buffer] "memory_clock_$group"]
-  $feed setLocation $cx $cy
-  $feed setPlacementStatus PLACED
-  set trunk [odb::dbNet_create $block "memory_clock_$group"]
-  $trunk setSigType CLOCK
-  [$feed findITerm Y] connect $trunk
+  set feed [add_buffer $clock_root_buffer memory_clock_$group $cx $cy $trunk]
   set by_memory {}
   foreach pin $pins {
     dict lappend by_memory [$pin getInst] $pin
   }
-  dict for {memory memory_pins_of} $by_memory {
-    lassign [location [lindex $memory_pins_of 0]] x y
-    set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] "[$memory getName].clock_buffer"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $trunk
-    set branch [odb::dbNet_create $block "[$memory getName].clock"]
-    $branch setSigType CLOCK
-    [$buffer findITerm Y] connect $branch
-    foreach pin $memory_pins_of {
-      $pin connect $branch
+  dict for {memory pins_of_memory} $by_memory {
+    lassign [location [lindex $pins_of_memory 0]] x y
+    set buffer [add_buffer $memory_clock_buffer "[$memory getName].clock_buffer" $x $y [[$feed findITerm Y] getNet]]
+    foreach pin $pins_of_memory {
+      $pin connect [[$buffer findITerm Y] getNet]
     }
   }
-  dict set feeds $group [list $feed $cx $cy 70 {} 1e9]
+  dict set feeds $group [list $feed $cx $cy {}]
 }
-# A tap is judged by its own arrival, the delay behind it measured in the last round, and 1 ps for each 10 um from the
-# group; the best tap seen is kept.
-proc choose_tap {cx cy delay} {
-  global taps register_mean memory_clock_lead
-  set aim [expr {$register_mean - $memory_clock_lead}]
-  set best ""
-  set best_cost 1e18
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    set cost [expr {abs($arrival + $delay - $aim) + (abs($x - $cx) + abs($y - $cy)) / 10000.0}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap
-    }
+
+# the group's mean arrival less its aim, positive when early
+proc lead_error {group} {
+  global groups memory_clock_lead
+  set pins [dict get $groups $group]
+  set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
+  expr {[mean_clock_arrival core_clk slow] - $memory_clock_lead - $mean}
+}
+# a chain of delay buffers from the trunk to the feed, at the group's centre
+proc set_delay {group count} {
+  global feeds trunk memory_delay_buffer
+  lassign [dict get $feeds $group] feed cx cy chain
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
   }
-  return $best
-}
-proc feed_from {feed tap} {
-  set input [$feed findITerm A]
-  $input disconnect
-  $input connect [lindex $tap 0]
-}
-for {set round 0} {$round < 4} {incr round} {
-  dict for {group entry} $feeds {
-    lassign $entry feed cx cy delay kept kept_error
-    dict set chosen $group [choose_tap $cx $cy $delay]
-    feed_from $feed [dict get $chosen $group]
+  set input $trunk
+  set chain {}
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [add_buffer $memory_delay_buffer "memory_clock_${group}_delay$stage" $cx $cy $input]
+    lappend chain $buffer
+    set input [[$buffer findITerm Y] getNet]
   }
-  estimate_parasitics -placement
-  set register_mean [mean_clock_arrival core_clk slow]
-  dict for {group entry} $feeds {
-    lassign $entry feed cx cy delay kept kept_error
-    set tap [dict get $chosen $group]
-    set pins [dict get $groups $group]
-    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
-    set error [expr {$register_mean - $memory_clock_lead - $mean}]
-    puts [format "memory clock %s, round %d: %s, mean arrival %.1f ps against %.1f ps at the registers" $group $round \
-      [[lindex $tap 0] getName] $mean $register_mean]
-    if {abs($error) < abs($kept_error)} {
-      set kept $tap
-      set kept_error $error
-    }
-    dict set feeds $group [list $feed $cx $cy [expr {$mean - [lindex $tap 1]}] $kept $kept_error]
-  }
+  set feed_input [$feed findITerm A]
+  $feed_input disconnect
+  $feed_input connect $input
+  dict set feeds $group [list $feed $cx $cy $chain]
 }
+estimate_parasitics -placement
+set stage_delay {}
 dict for {group entry} $feeds {
-  lassign $entry feed cx cy delay kept kept_error
-  feed_from $feed $kept
+  set error [lead_error $group]
+  set count 0
+  while {$error > 0 && $count < 8} {
+    set_delay $group [incr count]
+    estimate_parasitics -placement
+    set later [lead_error $group]
+    if {abs($later) > abs($error)} {
+      set_delay $group [incr count -1]
+      break
+    }
+    set error $later
+  }
+  set feed [lindex $entry 0]
+  set best [[$feed getMaster] getName]
+  foreach master $memory_feed_buffers {
+    $feed swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set trial [lead_error $group]
+    if {abs($trial) < abs($error)} {
+      set error $trial
+      set best $master
+    }
+  }
+  $feed swapMaster [$db findMaster $best]
+  puts [format "memory clock %s: %d delay buffers, feed %s, %.1f ps from the lead" $group $count $best $error]
 }
 global_connect
 detailed_placement
@@ -168,13 +166,11 @@ write_def $build/cts.def
 
 # reports
 set reports $build/reports
-set memory_arrivals {}
-foreach iterm $memory_pins {
-  lappend memory_arrivals [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
+set register_mean [mean_clock_arrival core_clk slow]
+set leads [lmap iterm $memory_pins { expr {$register_mean - [arrival $iterm]} }]
 set summary [open $reports/cts_summary.txt w]
-puts $summary [format "register mean latency %.1f ps, memory clock pins %.1f to %.1f ps" [mean_clock_arrival core_clk slow] \
-  [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals]]
+puts $summary [format "register mean latency %.1f ps, memory clock pins %.1f to %.1f ps before it" $register_mean \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 close $summary
 report_clock_skew >> $reports/cts_summary.txt
 report_worst_slack -max -digits 1 >> $reports/cts_summary.txt

@@ -36,6 +36,7 @@ set covariance [instances_of fakeregfile_128x64]
 set master [[lindex $covariance 0] getMaster]
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
+
 for {set index 0} {$index < 18} {incr index} {
   set lane [expr {$index / 9}]
   set slot [expr {$index % 9}]
@@ -50,6 +51,22 @@ for {set index 0} {$index < 18} {incr index} {
   }
   place_macro -macro_name [[lindex $covariance $index] getName] -location [list $x $y] \
     -orientation [expr {$facing_east ? "MY" : "R0"}]
+}
+
+# pin access
+# The register files' M4 pins lie 24 nm from the ends of their own M4 supply bars. A via that the router drops from M5
+# onto a pin, or just inside the edge, leaves an M4 pad that reaches a bar, and no later pass can move it. M5 is
+# therefore closed over a strip along each pin edge, so the pins are entered along M4 from outside.
+set m5 [[ord::get_db_tech] findLayer M5]
+set inside [ord::microns_to_dbu $pin_strip_inside]
+set outside [ord::microns_to_dbu $pin_strip_outside]
+foreach memory $covariance {
+  set box [$memory getBBox]
+  if {[$memory getOrient] eq "MY"} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $inside}] [$box yMin] [expr {[$box xMax] + $outside}] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $outside}] [$box yMin] [expr {[$box xMin] + $inside}] [$box yMax]
+  }
 }
 
 # the strip between a memory and the one above it is too narrow for tapped rows, so nothing is placed there
@@ -112,22 +129,45 @@ proc place_span {ports edge from to layers} {
   }
 }
 
-# north: sample port west of the weight channel, weight port over it, core clock and reset east of it
+# The north and south pins stand only in the gaps between memories, because a wire from a pin under a memory can
+# leave it only on M6 and crowds the tracks over the memories that the pass-through bus needs.
+# spans in pin order over a gap, each as wide as its share of the pins, one pitch apart
+proc place_spans {groups edge from to} {
+  set count [tcl::mathop::+ {*}[lmap ports $groups { llength $ports }]]
+  set pitch [expr {($to - $from) / ($count + [llength $groups] - 1)}]
+  foreach ports $groups {
+    set end [expr {$from + ([llength $ports] - 1) * $pitch}]
+    place_span $ports $edge $from $end {M5 M7}
+    set from [expr {$end + 2 * $pitch}]
+  }
+}
+proc gap_between {west east} {
+  global memory_halo
+  list [expr {[ord::dbu_to_microns $west] + $memory_halo}] [expr {[ord::dbu_to_microns $east] - $memory_halo}]
+}
+
+# north: sample port, weight port, then core clock and reset, over the weight channel
 set sample [concat smp_valid smp_ready smp_first smp_last smp_slot [bus smp_subband 4] [bus smp_i 12] [bus smp_q 12]]
 set weight [concat wgt_valid wgt_ready wgt_last [bus wgt_data 128]]
-set centre [expr {$die_width / 2}]
-place_span $sample north [expr {$centre - $weight_channel / 2 - 14}] [expr {$centre - $weight_channel / 2 - 2}] {M5 M7}
-place_span $weight north [expr {$centre - $weight_channel / 2}] [expr {$centre + $weight_channel / 2}] {M5 M7}
-place_span {core_clk core_rst_n} north [expr {$centre + $weight_channel / 2 + 2}] [expr {$centre + $weight_channel / 2 + 3}] {M5 M7}
+place_spans [list $sample $weight {core_clk core_rst_n}] north \
+  {*}[gap_between [[[lindex $weights 0] getBBox] xMax] [[[lindex $weights 1] getBBox] xMin]]
 
-# south: readout west of the centre line, register port and scan east of it
+# south: readout, register port with cfg_clk and cfg_rst_n, then scan, between the lanes' lower rows of memories
 set readout [concat rdo_req_valid rdo_req_ready [bus rdo_req_subband 4] rdo_valid rdo_last [bus rdo_index 8] \
   [bus rdo_i 24] [bus rdo_q 24]]
 set register [concat cfg_clk cfg_rst_n cfg_req cfg_write cfg_ack [bus cfg_addr 16] [bus cfg_wdata 32] [bus cfg_rdata 32]]
 set scan [concat scan_en [bus scan_in 17] [bus scan_out 17]]
-place_span $readout south [expr {$centre - 30}] [expr {$centre - 1}] {M5 M7}
-place_span $register south [expr {$centre + 1}] [expr {$centre + 25}] {M5 M7}
-place_span $scan south [expr {$centre + 26}] [expr {$centre + 36}] {M5 M7}
+set west_edge 0
+set east_edge [ord::microns_to_dbu $die_width]
+foreach memory $covariance {
+  set box [$memory getBBox]
+  if {[$box xMax] < $east_edge / 2} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
+  }
+}
+place_spans [list $readout $register $scan] south {*}[gap_between $west_edge $east_edge]
 
 # west and east: the pass-through bus, straight across in the same bit order
 set margin [expr {$die_height * (1 - $pin_span_west_east) / 2}]

@@ -7,7 +7,8 @@ LOGS := $(BUILD)/logs
 RTL_FILES := $(sort $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
 MEMORIES := fakeregfile_128x64 fakeram7_64x256
 
-LAYOUT_STAGES := floorplan grid scan_replace place_global scan_stitch place_detail place_repair cts
+LAYOUT_STAGES := floorplan grid scan_replace place_global scan_stitch place_detail place_repair cts route_global route_detail \
+  eco final
 COMMON_INPUTS := flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
 TIMED_INPUTS := flow/constraints.tcl constraints/func.sdc
 
@@ -20,13 +21,20 @@ INPUTS_scan_stitch := flow/scan_stitch.tcl $(COMMON_INPUTS) $(BUILD)/place_globa
 INPUTS_place_detail := flow/place_detail.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/scan_stitch.odb
 INPUTS_place_repair := flow/place_repair.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/place_detail.odb
 INPUTS_cts := flow/cts.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/place_repair.odb
+INPUTS_route_global := flow/route_global.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/cts.odb
+INPUTS_route_detail := flow/route_detail.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/route_global.odb
+INPUTS_eco := flow/eco.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/route_detail.odb
+INPUTS_final := flow/final.tcl $(COMMON_INPUTS) $(BUILD)/eco.odb
+INPUTS_extract := flow/extract.tcl $(COMMON_INPUTS) $(BUILD)/final.odb
 
-.PHONY: synth floorplan place cts outline image check-floorplan FORCE
+.PHONY: synth floorplan place cts route gds outline image check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/grid.odb
 place: $(BUILD)/place_repair.odb
 cts: $(BUILD)/cts.odb
+route: $(BUILD)/final.odb $(BUILD)/final.slow.spef
+gds: $(BUILD)/final.gds
 
 # A stage runs again only when the content of one of its inputs changes: each stamp holds the inputs' sums and is
 # rewritten only when they differ, whatever the files' dates.
@@ -35,7 +43,7 @@ $(STAMPS)/%.sum: FORCE
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(foreach stage,synth $(LAYOUT_STAGES),$(eval $(STAMPS)/$(stage).sum: $(INPUTS_$(stage))))
+$(foreach stage,synth $(LAYOUT_STAGES) extract,$(eval $(STAMPS)/$(stage).sum: $(INPUTS_$(stage))))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS) $(BUILD)/reports
@@ -49,6 +57,16 @@ $(BUILD)/%.odb: $(STAMPS)/%.sum
 	FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 
 $(BUILD)/%.def: $(BUILD)/%.odb ;
+
+$(BUILD)/final.slow.spef: $(STAMPS)/extract.sum
+	FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
+
+$(BUILD)/final.fast.spef: $(BUILD)/final.slow.spef ;
+
+# the layout stream, with the kit's cells merged in by KLayout
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
+	$(KLAYOUT_PYTHON) flow/stream.py $< $@ > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
 
 # outline from the synthesized netlist
 outline: $(BUILD)/synth.v

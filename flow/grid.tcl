@@ -47,8 +47,10 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pit
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset [expr {$m9_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the stacked vias from M5 to M8 cross V6, whose default array breaks the deck's cut spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# The stacked vias from M5 to M8 cross V6, whose default array breaks the deck's cut spacing. A full column under the
+# 1.6 um M8 strap would also leave M6 pads that close every M6 track under the strap, over the memories too, where M6
+# is the only horizontal layer, so the column is held to a few cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $strap_via_rows
 # M8 to M9 vias at the default pitch break the layout check of the stream
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -59,7 +61,7 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memories -ha
 add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_memory_pitch \
   -offset [expr {$m5_memory_pitch / 2}]
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $strap_via_rows
 
 pdngen
 

@@ -13,6 +13,8 @@ set pair_channel 15.0
 set row_gap 1.08
 set weight_channel 30.0
 set memory_halo 1.0
+set pin_strip_inside 0.1
+set pin_strip_outside 0.05
 set pass_column 6.0
 set pin_span_west_east 0.90
 
@@ -27,6 +29,7 @@ set m8_width 1.6
 set m8_pitch 10.8
 set m9_width 1.6
 set m9_pitch 21.6
+set strap_via_rows 4
 
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG* DHL* DLL*}
@@ -49,3 +52,16 @@ set memory_clock_lead 70
 # repair
 # routes drawn again after a repair differ a little, so setup is repaired with some slack in hand
 set setup_margin 10
+set hold_margin 5
+
+# routing
+set route_layer_adjustments {}
+
+# routed repair
+set eco_rounds 2
+set eco_setup_margin 5
+set eco_hold_margin 3
+
+# finishing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_SL}

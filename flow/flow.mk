@@ -27,7 +27,7 @@ INPUTS_eco := flow/eco.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/route_detai
 INPUTS_final := flow/final.tcl $(COMMON_INPUTS) $(BUILD)/eco.odb
 INPUTS_extract := flow/extract.tcl $(COMMON_INPUTS) $(BUILD)/final.odb
 
-.PHONY: synth floorplan place cts route gds outline image check-floorplan FORCE
+.PHONY: synth floorplan place cts route gds views outline image check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/grid.odb
@@ -67,6 +67,45 @@ $(BUILD)/final.fast.spef: $(BUILD)/final.slow.spef ;
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
 	$(KLAYOUT_PYTHON) flow/stream.py $< $@ > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
+
+# hand-off views
+# The timing models come one corner a session, from a copy of the functional constraints without the port's driving
+# cell, which would otherwise count into every arc of the model.
+HANDOFF := $(BUILD)/handoff
+VIEW_INPUTS := flow/views.tcl $(COMMON_INPUTS) $(BUILD)/final.odb $(BUILD)/final.slow.spef
+VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+views: $(VIEWS)
+
+$(BUILD)/views/func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(VIEW_INPUTS) $(BUILD)/views/func.sdc
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/views/func.sdc VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
+	  > $(LOGS)/view_$*_lib.log 2>&1 || { tail -20 $(LOGS)/view_$*_lib.log; exit 1; }
+
+$(HANDOFF)/$(TOP)_%.sdc: $(VIEW_INPUTS) constraints/%.sdc
+	@mkdir -p $(@D)
+	VIEW_CORNER=slow VIEW_SDC=constraints/$*.sdc VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
+	  > $(LOGS)/view_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/view_$*_sdc.log; exit 1; }
+
+$(HANDOFF)/$(TOP).lef: $(VIEW_INPUTS) constraints/func.sdc
+	@mkdir -p $(@D)
+	VIEW_CORNER=slow VIEW_SDC=constraints/func.sdc VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
+	  > $(LOGS)/view_lef.log 2>&1 || { tail -20 $(LOGS)/view_lef.log; exit 1; }
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/final.%.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 # outline from the synthesized netlist
 outline: $(BUILD)/synth.v

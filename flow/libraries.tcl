@@ -1,8 +1,12 @@
 set libs $platform/lib/NLDM
 
 # two corners: setup at slow, hold at fast; the memories have one typical view for both
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# A session that writes a timing view loads its own corner alone.
+if {![info exists library_corners]} {
+  set library_corners {slow SS fast FF}
+}
+define_corners {*}[dict keys $library_corners]
+foreach {corner tag} $library_corners {
   foreach vt {L R SL} {
     foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123} {
       lassign [split $group _] kind date

@@ -4,6 +4,12 @@ set_thread_count $threads
 set stage $::env(CHECK_STAGE)
 read_db $build/$stage.odb
 source flow/libraries.tcl
+
+# port budgets count from the tree's mean arrival once it is built
+set built [regexp {^(cts|route|final|eco)} $stage]
+if {$built} {
+  set ::clock_tree_built 1
+}
 source flow/constraints.tcl
 
 # constraints
@@ -46,7 +52,7 @@ puts "METRIC routed_stage $routed_stage"
 puts "METRIC unrouted_nets $unrouted"
 
 # slack
-if {[regexp {^(cts|route|final|eco)} $stage]} {
+if {$built} {
   set_propagated_clock [all_clocks]
   puts "METRIC clock_tree built"
 } else {

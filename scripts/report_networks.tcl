@@ -4,9 +4,14 @@ set_thread_count $threads
 set stage $::env(NETWORK_STAGE)
 read_db $build/$stage.odb
 source flow/libraries.tcl
+
+# port budgets count from the tree's mean arrival once it is built
+set built [regexp {^(cts|route|final|eco)} $stage]
+if {$built} {
+  set ::clock_tree_built 1
+}
 source flow/constraints.tcl
-# clocks are propagated once the tree is built
-if {[regexp {^(cts|route|final|eco)} $stage]} {
+if {$built} {
   set_propagated_clock [all_clocks]
 }
 

@@ -32,7 +32,10 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort high {*}$::env(SYNTH_ARGS)
+# the stages guide the equivalence check and leave the netlist as it is
+set stages [file rootname $::env(SYNTH_NETLIST)]_stages
+file delete -force $stages
+synthesize -effort high -stages $stages {*}$::env(SYNTH_ARGS)
 
 report_results > $::env(SYNTH_REPORTS)/results.txt
 report_estimate > $::env(SYNTH_REPORTS)/estimate.txt

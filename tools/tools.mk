@@ -17,6 +17,7 @@ SIM_RUN = $(SIM) sim
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
+include tools/equiv.mk
 
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 

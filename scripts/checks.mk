@@ -10,6 +10,10 @@ $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
 
+# A stage that the flow does not name would count as an intermediate file, and make would delete its database after
+# writing the netlist.
+.NOTINTERMEDIATE: $(BUILD)/%.odb
+
 $(BUILD)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
 	NETLIST_STAGE=$* FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/write_netlist.tcl > $(LOGS)/netlist_$*.log 2>&1 || { tail -20 $(LOGS)/netlist_$*.log; exit 1; }
 

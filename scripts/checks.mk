@@ -1,10 +1,11 @@
-# project checks beyond sign-off: four-state reset check, scan shift, network report
+# project checks beyond sign-off: four-state reset check, scan shift, network report, equivalence
 
 CELL_MODELS := build/cells/asap7_cells.v
-CHECK_STAGE ?= place_repair
+CHECK_STAGE ?= final
 XPROP_NETLIST ?= $(BUILD)/synth.v
+EQUIV_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
 
-.PHONY: xprop scan-sim networks flow-check ci
+.PHONY: xprop scan-sim networks flow-check equiv ci
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
@@ -42,6 +43,10 @@ networks: $(BUILD)/$(CHECK_STAGE).odb
 flow-check: $(BUILD)/$(CHECK_STAGE).odb
 	CHECK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/flow_checks.tcl > $(LOGS)/flow_check_$(CHECK_STAGE).log 2>&1 || { tail -20 $(LOGS)/flow_check_$(CHECK_STAGE).log; exit 1; }
 	python3 scripts/check_flow.py $(LOGS)/flow_check_$(CHECK_STAGE).log signoff/pending $(wildcard $(BUILD)/reports/route_metrics.txt)
+
+# the last netlist of the flow against the RTL
+equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
+	@$(EQUIV_CHECK) $< $(BUILD)/equiv
 
 # continuous integration, the README's test command
 ci:

@@ -30,10 +30,11 @@ The design's interface, registers and arithmetic are in `doc/interface.rst`, and
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, mutants) beside the flow at full size as far as it reaches, the flow's gate, the early constraint run, the floorplan and scan checks, the four-state reset check |
+| `make ci` | the test command: function checks (lock, design, bench, mutants) beside the flow at full size as far as it reaches, the flow's gate, the early constraint run, the floorplan and scan checks, the four-state reset check, and the proof that the last netlist equals the RTL |
 | `make synth`, `make place`, `make cts`, `make route` | the flow's stages; each stage reruns only when the content of its inputs changes |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC |
+| `make equiv`, `make xprop`, `make scan-sim`, `make networks`, `make check-floorplan`, `make flow-check` | the project's own checks on the stage that `CHECK_STAGE` names (default `final`) |
 
 Sign-off is the machine's `signoff` command (`signoff run signoff/nie.toml`); only SIGNOFF PASS is signed off. The tools
 that synthesize, place and route, simulate and prove equivalence, with their versions and the step each runs, are listed in

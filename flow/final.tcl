@@ -8,6 +8,12 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+# supplies
+# With every row filled, a rail cut off from the straps shows as cells that are cut off, so the stage stops on it.
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 write_db $build/final.odb
 write_def $build/final.def
 

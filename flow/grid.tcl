@@ -29,8 +29,10 @@ foreach blockage [$block getBlockages] {
 }
 
 # taps and end caps
+# Rows stop a row further from a memory above or below them than beside it. The core's M5 straps end short of a
+# memory's halo, so the outer rail of a row that ends just under the halo gets no via and is cut off from its supply.
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $memory_halo -halo_width_y $memory_halo
+  -halo_width_x $memory_halo -halo_width_y [expr {$memory_halo + $row_height}]
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -5,9 +5,10 @@ set threads 8
 set build $::env(FLOW_BUILD)
 
 # floorplan
-set die_width 194.832
-set die_height 121.77
+set die_width 197.694
+set die_height 123.66
 set core_margin 0.27
+set row_height 0.27
 set edge_strip 15.0
 set pair_channel 15.0
 set row_gap 1.08

@@ -120,3 +120,18 @@ image: $(BUILD)/place_repair.def
 check-floorplan: $(BUILD)/place_repair.def
 	tclsh scripts/check_floorplan.tcl $< flow/settings.tcl $(BUILD)/synth.v
 FORCE:
+
+# sign-off
+# Every stage is built as far as the stream and the views, then the whole sign-off run and the project's own checks
+# on the final layout run one after the other; each runs even when one before it fails, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) xprop XPROP_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) scan-sim CHECK_STAGE=final || status=1; \
+	$(MAKE) networks CHECK_STAGE=final || status=1; \
+	$(MAKE) flow-check CHECK_STAGE=final || status=1; \
+	exit $$status

@@ -350,5 +350,15 @@ IR-drop limit, with the memories drawing 1.5 mW (128x64) and 3 mW (64x256) each 
 Size
 ----
 
-The beam count sets the size: projection lanes are half the beams. The first synthesis sets BEAMS within 8 to 16 to come nearest
-78,000 cells; the count and the choice are recorded here and in the README.
+The beam count sets the size: projection lanes are half the beams. The first synthesis at BEAMS = 16 gave 39,977 cells
+(8,706 flip-flops, 13,897 um2 with the memories) against the requirement's estimate of about 78,000, so BEAMS stays at 16, its
+largest value, and the planned size is 40,000 cells rather than 78,000. The design is neither padded nor cut to reach the
+estimate. The estimate of the plan by unit (51,000) was also high, mostly in the projection lanes. After the lanes were
+pipelined for the slow corner the netlist has 39,465 cells and 10,075 flip-flops (sign-off's size figures).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fd3baea, the last change to rtl/ and models/. The outline is frozen with it at 197.694 x 123.660 um
+(1.6:1, long side east-west), which puts the netlist with scan flip-flops (6,976 um2 of cells and 8,168 um2 of memories) at
+61.95% of the core. Later RTL changes need a reason from a report, a review or a failing test.

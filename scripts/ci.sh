@@ -34,7 +34,7 @@ has_target() {
 }
 
 # function checks run beside the flow
-signoff run signoff/nie.toml --only lock,design,bench,mutants --out build/signoff/ci-function > build/ci/function.log 2>&1 &
+signoff run signoff/nie.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function > build/ci/function.log 2>&1 &
 function_job=$!
 
 # the flow at full size, as far as it goes

@@ -4,6 +4,7 @@ unless signoff/pending lists the item under its own key."""
 import pathlib
 import re
 import sys
+import tomllib
 
 log_path, pending_path = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
 extra = [pathlib.Path(name) for name in sys.argv[3:]]
@@ -35,6 +36,10 @@ setup = re.search(r"CHECK begin check_setup\n(.*?)CHECK end check_setup", text, 
 if not setup:
     sys.exit(f"{log_path}: no check_setup section")
 bound = set(re.findall(r"^BOUND (?:port|endpoint) (\S+)$", text, re.M))
+# an input that drives nothing is no endpoint, if sign-off's configuration allows it as an unread input
+config = tomllib.loads(pathlib.Path("signoff/nie.toml").read_text())
+allowed = {name for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry.get("names", [])}
+bound |= set(re.findall(r"^UNREAD port (\S+)$", text, re.M)) & allowed
 unconstrained = []
 for header, names in re.findall(r"^(Warning: .*)\n((?:  .*\n)*)", setup[1], re.M):
     left = [name.strip() for name in names.splitlines() if name.strip() not in bound]

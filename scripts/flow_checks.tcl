@@ -26,6 +26,14 @@ foreach {match port} [regexp -all -inline {set_max_delay[^\n]*-from \[get_ports 
   }
 }
 
+# input ports that drive nothing, which the timer lists as unconstrained endpoints
+foreach port [get_ports -quiet * -filter "direction == input"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    puts "UNREAD port [get_full_name $port]"
+  }
+}
+
 # placement and macros
 set illegal [catch {check_placement -verbose} message]
 puts "METRIC placement_illegal $illegal"

@@ -50,6 +50,7 @@ proc leaf_loads {pin} {
   return $loads
 }
 
+file delete $build/reports/networks_${stage}_paths.txt
 set report [open $build/reports/networks_$stage.txt w]
 puts $report "stage $stage, slow corner, $source"
 foreach {group pattern} {stall *stall_q* broadcast *bcast_*} {

@@ -24,12 +24,12 @@ set tap_distance 25
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
-set m5_memory_pitch 2.88
+set m5_pitch 2.7
+set m5_memory_pitch 1.44
 set m8_width 1.6
-set m8_pitch 10.8
+set m8_pitch 5.4
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set strap_via_rows 4
 
 # placement

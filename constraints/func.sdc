@@ -52,11 +52,19 @@ set_input_delay {*}$core -min 0 [get_ports {pt_in_valid pt_in_data[*]}]
 set_output_delay {*}$core -max 373 [get_ports {pt_out_valid pt_out_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {pt_out_valid pt_out_data[*]}]
 
-# scan ports, idle in this mode
-set_input_delay {*}$core -max 270 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 340 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan ports, idle in this mode, each on the clock of its chain
+set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                              scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 270 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 340 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$cfg -max 270 [get_ports {scan_in[16]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$cfg -max 340 [get_ports {scan_out[16]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[16]}]
 
 # register port
 set register_in [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]

@@ -1,15 +1,16 @@
 Alder-NIE layout
 ================
 
-The block is laid out flat, from the synthesized netlist to a placed and repaired design, by one script for each stage of
-the flow. The scripts use OpenROAD's commands and odb calls and read their settings from ``flow/settings.tcl``. The tools that
-run them are listed under Steps in the Tools document.
+The block is laid out flat, from the synthesized netlist to a routed, extracted and streamed layout and its hand-off views,
+by one script for each stage of the flow. The scripts use OpenROAD's commands and odb calls and read their settings from
+``flow/settings.tcl``; the stream is written by KLayout. The tools that run them are listed under Steps in the Tools document.
 
 Outline
 -------
 
-The outline is sized once, from the first synthesized netlist at BEAMS = 16, and then fixed in the settings. Every flip-flop
-is counted as the scan flip-flop that replaces it, and the area is divided by the starting utilization of 62%:
+The outline is sized from the synthesized netlist at BEAMS = 16 and fixed in the settings. It is sized again only when the
+starting utilization leaves 62% by more than a point. Every flip-flop is counted as the scan flip-flop that replaces it, and
+the area is divided by the starting utilization of 62%:
 
 .. list-table::
    :header-rows: 1
@@ -17,17 +18,18 @@ is counted as the scan flip-flop that replaces it, and the area is divided by th
    * - item
      - value
    * - synthesized cells, without memories
-     - 39,957
+     - 39,465 (10,075 flip-flops)
    * - their area with scan flip-flops
-     - 6,543.1 um2
+     - 6,975.9 um2
    * - memories (18 x 8.36 x 33.6 and 2 x 33.25 x 46.8 um)
      - 8,168.3 um2
    * - outline at 62%, 1.6:1, on whole sites and rows
-     - 194.832 x 121.770 um (3,608 sites, 451 rows)
+     - 197.694 x 123.660 um (3,661 sites, 458 rows)
    * - starting utilization
-     - 62.01%
+     - 61.95%
 
-``make outline`` repeats the computation. The core fills the outline but for one row at the south and north edges, which
+The first netlist (39,957 cells, 8,706 flip-flops) gave 194.832 x 121.770 um. The netlist with the pipelined projection lane
+put 63.8% on that outline, so it was sized again. ``make outline`` repeats the computation. The core fills the outline but for one row at the south and north edges, which
 keeps the outer supply rails inside the outline, so the channels and strips between the memories count as core. The count of synthesized cells lies well under the requirement's estimate of 78,000, so BEAMS stays at 16.
 
 Memories
@@ -64,7 +66,7 @@ memory whose pins face the centre strip, where lane 1's fifth memory faces it ba
      - 15 um
      - at least 14 um wherever cells sit, so that every row piece keeps a tap
    * - centre strip
-     - 21.2 um
+     - 24.1 um
      - what is left of the width; it holds the readout and the register port beside their pins
    * - gap between the two covariance rows
      - 1.1 um, blocked
@@ -73,7 +75,12 @@ memory whose pins face the centre strip, where lane 1's fifth memory faces it ba
      - 1 um
      - rows are cut this far from each memory
 
-The weight memories end 6.4 um above the upper covariance row. Where the two overlap, the strip between them is blocked,
+The pins of a register file are 24 nm squares on M4 at a pitch of 144 nm, and they end 24 nm from the ends of the
+memory's own M4 supply bars. A via dropped from M5 onto a pin, or just inside the edge, leaves an M4 pad that reaches a bar,
+and the router cannot mend that. M5 is therefore closed by a routing obstruction over a strip along each pin edge, 0.1 um
+inside the memory and 0.05 um outside it, so every pin is entered along M4 from the channel.
+
+The weight memories end 8.0 um above the upper covariance row. Where the two overlap, the strip between them is blocked,
 since no cell may sit in a channel under 14 um. Rows that cross a blocked strip are cut at its sides before the taps are
 placed, so that every piece of row has a tap at each end.
 
@@ -89,13 +96,18 @@ has its own span in bit order, lowest bit first (west to east, or south to north
    * - edge
      - spans, west to east or south to north
    * - north
-     - sample port, then the weight port over the weight channel, then ``core_clk`` and ``core_rst_n``
+     - sample port, weight port, then ``core_clk`` and ``core_rst_n``, all over the weight channel
    * - south
-     - readout request and data west of the centre line, then the register port with ``cfg_clk`` and ``cfg_rst_n``, then scan
+     - readout request and data, then the register port with ``cfg_clk`` and ``cfg_rst_n``, then scan, all over the centre
+       strip between the lanes' memories
    * - west
      - ``pt_in_valid`` and ``pt_in_data`` over 90% of the edge height
    * - east
      - ``pt_out_valid`` and ``pt_out_data`` at the same heights as their west bits
+
+The north and south pins stand only in the gaps between memories, each span as wide as its share of the gap's pins. A wire
+from a pin under a memory could only leave it on M6, and the tracks over the memories are needed by the pass-through bus and
+the update lanes.
 
 The two pass-through register stages are fenced into columns 6 um wide along the west and east edges (exclusive regions
 ``pass_in`` and ``pass_out``), so that each bit crosses the die once, between the stages, on M4 or M6 at its own height.
@@ -114,52 +126,58 @@ Power grid
      - 0.018 um, 0.54 um
    * - M5
      - straps over the core
-     - 0.12 um, 5.4 um
+     - 0.12 um, 2.7 um
    * - M5
      - straps over each memory, to its M4 supply bars
-     - 0.12 um, 2.88 um
+     - 0.12 um, 1.44 um
    * - M8
      - horizontal straps
-     - 1.6 um, 10.8 um
+     - 1.6 um, 5.4 um
    * - M9
      - vertical straps, the block's supply pins
-     - 1.6 um, 21.6 um
+     - 1.6 um, 10.8 um
 
-M3, M4, M6 and M7 carry no straps. Over the 8.36 um register files the 2.88 um pitch gives at least two VDD and VSS pairs.
-
-The pitches follow from the limit of 2% static drop on each rail, 14 mV of 0.7 V. The estimate takes 100 mW for the block,
-33 mW of it in the memories, which is 143 mA, or 6 uA per um2 of outline, and 6.2 uA per um2 over the logic. With the
-kit's resistances (M1 and M2 rails 70 and 46 ohm per um, together 28; M5 at 0.12 um about 3.9 ohm per um; M8 and M9 at
-1.6 um about 0.25 ohm per um), a strap fed from both ends drops i r L^2 / 8 over its length L:
+M3, M4, M6 and M7 carry no straps. The pitches follow from the limit of 2% static drop on each rail, 14 mV of 0.7 V, at the
+power that sign-off measures with the workload: 235 mW at the typical corner, 186 mW of it in the memories. The memories'
+Liberty charges their clock pins on every edge, so each register file draws about 8 mW from its view and 1.5 mW more from
+the specification's estimate, 13.6 mA on each rail over 8.36 x 33.6 um, eight times the density of the logic. The drop is
+therefore set over the memories, where the current climbs from the M9 straps along M8 and down stacks of vias to the M5
+straps over the memory. With the kit's resistances (V5 11.8 ohm a cut, V6 and V7 8.2; M5 at 0.12 um 3.9 ohm per um; M8 and M9
+at 1.6 um 0.25 ohm per um):
 
 .. list-table::
    :header-rows: 1
 
    * - segment
-     - current per um
-     - length
-     - drop
-   * - M1 and M2 rail between M5 straps
-     - 3.3 uA
-     - 5.4 um
-     - 0.3 mV
-   * - M5 strap between M8 straps
-     - 33 uA
-     - 10.8 um
-     - 1.9 mV
-   * - M8 strap between M9 straps
-     - 65 uA
-     - 21.6 um
-     - 0.9 mV
-   * - stacked vias M5 to M8, 0.35 mA each
-     -
-     -
-     - 0.5 mV
+     - first grid (M5 2.88 um over memories, M8 10.8 um, M9 21.6 um)
+     - present grid
+   * - current in each M5 to M8 stack over a register file
+     - 2.3 mA
+     - 0.3 mA
+   * - drop in that stack, four cuts a layer, 7 ohm
+     - 16 mV
+     - 2.2 mV
+   * - M8 from the nearest M9 strap
+     - about 10 mV
+     - under 2 mV
+   * - sign-off's drop (VDD, VSS)
+     - 4.08%, 3.07%
+     - 0.87%, 0.86%
 
-The sum is about 3.6 mV, or 0.5%, so twice the power estimate still meets the limit. The M9 straps are the supply pins and
-are taken as fed along their length. Sign-off measures the drop. The vias from M5 to M8 are drawn with a cut pitch of
-0.34 by 0.08 um and those from M8 to M9 with 0.114 um, because the default arrays break the deck's cut spacing. M8 and M9 have
-no resistance in the platform's RC file, so any drop analysis in the flow must first give them one with set_layer_rc.
+Each stack of vias from M5 to M8 holds four cuts rather than a column under the whole M8 strap: a full column leaves M6 pads
+1.6 um tall that close every M6 track under the strap, over the memories too, where M6 is the only horizontal layer. The
+denser grid wins back by the number of stacks what the short stacks lose. The core's M5 straps stand at 2.7 um because
+a row that ends at a memory's halo, where the core's straps stop, hangs on its thin rails up to the next strap, and the
+memories' clock buffers sit at those row ends.
+
+The M9 straps are the supply pins, and sign-off feeds each rail over them along their length, so the drop above is the
+block's own share, and the level above adds its own. The vias from M5 to M8 are drawn with a cut pitch of 0.34 by 0.08 um and
+those from M8 to M9 with 0.114 um, because the default arrays break the deck's cut spacing. M8 and M9 have no resistance in
+the platform's RC file, so any drop analysis in the flow must first give them one with set_layer_rc.
+
+Rows stop one row further from a memory above or below them (1.27 um) than beside it (1 um). The core's M5 straps end short of
+a memory's halo, so the outer rail of a row that ends just under the halo gets no via. The final stage checks both supplies
+with check_power_grid and stops on any pin cut off from them.
 
 Scan
 ----
@@ -186,28 +204,102 @@ The layout reads ``constraints/func.sdc`` and then frees ``scan_en`` from its ca
 core_clk speed and get their hold repair; sign-off holds ``scan_en`` by each mode's case analysis. The freed enable itself is
 bounded at 1 ns, since shifting runs at 10 ns. Both corners are loaded:
 the slow (SS) Liberty for setup and the fast (FF) for hold, with the memories' typical view in both. Before the clock tree the
-clocks are ideal.
+clocks are ideal, and from the tree on every stage sets ``clock_tree_built`` before it reads the constraints, so that port
+budgets count from the registers' mean arrival.
 
 Clock tree
 ----------
 
 The register tree of core_clk is built with LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``, a ``BUFx12`` at the root), with
-clock wires priced on M5. The memories' clock pins are taken off the clock before the tree is built and hung on a branch of
+clock wires priced on M5. The memories' clock pins are taken off the clock before the tree is built and hung on a trunk of
 their own after it:
 
-- each group of memories (lane 0's nine, lane 1's nine, the two weight sets) has a ``BUFx12`` at the centre of its clock pins,
-  and each memory a ``BUFx8`` beside its pins;
-- the group's buffer is fed from the clock port or from a net of the ungated tree, whichever brings the group's mean clock
-  arrival nearest 70 ps before the registers' mean arrival (the memories' 50 ps of input hold, the 8 ps of hold uncertainty
-  and the derates); the choice is measured and made again over four rounds, and the best one kept.
+- a ``BUFx12`` beside the clock port drives the trunk, so the memories load the port with one buffer input and never the
+  register tree;
+- each group of memories (lane 0's nine, lane 1's nine, the two weight sets) has a feed buffer at the centre of its clock
+  pins, and each memory a ``BUFx16f`` beside its pins, because a register file's two clock pins load 50 fF;
+- ``BUFx4`` delay stages are put in front of a group's feed for as long as each brings the group's mean arrival nearer to 70 ps
+  before the registers' mean arrival (the memories' 50 ps of input hold, the 8 ps of hold uncertainty and the derates), and
+  the feed is then sized, from ``BUFx16f`` down to ``BUFx4f``, to come nearest.
 
-The feeds load the root of the tree and move the registers' mean arrival too, so each round measures both again. On the
-first full netlist the memories' clock pins arrive 86 to 93 ps before the registers' mean of 284 ps at the slow corner, a
-little more than the 70 ps aimed at, because the trunk of a lane's branch alone takes about 180 ps from the port.
+The lanes' trunks take about 200 ps from the port and need no delay stage; the weight sets, near the port, get two. The
+groups are measured at the slow corner on placement wires, and the lead moves little once the trunks are routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires
+     - registers' mean arrival (SS)
+     - memory clock pins before it (SS)
+     - the same at FF
+   * - placement estimate, after the tree
+     - 251.8 ps
+     - 66.4 to 79.6 ps
+     -
+   * - routed and extracted
+     - 245.4 ps
+     - 65.9 to 77.4 ps
+     - 31.3 to 45.8 ps
 
 The early branch meets the memories' input hold by skew rather than by delay cells, and gives their read paths the same
 time. After the tree the constraints are read again, so that port budgets count from the registers' mean clock arrival,
 and setup and hold are repaired on placement wires.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing needs no layer adjustment and ends without overflow. Setup,
+hold (with 5 ps in hand) and the electrical limits are then repaired on the global-route wires, and the routes follow the
+repair incrementally. The stage stops before it writes its database if any gcell edge is left short of tracks, and the
+congestion report is then in ``build/nie/reports/route_congestion.rpt``.
+
+Detailed routing repairs antennas as it goes (the kit has no antenna rules, so none are found) and ends without markers.
+Three floorplan causes of markers were removed on the way there, each described above: vias onto the register files' pins,
+M6 pads under the M8 straps, and pins under memories.
+
+The routed repair (``flow/eco.tcl``) extracts the routed wires and, where setup misses by less than 5 ps or hold by less than
+3 ps, repairs those endpoints, places the new cells among the routed ones, routes the touched nets again and extracts once
+more, for at most two rounds. On the present layout no endpoint misses and the stage passes the database on unchanged.
+
+Fillers of each threshold close every row, ``check_power_grid`` checks both supplies, and ``final.odb`` and ``final.def`` are
+written. The figures for the flow's gate (overflow, router markers, antennas) go to ``build/nie/reports/route_metrics.txt``.
+Parasitics are extracted with the platform's rules. The kit has one set of rules, so ``final.slow.spef`` and
+``final.fast.spef`` hold the same extraction and the corners differ in their Liberty alone.
+
+Stream and views
+----------------
+
+``flow/stream.py`` reads the final DEF into KLayout with the platform's layer map (pins on datatype 251, labels on 2), takes
+each cell whole from the kit's GDS and places it as an instance, and writes ``final.gds``. The kit has no layout for the
+memories, so their cells stay empty and the checks treat them as black boxes with their LEF pins.
+
+``make views`` writes the hand-off views into ``build/nie/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - source
+   * - layout
+     - ``nie_top.gds``
+     - the stream
+   * - abstract
+     - ``nie_top.lef``
+     - write_abstract_lef on the final database
+   * - netlist
+     - ``nie_top.v``
+     - the final database, without taps and fillers
+   * - parasitics
+     - ``nie_top_slow.spef``, ``nie_top_fast.spef``
+     - the extraction
+   * - constraints
+     - ``nie_top_func.sdc``, ``nie_top_shift.sdc``
+     - each mode's constraints as read on the final layout, with the reference pins of the port budgets resolved
+   * - timing models
+     - ``nie_top_slow.lib``, ``nie_top_fast.lib``
+     - write_timing_model, each in a session with its corner alone, from a copy of the functional constraints without
+       ``set_driving_cell``, which would otherwise count the port's driver into every arc
 
 Stages
 ------
@@ -245,10 +337,35 @@ Stages
    * - clock tree with the memories' early branch, setup and hold repair
      - ``flow/cts.tcl``
      - ``cts.odb``
+   * - global route, repair on global-route wires
+     - ``flow/route_global.tcl``
+     - ``route_global.odb``
+   * - detailed route with antenna repair
+     - ``flow/route_detail.tcl``
+     - ``route_detail.odb``
+   * - routed repair on extracted wires
+     - ``flow/eco.tcl``
+     - ``eco.odb``
+   * - fillers, supply check, figures for the flow's gate
+     - ``flow/final.tcl``
+     - ``final.odb``, ``final.def``
+   * - extraction
+     - ``flow/extract.tcl``
+     - ``final.slow.spef``, ``final.fast.spef``
+   * - stream
+     - ``flow/stream.py``
+     - ``final.gds``
+   * - hand-off views
+     - ``flow/views.tcl``
+     - ``handoff/``
 
 Each stage writes a database of the layout tool and a DEF in ``build/nie``. A stage runs again only when the content of one
-of its inputs changes (``build/nie/stamps``). ``make place`` runs the stages up to the placed design and ``make cts`` the
-tree. ``make image`` draws ``doc/layout.png`` from the placed DEF, and ``make check-floorplan`` runs
+of its inputs changes (``build/nie/stamps``). ``make place`` runs the stages up to the placed design, ``make cts`` the
+tree, ``make route`` the routed, filled and extracted layout, ``make gds`` the stream and ``make views`` the hand-off views.
+The final netlist ``build/nie/final.v`` comes from ``make build/nie/final.v``. From a clean build the flow reaches the views
+in about six minutes on 8 threads (Stage times, in First routed layouts). ``make signoff`` builds
+the views, then runs the whole sign-off and the project's own checks on the final layout (floorplan, four-state reset,
+scan shift, network report and the flow's gate), and fails if any of them fails. ``make image`` draws ``doc/layout.png`` from the placed DEF, and ``make check-floorplan`` runs
 ``scripts/check_floorplan.tcl`` on it.
 
 Floorplan check

@@ -7,3 +7,14 @@ placed_4,2026-12-21,1f216e0,place_repair,7.9,0.0,-5.3,0,,15358,,rows cut at bloc
 placed_5,2026-12-21,603fd9b,place_repair,20.1,0.0,-5.0,0,,15380,51477,second repair on global-route wires with 10 ps margin; figures on global-route wires; SLVT 9.0%
 placed_6,2026-12-21,8c9af0c,place_repair,34.5,0.0,-2.9,0,,15313,50687,freed scan_en bounded at 1 ns in the layout; global-route wires; SLVT 7.9%
 cts_1,2026-12-21,8c9af0c,cts,22.2,0.0,5.7,,,15534,52650,memory clock pins 86 to 93 ps before the register mean of 284 ps; 1607 hold buffers; placement wires; propagated clocks
+route_1,2026-12-21,abb0ad9,route_detail,28.0,0.0,7.8,0,2664,15640,,memory clock trunk; markers at register-file pin edges; slack on global-route wires
+route_2,2026-12-21,abb0ad9,route_detail,29.7,0.0,7.3,0,304,15637,,trial: memories midway between M5 tracks; M6 shorts over memories
+route_3,2026-12-21,abb0ad9,route_detail,18.1,0.0,7.2,519,0,15646,,trial: pins in the gaps with M6 capacity 0.2; overflow against the reduced capacity
+route_4,2026-12-21,abb0ad9,route_detail,18.6,0.0,7.9,0,227,15656,,trial: pins in the gaps without adjustment; M6 shorts over memories
+route_5,2026-12-21,abb0ad9,route_detail,20.4,0.0,7.6,0,77,15750,,trial: four-cut M5 to M8 strap vias; markers at one pin edge
+route_6,2026-12-21,695857c,route_detail,26.9,0.0,6.8,0,0,15606,,M5 closed along the register files' pin edges; memories in their places
+routed_1,2026-12-21,695857c,final,17.2,0.0,7.4,0,0,16125,,pipelined netlist (39485 cells); extracted; sign-off timing: setup 23.2 ps; shift hold -10.1 ps at scan_in[16]
+signoff_1,2026-12-21,d9500ca,signoff,37.1,0.0,6.7,0,0,,,FAIL: net named as its buffer stopped every netlist check; VSS rail under the weight memories cut off
+signoff_2,2026-12-21,76db548,signoff,30.7,0.0,5.3,0,0,16173,49092,FAIL: IR 4.08% at a lane 0 register file; 716 register-port crossings unlisted; outline 197.694 x 123.660 um
+ir_1,2026-12-21,76db548,final,26.0,0.0,7.4,0,0,,,trial: M9 10.8 um, M8 5.4 um, memory M5 1.44 um; IR 2.02% at a row end beside a memory
+signoff_3,2026-12-21,0eb8f19,signoff,52.4,0.0,6.3,0,0,16105,48577,SIGNOFF PASS; core M5 2.7 um; IR 0.87%; power 234.8 mW at TT

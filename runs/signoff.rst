@@ -1,0 +1,107 @@
+Sign-off of the routed block
+============================
+
+The routed layout of the frozen RTL (fd3baea, 39,465 cells, 10,075 flip-flops) on the 197.694 x 123.660 um outline passed
+the whole sign-off run, in both modes at the slow, typical and fast corners, after three whole runs and two runs of the drop
+alone. Figures that cross the memories rest on their typical-only views and are estimates, and so are power and drop, which
+take the memories' power from their Liberty and the specification's 1.5 and 3 mW.
+
+First whole run
+---------------
+
+signoff_1 ran on the first routed layout of the pipelined netlist, still on the old outline:
+
+::
+
+    ERROR rtl  ... final.v:205830: ERROR: Cannot add cell `\memory_clock_lane0' because a signal with the same name was already created
+    FAIL  grid   fail connected/VSS: 223 pins and shapes are cut off: PHY_EDGE_ROW_271_east_west_Left_543/VSS ...
+    FAIL  lvs    fail opens: 1 of 53297 nets open: VSS (FILLER_271_2313/VSS on M1 at 124.956 73.710 um does not reach port VSS)
+    FAIL  parasitics  fail SS: 26 of 52864 loaded nets have no or partial parasitics: memory_clock_lane0, memory_clock_lane1 ...
+
+The memory clock buffers' output nets bore the buffers' own names, so the final netlist could not be read, which stopped
+rtl, structure, crossings, equiv, gatesim, power and ir, and left those nets without parasitics. The nets now end in
+``_out``. The last row under each weight memory ended 26 nm short of its halo, where the M5 straps stop, so its VSS rail had
+no via; rows now stop a row further from a memory above or below them, and the final stage checks both supplies. Slack,
+routing, DRC, clocks and the constraint checks passed. The utilization of the pipelined netlist, 63.8%, also moved the
+outline to 197.694 x 123.660 um.
+
+Second whole run
+----------------
+
+signoff_2 ran on the new outline:
+
+::
+
+    FAIL  crossings  fail unlisted/func: 716 crossings with no [[crossing]] entry: u_cfg_rst_sync.sync_q (cfg_clk) to
+          scan_out[16] (core_clk), u_regs.ack_level_q (core_clk) to u_regs.u_ack_sync.meta_q (cfg_clk) ...
+    FAIL  ir     fail drop/VDD: 4.0831 % (at most 2), 28.6 mV at u_upd0.g_ram[1].u_ram.u_macro (42.54, 17.232)
+                 fail drop/VSS: 3.07 % (at most 2), 21.5 mV at u_upd0.g_ram[1].u_ram.u_macro (42.54, 16.848)
+
+The register port's crossings had no entries, since no earlier run had read a final netlist. Its request and acknowledge
+levels are now listed as synchronizers and its held address, write flag, write data and read data as qualified crossings,
+as the specification describes them. The cfg_clk chain's scan ports stood on core_clk in the functional constraints and now
+stand on cfg_clk. The exceptions check of this run also failed, because the functional constraints were edited while it ran
+and its line numbers no longer matched; it passed on the next run.
+
+The drop was set by power. The workload puts the block at 235 mW, 186 mW of it in the memories, whose Liberty charges their
+clock pins on every edge: a register file draws about 9.5 mW where the grid had been sized for 1.5 mW. Each stack of vias from
+M5 to M8 over a register file carried 2.3 mA through 7 ohm, and the M8 straps ran up to 14 um to the nearest M9 strap. The M9,
+M8 and memory M5 pitches were halved (10.8, 5.4 and 1.44 um):
+
+::
+
+    fail drop/VDD: 2.0197 % (at most 2), 14.1 mV at g_proj[4].u_proj.acc0_q_q[15]$_DFFE_PP_ (25.191, 66.96)
+
+The worst point had moved to the end of a row beside a register file's halo, where the core's straps stop and the rail runs
+5.4 um to the next one, with the memory's clock buffer at its end. The core's M5 pitch was halved too (2.7 um), which met the
+limit on both rails.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - signoff_1
+     - signoff_2
+     - signoff_3
+   * - verdict
+     - FAIL (11 checks)
+     - FAIL (crossings, ir, exceptions)
+     - PASS
+   * - setup, func SS / TT / FF (ps)
+     - 37.1 / not read / not read
+     - 30.7 / not read / not read
+     - 52.4 / 148.8 / 184.2
+   * - hold, func SS / TT / FF (ps)
+     - 6.7 at worst
+     - 5.3 at worst
+     - 16.6 / 11.7 / 6.3
+   * - hold, shift SS / TT / FF (ps)
+     - 
+     - 
+     - 16.6 / 11.7 / 6.3
+   * - port skew, core_clk (ps, at most 33.9)
+     - passed
+     - passed
+     - 7.4 / 7.4 / 7.6
+   * - clock slew at TT (ps, at most 60)
+     - passed
+     - passed
+     - 36.4
+   * - router and deck markers
+     - 0
+     - 0
+     - 0 (37,711 in the rules that stock blocks break)
+   * - IR drop VDD / VSS
+     - not run
+     - 4.08% / 3.07%
+     - 0.87% / 0.86%
+   * - power at TT
+     - not run
+     - 235.5 mW
+     - 234.8 mW
+
+Setup in the shift mode has 6.7 ns to spare at every corner. The whole run takes 32 to 35 minutes. The run of signoff_3 was
+made with ``--record``, so ``runs/signoff.csv`` holds its figures and the record check compares later runs against them.

@@ -118,8 +118,8 @@ no via. Rows now stop a row further from a memory above or below them, and the f
 ``check_power_grid`` finds cut off. The memory clock buffers' output nets had the buffers' own names, which no Verilog
 netlist allows, so every check that read the final netlist stopped and the memory clock nets had no parasitics; the nets now
 end in ``_out``. An earlier timing run had found hold at ``scan_in[16]`` short by 10 ps in the shift mode, because the
-functional constraints time that port on core_clk, where its path to the cfg_clk chain is a crossing without hold; the
-layout now times it on cfg_clk and repairs it.
+functional constraints timed that port on core_clk, where its path to the cfg_clk chain is a crossing without hold. Both
+scan ports of the cfg_clk chain now stand on cfg_clk in the functional constraints, so the layout repairs that hold.
 
 Stage times
 -----------

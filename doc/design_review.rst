@@ -21,7 +21,7 @@ none, and the testbench run (``+test=NAME``) or layout run that covers it.
      - serious
      - The stall stops only the entry sequencer and later stages drain. The lane's read-data register captures in every cycle
        after its own read. The readout has its own capture register. The lane's clock gate closes only when it is empty.
-     - ``stalls`` (readouts landing mid-tone in both lanes), ``burst`` (readout just after its tone ends)
+     - ``random`` (readouts landing mid-tone in both lanes), ``burst`` (readout just after its tone ends)
    * - DR-02
      - Input starvation froze the projection with the burst's last sample short of the accumulator, so the estimate and a
        readout of that subband waited for the next burst, about 52,700 cycles later.
@@ -40,7 +40,7 @@ none, and the testbench run (``+test=NAME``) or layout run that covers it.
        first beat was taken while a loaded set waited.
      - serious
      - Each valid/ready input takes at most one transfer every two cycles, and a weight set loads in 256 cycles.
-     - protocol checks in every run, ``stalls`` (requests held high), ``weights`` (back-to-back loads)
+     - protocol checks in every run, ``random`` (requests held high), ``weights`` (back-to-back loads)
    * - DR-05
      - A toggle handshake on the register port broke under a reset of one side, with a lost access after a core reset and a
        phantom access after a cfg reset.
@@ -63,7 +63,7 @@ none, and the testbench run (``+test=NAME``) or layout run that covers it.
      - A register write landed between the two lanes' halves of one tone, which was then updated with two values of k.
      - minor
      - s, k, p and t are taken with the tone's first sample and travel with it. A written p of 0 is stored as 1.
-     - ``regwrite``
+     - ``config``
    * - DR-09
      - A core reset cleared the pass-through and dropped the neighbours' samples in flight.
      - minor

@@ -111,9 +111,9 @@ $(HANDOFF)/$(TOP)_%.spef: $(BUILD)/final.%.spef
 outline: $(BUILD)/synth.v
 	FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/outline.tcl
 
-# layout picture of the placed design
+# layout picture of the finished design
 # The picture is cut to 16 colours, which leaves it unchanged to the eye at a sixth of the size.
-image: $(BUILD)/place_repair.def
+image: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/layout.png openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
 	convert $(BUILD)/layout.png -colors 16 PNG8:doc/layout.png
 

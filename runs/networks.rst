@@ -35,3 +35,11 @@ loads that a register's output reaches through buffers and inverters.
 
 The largest broadcast fanout is the group valid of one half of the lanes, which reaches the valid and enable registers and the
 clock-gate enables of four lanes through a buffer tree. No broadcast net drives more than four lanes.
+
+Pass-through bus over the memories
+----------------------------------
+
+``make bus-tracks`` (``scripts/bus_over_memories.py``) traces every net from a first-stage pass-through register through its
+repeaters to the second stage, and counts the distinct bus nets with an M6 wire over each memory against the memory's M6
+tracks (pitch 0.064 um). On the same layout the bus takes 24% to 30% of the tracks over each covariance memory and 20% over each
+weight memory, against the limit of half. The script was seen to fail with the limit set to 25%.

@@ -51,3 +51,8 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
 # continuous integration, the README's test command
 ci:
 	bash scripts/ci.sh
+
+# at most half of the M6 tracks over any memory may carry the pass-through bus
+bus-tracks: $(BUILD)/final.def
+	python3 scripts/bus_over_memories.py $< 50 > $(BUILD)/reports/bus_over_memories.txt || { cat $(BUILD)/reports/bus_over_memories.txt; exit 1; }
+	@tail -1 $(BUILD)/reports/bus_over_memories.txt

@@ -63,6 +63,7 @@ if [ -n "$check_stage" ]; then
 fi
 if [ "$stage" = route ]; then
   run xprop make xprop XPROP_NETLIST=build/nie/final.v
+  run bus-tracks make bus-tracks
   if has_target equiv; then
     run equivalence make equiv
   fi

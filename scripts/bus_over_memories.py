@@ -1,0 +1,52 @@
+"""Share of the M6 tracks over each memory that the pass-through bus takes in a routed DEF; fails above the limit."""
+import re
+import sys
+
+def_path = sys.argv[1]
+limit = float(sys.argv[2]) if len(sys.argv) > 2 else 50.0
+d=open(def_path).read()
+units=int(re.search(r"UNITS DISTANCE MICRONS (\d+)",d)[1])
+sizes={'fakeregfile_128x64':(8.36,33.6),'fakeram7_64x256':(33.25,46.8)}
+macros=[]
+for m in re.finditer(r"^\s*- (\S+) (fakeregfile_128x64|fakeram7_64x256) .*?\( (-?\d+) (-?\d+) \) (\w+)",d,re.M):
+    name,master,x,y,o=m.groups(); w,h=sizes[master]
+    if o in ('E','W','FE','FW'): w,h=h,w
+    x=int(x)/units; y=int(y)/units
+    macros.append((name,x,y,x+w,y+h))
+nets=d[d.index("\nNETS "):d.index("END NETS")]
+blocks={}
+pins={}
+for block in re.split(r"\n\s*- ",nets)[1:]:
+    name=block.split()[0]
+    blocks[name]=block
+    conn=re.findall(r"\( (\S+) (\S+) \)",block.split("+ ROUTED")[0])
+    for inst,pin in conn:
+        pins.setdefault(inst,{})[pin]=name
+# bus nets: from each west stage output through repeaters to the east stage input
+bus=set()
+frontier=[n for inst,p in pins.items() if inst.replace("\\","").startswith("u_pass.west_") for pin,n in p.items() if pin=="QN"]
+while frontier:
+    n=frontier.pop()
+    if n in bus: continue
+    bus.add(n)
+    for inst,pin in re.findall(r"\( (\S+) (\S+) \)",blocks[n].split("+ ROUTED")[0]):
+        if pin=="A" and "Y" in pins.get(inst,{}):
+            frontier.append(pins[inst]["Y"])
+print("bus nets", len(bus))
+busm={m[0]:set() for m in macros}
+for n in bus:
+    for seg in re.finditer(r"(?:ROUTED|NEW) M6 (?:\S+ )*?\( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\S+) (\S+)(?: -?\d+)? \)",blocks[n]):
+        x1,y1,x2,y2=seg.groups(); x1=int(x1)/units; y1=int(y1)/units
+        x2=x1 if x2=='*' else int(x2)/units; y2=y1 if y2=='*' else int(y2)/units
+        for mn,mx0,my0,mx1,my1 in macros:
+            if min(x1,x2)<mx1 and max(x1,x2)>mx0 and my0<y1<my1:
+                busm[mn].add(n)
+worst=0
+for mn,mx0,my0,mx1,my1 in macros:
+    tracks=int((my1-my0)/0.064)
+    share=100*len(busm[mn])/tracks; worst=max(worst,share)
+    print(f"{mn.replace(chr(92),''):32s} M6 tracks {tracks:4d}  bus nets over it {len(busm[mn]):4d} ({share:.0f}%)")
+if not macros or not bus:
+    sys.exit("no memory or no pass-through net found in the DEF")
+print(f"largest share of one memory's M6 tracks taken by the pass-through bus: {worst:.0f}% (at most {limit:.0f}%)")
+sys.exit(1 if worst > limit else 0)

@@ -74,7 +74,8 @@ none, and the testbench run (``+test=NAME``) or layout run that covers it.
        one memory.
      - serious
      - Covariance memories in the south half as facing pairs. Over memories the bus uses only M6, at most half of its tracks.
-     - first trial placement and global route (runs/)
+     - placement and routing runs (runs/): overflow 0 at global route, and ``make bus-tracks`` on the routed layout (at most
+       30% of a memory's M6 tracks)
    * - DR-11
      - The outline was sized from 78,000 cells while the plan expected 51,000, and channels were not budgeted.
      - serious

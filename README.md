@@ -8,20 +8,37 @@ exponential forgetting, which the IRC weight solver reads out one subband at a t
 
 ![layout](doc/layout.png)
 
-**Status: not signed off.** The figures below name the run that made them; `signoff/pending` lists every open item.
+**Status: signed off.** The whole sign-off run (`signoff run signoff/nie.toml --record`, runs/signoff.rst) of the layout
+built from commit 0eb8f19, with the RTL frozen at fd3baea, ended in SIGNOFF PASS, and the project's own checks pass on that
+layout. `make signoff` has not yet been run as one command: its parts (a clean build from a fresh clone, the whole sign-off
+run, the own checks) were run one after the other. The figures below come from that run unless the row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk period at SS, 0.63 V, 100 C | 678 ps | see runs/ | |
-| setup / hold uncertainty | 20 / 8 ps | in the constraints | `signoff --early` |
-| hold at SS and FF | met | see runs/ | |
-| throughput (FIGURE tone_cycles) | at most 128 | 103.98 | bench `+test=workload` |
-| readout latency, request to first entry | at most 6 cycles | 5 to 6 | bench `+test=burst` |
-| synthesized cells (BEAMS = 16) | about 78,000 (estimate) | 39,977 | synth_1 |
-| starting utilization | 62% | 62.01% | placed_6 |
-| outline | 1.6:1, long side east-west | 194.832 x 121.770 um | placed_6 |
-| SLVT share | at most 32% | 6.8% | cts_1 |
-| static IR drop per rail | 2% | not yet run | |
+| setup slack, core_clk at 678 ps, func, SS / TT / FF | at least 0 | 52.4 / 148.8 / 184.2 ps | sign-off |
+| hold slack, func, SS / TT / FF | at least 0 | 16.6 / 11.7 / 6.3 ps | sign-off |
+| setup and hold slack, shift at 10 ns | at least 0 | 6,740 and 6.3 ps | sign-off |
+| setup / hold uncertainty, OCV | 20 / 8 ps, 5% (10% on the memories) | as the limits | sign-off sdc |
+| port budgets (samples 270, weights and requests 300, readout 340, pass-through 373 ps, register port 2 ns) | met | met | sign-off sdc, slack |
+| port register skew | within 30 ps of the mean | at most 7.6 ps | sign-off clocks |
+| static IR drop per rail | 2% | 0.87% VDD, 0.86% VSS | sign-off ir |
+| power at TT, workload | | 234.8 mW (186.5 mW in the memories, an estimate from typical views) | sign-off power |
+| DRC, LVS, router markers, overflow | none | none (37,711 markers only in rules that stock blocks break) | sign-off, route |
+| throughput, FIGURE tone_cycles | at most 128 | 103.94; the burst run measures exactly 128 cycles a tone | bench `+test=workload`, `+test=burst` |
+| readout, request to first entry | at most 6 cycles | 5 after the handshake, 6 from a request in a low-ready cycle | bench `+test=burst` |
+| synthesized cells at BEAMS = 16 | about 78,000 (estimate) | 39,465 (39,977 at the first synthesis) | sign-off size, synth_1 |
+| starting utilization | 62% | 61.95% | `make outline` at RTL freeze |
+| outline | 1.6:1, long side east-west | 197.694 x 123.660 um | sign-off placement |
+| SLVT share | at most 32% | 8.0% | `make check-floorplan` |
+| pass-through bus over a memory | at most half of the M6 tracks | 30% | `make bus-tracks` |
+| stall network, routed, SS | report | 116.6 ps worst setup slack, fanout 17 | runs/networks.rst |
+| broadcast operands, routed, SS | report | 45.2 ps worst setup slack, fanout 343 | runs/networks.rst |
+| coverage, lines / branches | 90% | 100% / 98.7% | sign-off coverage |
+| mutants, all / control | 85% / 70% | 96.7% / 100% | sign-off mutants |
+
+BEAMS stays at 16, its largest value: the design synthesizes to about half of the requirement's estimate of 78,000 cells,
+and it is neither padded nor cut to reach it. The hold margin at FF (6.3 ps) is thin, and the IR figure is the block's own
+share of the drop.
 
 ## Using it
 

@@ -134,4 +134,6 @@ signoff:
 	$(MAKE) scan-sim CHECK_STAGE=final || status=1; \
 	$(MAKE) networks CHECK_STAGE=final || status=1; \
 	$(MAKE) flow-check CHECK_STAGE=final || status=1; \
+	$(MAKE) equiv CHECK_STAGE=final || status=1; \
+	$(MAKE) bus-tracks || status=1; \
 	exit $$status

@@ -18,3 +18,4 @@ signoff_1,2026-12-21,d9500ca,signoff,37.1,0.0,6.7,0,0,,,FAIL: net named as its b
 signoff_2,2026-12-21,76db548,signoff,30.7,0.0,5.3,0,0,16173,49092,FAIL: IR 4.08% at a lane 0 register file; 716 register-port crossings unlisted; outline 197.694 x 123.660 um
 ir_1,2026-12-21,76db548,final,26.0,0.0,7.4,0,0,,,trial: M9 10.8 um, M8 5.4 um, memory M5 1.44 um; IR 2.02% at a row end beside a memory
 signoff_3,2026-12-21,0eb8f19,signoff,52.4,0.0,6.3,0,0,16105,48577,SIGNOFF PASS; core M5 2.7 um; IR 0.87%; power 234.8 mW at TT
+signoff_4,2026-12-21,4d0dc4f,signoff,52.4,0.0,6.3,0,0,16105,48577,make signoff from a clean checkout: SIGNOFF PASS (29 passed) and every own check passed; 38 minutes

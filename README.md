@@ -8,10 +8,10 @@ exponential forgetting, which the IRC weight solver reads out one subband at a t
 
 ![layout](doc/layout.png)
 
-**Status: signed off.** The whole sign-off run (`signoff run signoff/nie.toml --record`, runs/signoff.rst) of the layout
-built from commit 0eb8f19, with the RTL frozen at fd3baea, ended in SIGNOFF PASS, and the project's own checks pass on that
-layout. `make signoff` has not yet been run as one command: its parts (a clean build from a fresh clone, the whole sign-off
-run, the own checks) were run one after the other. The figures below come from that run unless the row names another.
+**Status: signed off.** `make signoff` from a clean checkout of commit 4d0dc4f (RTL frozen at fd3baea) rebuilt every stage
+to GDS and the views, ended in SIGNOFF PASS (29 checks passed, frozen, antenna, rebuilt, levels and faults not applicable),
+and every own check passed: floorplan, four-state reset, scan shift, flow gate, equivalence, bus tracks and the network
+report. It took 38 minutes. The figures below come from that run (runs/signoff.rst) unless the row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 156000
+cells = 80000
 
 [limits]
 ir_drop_pct = 2.0
@@ -77,3 +77,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tone_cycles"
 max = 128.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 24447.0

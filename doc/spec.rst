@@ -266,7 +266,10 @@ Memories
      - one word for each antenna, 16 beams x 16 bits
 
 The kit ships no behavioural model with these macros' ports, so the project's own models stand beside the RTL (models/). Both
-read synchronously: the output changes after the clock edge that samples an enabled read, and holds otherwise. The macros'
+read synchronously: the output changes after the clock edge that samples an enabled read, and holds otherwise. The register
+file's wrapper gives its read and write ports one clock, so its model stops the simulation with an error when an enabled read
+or write comes on an edge of one clock pin that the other pin does not share in the same time step. A write clock pin that is
+inverted or on another clock then fails every run, even where no read meets the word early. The macros'
 timing views are typical only, so every figure that rests on them is an estimate, and timing derates them by 10%. Every macro
 input needs 50 ps of hold.
 
@@ -359,6 +362,8 @@ pipelined for the slow corner the netlist has 39,465 cells and 10,075 flip-flops
 RTL freeze
 ----------
 
-The RTL is frozen at commit fd3baea, the last change to rtl/ and models/. The outline is frozen with it at 197.694 x 123.660 um
+The RTL is frozen at commit fd3baea, the last change to rtl/. The register file's simulation model was changed after it
+only to refuse an access whose clock edge is not shared by both ports (see Memories), which changes no result of a correct
+design. The outline is frozen with it at 197.694 x 123.660 um
 (1.6:1, long side east-west), which puts the netlist with scan flip-flops (6,976 um2 of cells and 8,168 um2 of memories) at
 61.95% of the core. Later RTL changes need a reason from a report, a review or a failing test.

@@ -1,3 +1,4 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/clock.mk

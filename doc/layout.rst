@@ -245,6 +245,48 @@ The early branch meets the memories' input hold by skew rather than by delay cel
 time. After the tree the constraints are read again, so that port budgets count from the registers' mean clock arrival,
 and setup and hold are repaired on placement wires.
 
+On the final database, with its extracted parasitics and one corner loaded in each session, ``make clock-tree`` gives the
+figures below (run clock_1, on the layout of signoff_4). Arrivals are rising-edge insertion delays from the clock port,
+midway between early and late. Registers are the flip-flops (9,976 on core_clk and 99 on cfg_clk), without clock gates and
+memories. Memories are the 38 clock pins of the 20 macros (read and write clock of each register file, clock of each RAM).
+The lead is the registers' mean less the memories' mean, and skew is the spread of arrivals over all register clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+   * - core_clk registers, minimum / mean / maximum
+     - 238.2 / 245.5 / 255.5
+     - 171.7 / 179.0 / 187.0
+     - 133.7 / 141.1 / 148.4
+   * - core_clk global skew at the registers
+     - 17.3
+     - 15.3
+     - 14.8
+   * - memory clock pins, minimum / mean / maximum
+     - 168.0 / 173.9 / 179.5
+     - 124.1 / 130.8 / 135.0
+     - 95.2 / 106.3 / 109.7
+   * - memory branch lead on the register mean
+     - 71.6
+     - 48.1
+     - 34.7
+   * - cfg_clk registers, minimum / mean / maximum
+     - 63.2 / 63.8 / 64.4
+     - 46.6 / 47.2 / 47.8
+     - 37.1 / 37.6 / 38.2
+   * - cfg_clk global skew at the registers
+     - 1.2
+     - 1.1
+     - 1.1
+
+TT is read with the same extraction as the other corners, since the kit has one set of rules. Run in the router, the
+sign-off's own mean-arrival procedure for the port budgets also counts one clock pin of each memory as a register, which
+puts its mean 0.1 ps below the registers' own (245.4 against 245.5 ps at SS).
+
 Routing
 -------
 

@@ -136,4 +136,5 @@ signoff:
 	$(MAKE) flow-check CHECK_STAGE=final || status=1; \
 	$(MAKE) equiv CHECK_STAGE=final || status=1; \
 	$(MAKE) bus-tracks || status=1; \
+	$(MAKE) clock-tree || status=1; \
 	exit $$status

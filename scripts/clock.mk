@@ -1,0 +1,26 @@
+CLOCK_CORNERS := SS TT FF
+CLOCK_SPEF_SS := $(BUILD)/final.slow.spef
+CLOCK_SPEF_TT := $(BUILD)/final.slow.spef
+CLOCK_SPEF_FF := $(BUILD)/final.fast.spef
+CLOCK_REPORT ?= $(BUILD)/reports/clock_tree.txt
+CLOCK_PARTS := $(foreach corner,$(CLOCK_CORNERS),$(dir $(CLOCK_REPORT))clock_tree_$(corner).txt)
+CLOCK_INPUTS := scripts/clock_tree.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl constraints/func.sdc $(BUILD)/final.odb
+
+# clock arrival at the tree's sinks, one corner a session
+.PHONY: clock-tree
+clock-tree: $(CLOCK_REPORT)
+	@cat $<
+
+$(dir $(CLOCK_REPORT))clock_tree_%.txt: $(CLOCK_INPUTS) $(BUILD)/final.slow.spef $(BUILD)/final.fast.spef
+	@mkdir -p $(LOGS) $(@D)
+	CLOCK_CORNER=$* CLOCK_SPEF=$(CLOCK_SPEF_$*) CLOCK_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/clock_tree.tcl \
+	  > $(LOGS)/clock_tree_$*.log 2>&1 || { tail -20 $(LOGS)/clock_tree_$*.log; exit 1; }
+
+$(CLOCK_REPORT): $(CLOCK_PARTS)
+	@{ echo "clock arrival in ps, rising edge, midway between early and late"; \
+	  echo "registers are flip-flops (memories and clock gates left out), memories the rclk, wclk and clk pins"; \
+	  echo "lead is the registers' mean less the memories' mean"; \
+	  head -qn 1 $^; \
+	  echo; \
+	  printf "%-6s %-9s %-10s %5s %8s %8s %8s %8s %8s\n" corner clock sinks pins min mean max max-min lead; \
+	  tail -qn +2 $^; } > $@

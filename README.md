@@ -33,12 +33,25 @@ report. It took 38 minutes. The figures below come from that run (runs/signoff.r
 | pass-through bus over a memory | at most half of the M6 tracks | 30% | `make bus-tracks` |
 | stall network, routed, SS | report | 116.6 ps worst setup slack, fanout 17 | runs/networks.rst |
 | broadcast operands, routed, SS | report | 45.2 ps worst setup slack, fanout 343 | runs/networks.rst |
+| core_clk insertion, register mean SS / TT / FF | for the level above | 245.5 / 179.0 / 141.1 ps, skew 17.3 / 15.3 / 14.8 ps | clock_1 (`make clock-tree`) |
+| memory clock lead on the register mean, SS / TT / FF | for the level above | 71.6 / 48.1 / 34.7 ps | clock_1 |
+| cfg_clk insertion, register mean SS / TT / FF | for the level above | 63.8 / 47.2 / 37.6 ps, skew 1.2 / 1.1 / 1.1 ps | clock_1 |
 | coverage, lines / branches | 90% | 100% / 98.7% | sign-off coverage |
 | mutants, all / control | 85% / 70% | 96.7% / 100% | sign-off mutants |
 
 BEAMS stays at 16, its largest value: the design synthesizes to about half of the requirement's estimate of 78,000 cells,
-and it is neither padded nor cut to reach it. The hold margin at FF (6.3 ps) is thin, and the IR figure is the block's own
-share of the drop.
+and it is neither padded nor cut to reach it.
+
+## Open items
+
+- Memory clock power. The workload puts 186.5 of the 234.8 mW at TT in the memories (signoff_4), because their clock pins
+  toggle in every cycle whether or not a word is read or written. That is about 9.3 mW for each memory on average, against
+  the 1.5 mW of the specification's estimate for a register file. The power grid was made denser to carry it (core M5 straps
+  at 2.7 um, M5 over the memories at 1.44 um, M8 at 5.4 um, M9 at 10.8 um). Gating the memory clocks is left for a power
+  recovery after the release.
+- The memories have typical timing and power views only, so every figure that crosses them is an estimate, and timing derates
+  them by 10%.
+- The hold margin at FF (6.3 ps) is thin, and the IR figure is the block's own share of the drop.
 
 ## Using it
 
@@ -51,6 +64,7 @@ The design's interface, registers and arithmetic are in `doc/interface.rst`, and
 | `make synth`, `make place`, `make cts`, `make route` | the flow's stages; each stage reruns only when the content of its inputs changes |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC |
+| `make clock-tree` | clock insertion delay, skew and the memory branch's lead on the final database, one corner a session (SS, TT, FF) |
 | `make equiv`, `make xprop`, `make scan-sim`, `make networks`, `make check-floorplan`, `make flow-check` | the project's own checks on the stage that `CHECK_STAGE` names (default `final`) |
 
 Sign-off is the machine's `signoff` command (`signoff run signoff/nie.toml`); only SIGNOFF PASS is signed off. The tools

@@ -1,4 +1,5 @@
 include tools/tools.mk
 include flow/flow.mk
+include scripts/views.mk
 include scripts/checks.mk
 include scripts/clock.mk

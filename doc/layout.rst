@@ -343,6 +343,30 @@ memories, so their cells stay empty and the checks treat them as black boxes wit
      - write_timing_model, each in a session with its corner alone, from a copy of the functional constraints without
        ``set_driving_cell``, which would otherwise count the port's driver into every arc
 
+Before ``make views`` ends, every view is read back once (``scripts/views.mk``), and a view that fails stops the target. Each
+router session must exit cleanly with no warning in its log, and any log line that mentions a warning or error without a
+message identifier fails too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - read-back
+   * - LEF and each timing model
+     - a trial top that instantiates ``nie_top`` once, read with the kit's LEFs and one corner's Liberty, linked and timed.
+       The pins of LEF, model and netlist must agree in name and direction, every connected port must have an arc, and a
+       setup check at ``smp_valid`` and a clock-to-output arc at ``rdo_valid`` must be timed.
+   * - netlist
+     - linked against the kit's cells and the memories, with no cell that lacks a LEF macro or a timing view
+   * - parasitics
+     - each SPEF read on the linked netlist, with every driver that has a load annotated in full
+   * - constraints
+     - each SDC read on the linked netlist, with no object that matches nothing, defining core_clk and cfg_clk
+   * - layout
+     - the GDS opened with KLayout, with ``nie_top`` as its only top cell and its die area equal to the LEF's size within 1 nm
+
+``build/nie/reports/views_readback.txt`` keeps the lines of the last read-back.
+
 Stages
 ------
 

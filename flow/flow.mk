@@ -74,7 +74,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
 HANDOFF := $(BUILD)/handoff
 VIEW_INPUTS := flow/views.tcl $(COMMON_INPUTS) $(BUILD)/final.odb $(BUILD)/final.slow.spef
 VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
-views: $(VIEWS)
+views: $(VIEWS) $(HANDOFF)/readback.ok
 
 $(BUILD)/views/func.sdc: constraints/func.sdc
 	@mkdir -p $(@D)

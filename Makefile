@@ -3,3 +3,4 @@ include flow/flow.mk
 include scripts/views.mk
 include scripts/checks.mk
 include scripts/clock.mk
+include scripts/model.mk

@@ -124,11 +124,13 @@ FORCE:
 # sign-off
 # Every stage is built as far as the stream and the views, then the whole sign-off run and the project's own checks
 # on the final layout run one after the other; each runs even when one before it fails, and the target fails if any did.
+# SIGNOFF_ARGS takes the command's release bars and recording (--release --record) for a release run.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) xprop XPROP_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) scan-sim CHECK_STAGE=final || status=1; \
@@ -137,4 +139,5 @@ signoff:
 	$(MAKE) equiv CHECK_STAGE=final || status=1; \
 	$(MAKE) bus-tracks || status=1; \
 	$(MAKE) clock-tree || status=1; \
+	$(MAKE) model-check || status=1; \
 	exit $$status

@@ -64,6 +64,9 @@ fi
 if [ "$stage" = route ]; then
   run xprop make xprop XPROP_NETLIST=build/nie/final.v
   run bus-tracks make bus-tracks
+  run views make views
+  run model-check make model-check
+  run clock-tree make clock-tree
   if has_target equiv; then
     run equivalence make equiv
   fi

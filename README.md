@@ -63,7 +63,8 @@ The design's interface, registers and arithmetic are in `doc/interface.rst`, and
 | `make ci` | the test command: function checks (lock, design, bench, mutants) beside the flow at full size as far as it reaches, the flow's gate, the early constraint run, the floorplan and scan checks, the four-state reset check, and the proof that the last netlist equals the RTL |
 | `make synth`, `make place`, `make cts`, `make route` | the flow's stages; each stage reruns only when the content of its inputs changes |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
-| `make views` | the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC |
+| `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC), each read back once before the target ends |
+| `make model-check` | the hand-off timing models' setup, hold and clock-to-output at 16 ports against the block's own timing, at SS and FF |
 | `make clock-tree` | clock insertion delay, skew and the memory branch's lead on the final database, one corner a session (SS, TT, FF) |
 | `make equiv`, `make xprop`, `make scan-sim`, `make networks`, `make check-floorplan`, `make flow-check` | the project's own checks on the stage that `CHECK_STAGE` names (default `final`) |
 

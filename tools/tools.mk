@@ -30,3 +30,7 @@ TOOLS_NEEDED := $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad klayout verilator yosys
 tools-check:
 	@for tool in $(TOOLS_NEEDED); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools present: $(TOOLS_NEEDED)"
+
+# The router's timing models keep their early arcs in groups with an sdf_cond, and say so in this comment, which the
+# model check requires before it reads them.
+MODEL_EARLY_NOTE := Early times stand in the groups with an sdf_cond.

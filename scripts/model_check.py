@@ -4,7 +4,6 @@ import bisect
 import re
 import sys
 
-EARLY_NOTE = "Early times stand in the groups with an sdf_cond."
 TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
 
 
@@ -97,10 +96,10 @@ def numbers(text):
 
 
 class Model:
-    def __init__(self, path):
+    def __init__(self, path, early_note):
         root, comments = parse_liberty(path)
         self.path = path
-        self.early_note = EARLY_NOTE in comments
+        self.early_note = early_note in comments
         libraries = root.children("library")
         if len(libraries) != 1:
             raise ValueError(f"{path}: {len(libraries)} libraries")
@@ -286,6 +285,7 @@ def row(corner, slew, port, check, edge, clock, model, block, tolerance, derated
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off timing models with the block's own timing.")
     parser.add_argument("--ports", required=True, help="the ports that the block's records must cover")
+    parser.add_argument("--early-note", required=True, help="the models' comment that marks their early arcs")
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference that passes, in ps")
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIB", "RECORD"))
     args = parser.parse_args()
@@ -294,7 +294,7 @@ def main():
     rows, failures = [], []
     for corner, lib, record in args.corner:
         try:
-            corner_rows, corner_failures = compare(corner, Model(lib), read_block(record, corner), ports, args.tolerance)
+            corner_rows, corner_failures = compare(corner, Model(lib, args.early_note), read_block(record, corner), ports, args.tolerance)
         except (OSError, ValueError, KeyError, IndexError) as error:
             corner_rows, corner_failures = [], [f"{corner}: {error}"]
         rows += corner_rows

@@ -121,3 +121,51 @@ confirmed:
 Every own check passed on that layout: the floorplan check, the four-state reset check, the scan shift through all 17 chains
 (longest 624), the flow gate, the equivalence proof (17 s), the bus tracks (30% at most) and the network report. The command
 took 38 minutes on 8 threads.
+
+Release 1.0
+-----------
+
+signoff_5 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 2eb6f70, beside the renewed locked limits
+(80,000 planned cells, and the die area held to the frozen outline as a goal), with the command's release bars, under which
+nothing may be open. It rebuilt every stage to GDS and the views, read every view back, and ended in the figures of signoff_4,
+which the record check confirmed. The final DEF and every view but the GDS (whose header carries the time it was written)
+are byte for byte those of the earlier build.
+
+::
+
+    PASS  size         2 of 2 items passed, 87 s        39446 cells (at most 1.2e+05), buffers and ties aside; 80000 planned
+    PASS  mutants      2 of 2 items passed, 355 s       30 of 30 caught; control 20 of 20 caught
+    PASS  goals        2 of 2 items passed, 0 s         bench_tone_cycles 103.94 (at most 128); die_area_um2 24447 (at most 24447)
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant that inverts a register file's write clock, which survived in signoff_4, is now caught by the memory model's
+check on shared clock edges. Every own check passed on the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan
+     - all passed
+   * - four-state reset, final netlist
+     - 401 cycles, no unknown control output
+   * - scan shift
+     - 17 chains, longest 624, 11,277 bits compared
+   * - networks of requirement 8
+     - stall 116.6 ps worst setup slack, fanout 17; broadcast 45.2 ps, fanout 343 (unchanged, the layout did not move)
+   * - flow gate
+     - setup 45.2 ps on extracted wires, hold 6.3 ps, overflow 0, router markers 0
+   * - equivalence, final netlist against the RTL
+     - equivalent, 18 s
+   * - pass-through bus over a memory
+     - 30% of the M6 tracks at most
+   * - view read-back
+     - pass (LEF and both models on a trial top, netlist, both SPEFs, both SDCs, GDS)
+   * - clock tree
+     - core_clk register mean 245.5 / 179.0 / 141.1 ps at SS / TT / FF, memory lead 71.6 / 48.1 / 34.7 ps
+   * - timing models against the block
+     - 256 comparisons, largest difference 0.51 ps (tolerance 1 ps)
+
+The command took 33 minutes on 8 threads.

@@ -431,7 +431,8 @@ tree, ``make route`` the routed, filled and extracted layout, ``make gds`` the s
 The final netlist ``build/nie/final.v`` comes from ``make build/nie/final.v``. From a clean build the flow reaches the views
 in about six minutes on 8 threads (Stage times, in First routed layouts). ``make signoff`` builds
 the views, then runs the whole sign-off and the project's own checks on the final layout (floorplan, four-state reset,
-scan shift, network report and the flow's gate), and fails if any of them fails. ``make image`` draws ``doc/layout.png`` from the placed DEF, and ``make check-floorplan`` runs
+scan shift, network report, the flow's gate, equivalence, bus tracks, clock tree and the timing models against the block),
+and fails if any of them fails. ``make signoff SIGNOFF_ARGS=--release`` applies the command's release bars. ``make image`` draws ``doc/layout.png`` from the placed DEF, and ``make check-floorplan`` runs
 ``scripts/check_floorplan.tcl`` on it.
 
 Floorplan check

@@ -42,7 +42,7 @@ the row names another.
 | die area | at most 24,447 um2 (the frozen outline) | 24,446.8 um2 | signoff_5 goals |
 | starting utilization | 62% | 61.95% | `make outline` at RTL freeze |
 | outline | 1.6:1, long side east-west | 197.694 x 123.660 um | signoff_5 placement |
-| SLVT share | at most 32% | 8.0% | `make check-floorplan` |
+| SLVT share | at most 32% | 8.0% of the final netlist's 48,577 cells (2.0% after synthesis, 6.9% of placed cells with taps at placement) | signoff_5 final.v; `make check-floorplan` at placement |
 | pass-through bus over a memory | at most half of the M6 tracks | 30% | `make bus-tracks` |
 | timing models against the block, 16 ports at SS and FF | within 1 ps | 0.51 ps at most | signoff_5 (`make model-check`) |
 | stall network, routed, SS | report | 116.6 ps worst setup slack, fanout 17 | signoff_5 (`make networks`), runs/networks.rst |

@@ -192,7 +192,8 @@ output loaded with 5 fF.
      - 0 / 270
      - 0 / 340
 
-``core_rst_n`` and ``cfg_rst_n`` are asynchronous: each must settle within one period of its clock and has no hold check.
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous, so each only has to settle within one period of its clock, with no hold
+check.
 
 Pass-through bus
 ----------------

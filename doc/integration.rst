@@ -107,11 +107,11 @@ the north and south edges, and may join the M8 straps by abutment at the west an
      - 23 horizontal straps, 1.6 um wide, lower edges at y = 2.17 + 5.4 k um, pin shapes at the west and east edges
 
 Below M8 the block has M5 straps at 2.7 um over the logic and 1.44 um over the memories, and M1 and M2 rails on every row
-(the layout document, Power grid). The static drop inside the block is 0.87% on VDD and 0.86% on VSS (signoff_5), measured
+(the layout document, Power grid). The static drop inside the block is 0.87% on VDD and 0.86% on VSS (signoff_6), measured
 with each rail fed along the whole length of its M9 straps. The level above adds its own drop from the bumps to those straps,
 and the sum must stay within the chip's budget.
 
-Power at the typical corner with the sustained workload is 234.8 mW (signoff_5): 186.5 mW in the memories, 7.5 mW in the
+Power at the typical corner with the sustained workload is 234.8 mW (signoff_6): 186.5 mW in the memories, 7.5 mW in the
 clock network, 2.6 mW leakage, the rest in the logic. The memory figure is an estimate from the kit's typical views, whose
 clock pins draw power in every cycle whether or not a word is accessed. Leakage at the slow corner is about seven times the
 typical figure.
@@ -124,7 +124,7 @@ inside the block is built and balanced for each clock, and the memories of core_
 reaches them early, which gives their inputs hold margin.
 
 Insertion delays from the clock pin, rising edge, midway between early and late arrival, measured on the final database with
-its parasitics and one corner loaded in each session (clock_1 and signoff_5, ``make clock-tree``):
+its parasitics and one corner loaded in each session (clock_1 and signoff_6, ``make clock-tree``):
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +252,8 @@ Views
 
 ``make views`` builds every view from the final database into ``build/nie/handoff`` and reads each one back before it
 finishes (Read-back, below). A single view is built with ``make build/nie/handoff/FILE``. The views of release 1.0 come from
-signoff_5, a clean build of commit 2eb6f70, and a second build of the same commit gave the same files, the GDS's time stamp
-aside.
+signoff_6, a clean build of commit d9065bf. Two earlier clean builds of the flow's inputs gave the same files, the GDS's
+time stamp aside.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ the block's clock-to-output time is compared with the model's arc at the same lo
 ``cfg_rdata[9]``, each at the writing point and again at 40 ps on every input. The tolerance is 1 ps. The two sides agree
 exactly where both lie on points of the tables (the inputs), and reading the load axis between its points leaves up to
 0.5 ps at the outputs. The smallest real fault seen, the pin's own wire left out of the load, moves an arc by 1.8 ps. All 256
-comparisons were within 0.51 ps (model_1, and again in signoff_5).
+comparisons were within 0.51 ps (model_1, and again in signoff_6).
 
 .. list-table::
    :header-rows: 1

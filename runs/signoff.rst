@@ -122,8 +122,8 @@ Every own check passed on that layout: the floorplan check, the four-state reset
 (longest 624), the flow gate, the equivalence proof (17 s), the bus tracks (30% at most) and the network report. The command
 took 38 minutes on 8 threads.
 
-Release 1.0
------------
+Release candidate
+-----------------
 
 signoff_5 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit 2eb6f70, beside the renewed locked limits
 (80,000 planned cells, and the die area held to the frozen outline as a goal), with the command's release bars, under which
@@ -169,3 +169,18 @@ check on shared clock edges. Every own check passed on the layout:
      - 256 comparisons, largest difference 0.51 ps (tolerance 1 ps)
 
 The command took 33 minutes on 8 threads.
+
+Release 1.0
+-----------
+
+The integration notes and the records of signoff_5 were written after its commit, so the release was built once more from
+a clean checkout of commit d9065bf, which holds them, with the same command. signoff_6 ended in SIGNOFF PASS under the
+release bars with the figures of signoff_5, the same final DEF and the same views (the GDS's time stamp aside), and every own
+check passed with the results in the table above. It took 30 minutes. Commit d9065bf carries the tag v1.0.
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    256 comparisons, tolerance 1.00 ps, largest difference 0.51 ps
+    MODEL CHECK PASS

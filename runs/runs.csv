@@ -22,4 +22,4 @@ signoff_4,2026-12-21,4d0dc4f,signoff,52.4,0.0,6.3,0,0,16105,48577,make signoff f
 clock_1,2026-12-21,891854e,final,,,,,,,,make clock-tree on the final database of signoff_4: core_clk insertion 245.5/179.0/141.1 ps mean SS/TT/FF; skew 17.3/15.3/14.8 ps; memory lead 71.6/48.1/34.7 ps
 model_1,2026-12-21,8c1baf2,final,,,,,,,,make model-check on the views of signoff_4: 256 comparisons at SS and FF within 0.51 ps (tolerance 1 ps)
 signoff_5,2026-12-21,2eb6f70,signoff,52.4,0.0,6.3,0,0,16105,48577,release 1.0: make signoff --release from a clean checkout beside the renewed limits: SIGNOFF PASS (29 passed); mutants 100%/100%; every own check and the view read-back passed; 33 minutes
-signoff_6,2026-12-21,d9065bf,signoff,52.4,0.0,6.3,0,0,16105,48577,release 1.0 (tag v1.0): make signoff --release from a clean checkout: SIGNOFF PASS (29 passed); figures and views as signoff_5; every own check passed; 30 minutes
+signoff_6,2026-12-21,d9065bf,signoff,52.4,0.0,6.3,0,0,16105,48577,release 1.0: make signoff --release from a clean checkout: SIGNOFF PASS (29 passed); figures and views as signoff_5; every own check passed; 30 minutes

@@ -176,7 +176,7 @@ Release 1.0
 The integration notes and the records of signoff_5 were written after its commit, so the release was built once more from
 a clean checkout of commit d9065bf, which holds them, with the same command. signoff_6 ended in SIGNOFF PASS under the
 release bars with the figures of signoff_5, the same final DEF and the same views (the GDS's time stamp aside), and every own
-check passed with the results in the table above. It took 30 minutes. Commit d9065bf carries the tag v1.0.
+check passed with the results in the table above. It took 30 minutes.
 
 ::
 

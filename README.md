@@ -19,7 +19,7 @@ the row names another.
 
 | item | |
 |---|---|
-| commit | d9065bf (tag v1.0) |
+| commit | d9065bf |
 | run | signoff_6, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits |
 | signed off | the routed block in both modes (func at 678 ps and 200 MHz, shift at 10 ns) at SS, TT and FF: timing, clocks, electrical limits, DRC, LVS, drop, power, equivalence, crossings, the bench with coverage and mutants, and the goals on tone cycles and die area |
 | hand-off | `make views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF at both corners, one SDC for each mode, each read back once; `doc/integration.rst` for the chip team |

@@ -56,3 +56,7 @@ reason = "CONFIG is the only writable register and has no field in these data bi
 
 [power]
 workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 115

@@ -2,7 +2,8 @@ Alder-NIE design review
 =======================
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. A
-second reading of the plan later added R-01 to R-04. Each row gives the failing case, its severity, the fix or the reason for
+second reading of the plan later added R-01 to R-04, and a review of the memory clock gates of release 1.1 added G-01 to
+G-04. Each row gives the failing case, its severity, the fix or the reason for
 none, and the testbench run (``+test=NAME``) or layout run that covers it.
 
 .. list-table::
@@ -140,3 +141,32 @@ none, and the testbench run (``+test=NAME``) or layout run that covers it.
      - The port is four-phase: request and operands hold until ``cfg_ack`` rises, ``cfg_ack`` and ``cfg_rdata`` hold until
        ``cfg_req`` falls, and a new request waits for ``cfg_ack`` low.
      - register accesses in every run, ``cfg_reset``
+   * - G-01
+     - The memory gate in the clock-gate wrapper was ICGx1, whose 46 fF limit is below a register file's 50 fF of clock pins
+       (346 ps at SS). Swapped to ICGx4 after the tree, it slowed the memory clock's slew at TT to about 98 ps against the
+       60 ps limit. Either gate is slower than the buffer it replaces, and the lane groups had no delay buffer to give up, so
+       the 70 ps lead shrinks.
+     - serious
+     - The wrapper instantiates ICGx8DC_ASAP7_75t_L for memories, so every netlist holds the cell that is built. The lead is
+       stated as what the branch reaches, and the hold repair after the tree covers the rest.
+     - ``make clock-tree`` (lead at SS, TT and FF), sign-off timing (clock slew at TT, hold at FF on the memory pins)
+   * - G-02
+     - The late weight write took its address from the beat count, which has moved on by then. The last word (antenna 63)
+       landed at address 0, and antenna 0 of every tone then used antenna 63's weights.
+     - serious
+     - The address and the set are registered with the second beat.
+     - ``weights``, ``make gate-check``
+   * - G-03
+     - The plan's access rates left out the odd subbands, whose words straddle two memories, the workload's readouts and the
+       memories' leakage.
+     - minor
+     - Rates and the power estimate corrected (about 97 mW against the 115 mW goal).
+     - sign-off power on the workload run, and the rates that ``make gate-check`` prints
+   * - G-04
+     - The plan said no memory is enabled in a reset cycle, but the reset is synchronous and the first reset cycle still makes
+       the access decided before it. It also said the reset clears every memory after scan, which holds only for the covariance
+       memories, and it put the enable's loss at the gate at 100 ps where the gate's setup alone is 83 ps at SS.
+     - minor
+     - Wording corrected. The first reset cycle's access keeps its enable, the weight memories are never read before a load,
+       and the enable has about 380 ps of slack at SS.
+     - ``make gate-check`` (``core_reset``: enable equal to access in every cycle, reset cycles included), sign-off timing

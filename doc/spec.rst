@@ -112,9 +112,12 @@ always finds z_out free. No stage of the projection ever stops.
 Weight store
 ~~~~~~~~~~~~
 
-Two beats make one 256-bit word, written to the idle set's memory at the antenna's address. The load state (beat count, the
-short and long flags, the loaded set and its eight-cycle age) follows the interface document. The active set's memory is read
-once for each sample; the read word (registered at the memory's output) is the broadcast weight word.
+Two beats make one 256-bit word, written to the idle set's memory at the antenna's address. The word's second beat is held in
+a register with the word's address and set, and the word is written in the cycle after that beat is taken, so that the
+memory's clock enable can be a register (see Memory clocks). The beat count has already moved on by then, so the address and
+set must come from those registers. The load state (beat count, the short and long flags, the loaded set and its eight-cycle age) follows the
+interface document. The active set's memory is read once for each sample; the read word (registered at the memory's output) is
+the broadcast weight word.
 
 Projection lane
 ~~~~~~~~~~~~~~~
@@ -154,6 +157,9 @@ The lane's stall (a readout on its read port, a held subband, or no tone ready) 
 it drain, so an issued read is always captured and written back. The lane's read-data register captures in every cycle after the
 lane's own read, whatever the stall, because the memory's output changes as soon as the readout reads it. The lane's clock gate
 is enabled while any stage holds a valid entry or a new one enters.
+
+Each of the lane's memories has its own clock enable register, set in the cycle before each cycle in which the lane or the
+readout reads that memory or the lane writes it (see Memory clocks).
 
 Memory map of a lane: entry e (0 to 67) of subband m is word w = 68m + e, in memory w >> 7 at address w & 127. The memory word
 holds I in bits 23 to 0 and Q in bits 47 to 24; bits 63 to 48 are never written.
@@ -266,8 +272,9 @@ Memories
      - one word for each antenna, 16 beams x 16 bits
 
 The kit ships no behavioural model with these macros' ports, so the project's own models stand beside the RTL (models/). Both
-read synchronously: the output changes after the clock edge that samples an enabled read, and holds otherwise. The register
-file's wrapper gives its read and write ports one clock, so its model stops the simulation with an error when an enabled read
+read synchronously: the output changes after the clock edge that samples an enabled read, and holds otherwise. Each wrapper
+holds the memory's clock gate (see Memory clocks). The register file's wrapper gives its read and write ports the one gated
+clock, so its model stops the simulation with an error when an enabled read
 or write comes on an edge of one clock pin that the other pin does not share in the same time step. A write clock pin that is
 inverted or on another clock then fails every run, even where no read meets the word early. The macros'
 timing views are typical only, so every figure that rests on them is an estimate, and timing derates them by 10%. Every macro
@@ -316,6 +323,59 @@ The core_clk tree is rooted at the die's centre and built with LVT buffers. The 
 by about 70 ps (the 50 ps hold, 8 ps of uncertainty and the derates), so their input hold is met by skew rather than by some
 thousands of delay buffers; the read side gains the same time.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+Each memory's clock passes an ICG cell (``nie_clock_gate``) in its wrapper, and both pins of a register file take the one gated
+clock, so they share every edge as before. The wrapper's memory variant is ICGx8DC_ASAP7_75t_L, because a register file's
+two clock pins take 50 fF, above the 46 fF limit of the lanes' ICGx1 and enough to slow ICGx4 past the clock slew limit. The gate is enabled by a register of its own, set in cycle c - 1 exactly when the
+memory is read or written in cycle c. Memories take power on every clock edge, whether or not they are enabled, so the gate
+removes the clock power of every cycle without an access (see Power).
+
+Each enable register is loaded with the value that the memory's enables will have in the next cycle. Those enables are all
+registers, or logic on registers, so their next values are those registers' inputs, which are known one cycle ahead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - enabled in the next cycle when
+   * - covariance memory k of a lane
+     - not in reset, and either the lane is clearing, the entry in the write stage's input register (``valid_4_q``,
+       ``word_4_q``) falls in memory k, or a read is issued next cycle to a word of memory k. The read next cycle is the
+       readout's (its claim of the lane, at the readout's word register) or else, when a tone is in the lane next cycle, the
+       lane's own, at the sequencer's next word (the first word of a new tone, the word after the current one when an entry is
+       issued, or the current word).
+   * - weight memory of set A or B
+     - not in reset, and either the front end reads that set next cycle (its next weight read valid and set select), or a word
+       is complete in this cycle and the set is the idle one. The write follows one cycle later from the registers that hold
+       the second beat, the address and the set.
+
+The enable is not taken from the input ports: a weight beat is known to be taken only once it is registered, which is why
+the weight memories write one cycle late.
+
+Timing of the enable. The enable register is on the register tree and the gate's clock pin on the memory branch, which is
+early at SS by the lead and the gate's own delay, and the gate's setup is about 83 ps at SS. The enable therefore loses
+about 200 ps of the 678 ps period, which leaves some 380 ps of slack at SS, and gains the early clock for hold (about 70 ps at
+FF). The logic in front of the enable register is at most a 4-bit compare and a few gates, from registers of the lane, the
+readout or the front end.
+
+Each memory branch ends at its gate, placed beside the memory's clock pins, so the gate replaces the buffer that 1.0 had there.
+The gate is slower than that buffer and puts more load on the group's feed. In 1.0 the lane groups already needed no delay
+buffer to reach the lead, so the lead now comes out at what the branch reaches, about 50 ps at SS and 27 ps at FF rather than
+70 and 35 ps, and the hold repair after the tree covers any memory input that the smaller lead leaves short. The lead reached
+at each corner is reported by the clock-tree figures.
+
+Scan. In shift mode ``scan_en`` holds each gate open, so the memories are clocked in every shift cycle and take whatever the
+chains shift into their enables, as in 1.0. In capture the gate follows its enable register, which is a scan flip-flop. A
+memory's contents are not defined after scan test. The core reset that follows clears the covariance memories. The weight
+memories keep what scan left, which is never read, because no set is active after a reset and the first load goes to set A.
+
+Reset. The reset is synchronous, so in the first cycle of a core reset each memory still makes the access that was decided
+before it, with its enable. From the second reset cycle on, the enable registers and every access are 0. The first enabled
+cycle after a core reset is a lane's first clearing write, one cycle after the reset ends, and the weight memories' first
+after the reset is their first read or write.
+
 Test
 ----
 
@@ -350,6 +410,40 @@ Signals route on M2 to M7. Power is on M1 and M2 rails, M5 straps, and M8 and M9
 straps. At least two M5 straps cross every memory, to reach its M4 supply pins. The pitch of M5, M8 and M9 comes from the 2%
 IR-drop limit, with the memories drawing 1.5 mW (128x64) and 3 mW (64x256) each as estimates.
 
+Power
+-----
+
+Release 1.0 drew 234.8 mW at TT on the workload run (signoff_6), 186.5 mW of it in the memories. The kit's views charge a
+memory 1.345 pJ on every edge of each clock pin, whatever its enables: 5.38 pJ a cycle for a register file (two pins) and
+2.69 pJ for a weight memory, or 7.94 mW and 3.97 mW at 1.475 GHz. The sign-off limits add a fixed 1.5 mW for each register
+file and 3 mW for each weight memory (33 mW in all). With the memory clocks gated, a memory takes its clock power only in the
+cycles in which it is read or written. Its access rate follows from the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - accesses
+     - share of cycles
+   * - covariance memory
+     - A lane reads its 68 entries of a tone in 68 cycles and writes each five cycles later. An even subband's 68 words lie in
+       one memory, which is enabled in 73 cycles, and an odd subband's straddle two (68m mod 128 + 67 >= 128), which are
+       enabled in 78 cycles between them. One tone every 128 cycles spread over nine memories gives 75.5 / (9 x 128). A
+       readout of 136 cycles reads 68 entries in each lane.
+     - 6.6% at the full tone rate, plus one eighteenth of the cycles that readouts take
+   * - weight memory, active set
+     - one read for each sample, a sample every two cycles
+     - 50% at the full input rate
+   * - weight memory, idle set
+     - one write for each two beats while a set loads, a beat every two cycles at most
+     - at most 25% while loading, else none
+
+The workload run takes about 151 cycles a tone and a readout about every three tones. At these rates the memories' clock
+power is about 10 mW for the register files and 2 mW for the weight memories, against 150.9 mW ungated. With 48.3 mW outside
+the memories in 1.0, the 33 mW of fixed estimates, 2.6 mW of the memories' leakage, and about 1 mW for the gates and their
+enables, the workload run should draw about 97 mW. The project's own goal on the workload run is at most
+115 mW at TT, in signoff/nie.toml.
+
 Size
 ----
 
@@ -362,7 +456,11 @@ pipelined for the slow corner the netlist has 39,465 cells and 10,075 flip-flops
 RTL freeze
 ----------
 
-The RTL is frozen at commit fd3baea, the last change to rtl/. The register file's simulation model was changed after it
+Release 1.0 was built from RTL frozen at commit fd3baea. The power report of that release (run signoff_6) put 186.5 of
+234.8 mW in the memories, whose clock pins took power in every cycle, and the RTL was reopened for release 1.1 only to gate
+the memory clocks (see Memory clocks). The frozen outline and BEAMS = 16 are kept.
+
+For release 1.0, the RTL was frozen at commit fd3baea, the last change to rtl/ before it. The register file's simulation model was changed after it
 only to refuse an access whose clock edge is not shared by both ports (see Memories), which changes no result of a correct
 design. The outline is frozen with it at 197.694 x 123.660 um
 (1.6:1, long side east-west), which puts the netlist with scan flip-flops (6,976 um2 of cells and 8,168 um2 of memories) at

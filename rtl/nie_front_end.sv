@@ -25,6 +25,8 @@ module nie_front_end (
   output logic        rd_valid,
   output logic [5:0]  rd_addr,
   output logic        rd_set,
+  output logic        rd_valid_next,
+  output logic        rd_set_next,
 
   output logic [1:0]  lane_valid,
   output logic [1:0]  lane_first,
@@ -128,6 +130,7 @@ module nie_front_end (
   logic        complete;
   logic        use_sample;
   logic        chosen_set;
+  logic        read_set;
   logic        drop_open;
   logic        drop_single;
   logic        drop_running;
@@ -223,10 +226,12 @@ module nie_front_end (
     end
   end
 
+  assign read_set = smp_first_q ? chosen_set : tone_set_q;
+
   always_ff @(posedge clk) begin
     if (use_sample) begin
       rd_addr_q <= smp_first_q ? 6'd0 : antenna_q;
-      rd_set_q  <= smp_first_q ? chosen_set : tone_set_q;
+      rd_set_q  <= read_set;
     end
   end
 
@@ -355,6 +360,10 @@ module nie_front_end (
   assign zout_t       = zout_t_q;
   assign tail_valid   = tail_q || complete;
   assign tail_subband = tail_subband_q;
+
+  // the weight read of the next cycle, for the weight memories' clock enables
+  assign rd_valid_next = use_sample;
+  assign rd_set_next   = use_sample ? read_set : rd_set_q;
   assign cnt_noset    = noset_count_q;
   assign cnt_frame    = frame_count_q;
   assign cnt_stray    = stray_count_q;

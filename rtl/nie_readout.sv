@@ -26,6 +26,7 @@ module nie_readout #(
   output logic [1:0]  lane_claim,
   output logic [1:0]  lane_read,
   output logic [10:0] lane_word,
+  output logic [3:0]  lane_bank_next,
   output logic [1:0]  lane_hold,
 
   output logic        mem_ready,
@@ -195,6 +196,7 @@ module nie_readout #(
   end
 
   assign lane_read = read_q;
+  assign lane_bank_next = word_q[10:7];
   assign mem_ready = mem_ready_q;
   assign readout_active = busy_q;
 

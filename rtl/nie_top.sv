@@ -69,6 +69,8 @@ module nie_top #(
   logic                  rd_valid;
   logic [5:0]            rd_addr;
   logic                  rd_set;
+  logic                  rd_valid_next;
+  logic                  rd_set_next;
 
   logic [1:0]            lane_valid;
   logic [1:0]            lane_first;
@@ -99,6 +101,7 @@ module nie_top #(
   logic [1:0]            lane_claim;
   logic [1:0]            lane_read;
   logic [10:0]           lane_word;
+  logic [3:0]            lane_bank_next;
   logic [1:0]            lane_hold;
 
   logic [16*28-1:0]      medians;
@@ -153,6 +156,8 @@ module nie_top #(
     .rd_valid     (rd_valid),
     .rd_addr      (rd_addr),
     .rd_set       (rd_set),
+    .rd_valid_next(rd_valid_next),
+    .rd_set_next  (rd_set_next),
     .lane_valid   (lane_valid),
     .lane_first   (lane_first),
     .lane_end     (lane_end),
@@ -175,6 +180,7 @@ module nie_top #(
   nie_weight_store #(.BEAMS(BEAMS)) u_wgt (
     .clk         (core_clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .wgt_valid   (wgt_valid),
     .wgt_ready   (wgt_ready),
     .wgt_data    (wgt_data),
@@ -183,6 +189,8 @@ module nie_top #(
     .rd_valid    (rd_valid),
     .rd_addr     (rd_addr),
     .rd_set      (rd_set),
+    .rd_valid_next(rd_valid_next),
+    .rd_set_next (rd_set_next),
     .set_swap    (set_swap),
     .set_active  (set_active),
     .active_set  (active_set),
@@ -291,6 +299,7 @@ module nie_top #(
     .rdo_claim    (lane_claim[0]),
     .rdo_read     (lane_read[0]),
     .rdo_word     (lane_word),
+    .rdo_bank_next(lane_bank_next),
     .rd_data      (lane_rd_data[47:0]),
     .tone_busy    (lane_tone_busy[0]),
     .tone_subband (lane_tone_subband[3:0]),
@@ -310,6 +319,7 @@ module nie_top #(
     .rdo_claim    (lane_claim[1]),
     .rdo_read     (lane_read[1]),
     .rdo_word     (lane_word),
+    .rdo_bank_next(lane_bank_next),
     .rd_data      (lane_rd_data[95:48]),
     .tone_busy    (lane_tone_busy[1]),
     .tone_subband (lane_tone_subband[7:4]),
@@ -339,6 +349,7 @@ module nie_top #(
     .lane_claim        (lane_claim),
     .lane_read         (lane_read),
     .lane_word         (lane_word),
+    .lane_bank_next    (lane_bank_next),
     .lane_hold         (lane_hold),
     .mem_ready         (mem_ready),
     .readout_active    (readout_active)

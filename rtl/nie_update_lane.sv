@@ -16,6 +16,7 @@ module nie_update_lane #(
   input  logic                rdo_claim,
   input  logic                rdo_read,
   input  logic [10:0]         rdo_word,
+  input  logic [3:0]          rdo_bank_next,
   output logic [47:0]         rd_data,
 
   output logic                tone_busy,
@@ -81,12 +82,14 @@ module nie_update_lane #(
   logic [3:0]           subband_q;
   logic [2:0]           kcode_q;
   logic [BEAMS*24-1:0]  z_q;
+  logic [10:0]          word_next;
 
   // A tone that becomes ready while the lane's clock is off is taken a cycle later, once the enable has opened.
   assign copy_take = ~tone_q & copy_ready & ~hold & gate_q;
   assign issue = ~stall_q;
   assign last_entry = row_q == LAST_ROW && column_q == LAST_COLUMN;
   assign tone_next = copy_take | (tone_q & ~(issue & last_entry));
+  assign word_next = copy_take ? 11'(HALF * zout_subband) : issue ? word_q + 1'b1 : word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,10 +103,10 @@ module nie_update_lane #(
 
   // entry sequencer
   always_ff @(posedge gclk) begin
+    word_q <= word_next;
     if (copy_take) begin
       row_q <= FIRST_ROW;
       column_q <= FIRST_COLUMN;
-      word_q <= 11'(HALF * zout_subband);
       subband_q <= zout_subband;
       kcode_q <= zout_kcode;
       z_q <= zout_data;
@@ -114,7 +117,6 @@ module nie_update_lane #(
       end else begin
         column_q <= column_q + 1'b1;
       end
-      word_q <= word_q + 1'b1;
     end
   end
 
@@ -348,16 +350,38 @@ module nie_update_lane #(
     end
   end
 
+  // memory clock enables
+  // Each is set in the cycle before the memory is read or written. A read next cycle is the readout's when it claims the
+  // lane, else the lane's own while a tone is in it, at the sequencer's next word.
+  logic            read_next;
+  logic [3:0]      read_bank_next;
+  logic [RAMS-1:0] memory_enable_q;
+
+  assign read_next = rdo_claim | tone_next;
+  assign read_bank_next = rdo_claim ? rdo_bank_next : word_next[10:7];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      memory_enable_q <= '0;
+    end else begin
+      for (int k = 0; k < RAMS; k++) begin
+        memory_enable_q[k] <= clearing_q | (valid_4_q & (word_4_q[10:7] == 4'(k))) | (read_next & (read_bank_next == 4'(k)));
+      end
+    end
+  end
+
   // covariance memories
   for (genvar k = 0; k < RAMS; k++) begin : g_ram
     nie_cov_ram u_ram (
-      .clk  (clk),
-      .ren  (read_enable[k]),
-      .raddr(read_word[6:0]),
-      .rdata(ram_rdata[k]),
-      .wen  (write_enable_q[k]),
-      .waddr(write_address_q),
-      .wdata(write_data_q)
+      .clk         (clk),
+      .test_en     (scan_en),
+      .clock_enable(memory_enable_q[k]),
+      .ren         (read_enable[k]),
+      .raddr       (read_word[6:0]),
+      .rdata       (ram_rdata[k]),
+      .wen         (write_enable_q[k]),
+      .waddr       (write_address_q),
+      .wdata       (write_data_q)
     );
   end
 

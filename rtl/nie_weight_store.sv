@@ -3,6 +3,7 @@ module nie_weight_store #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  wgt_valid,
   output logic                  wgt_ready,
@@ -13,6 +14,8 @@ module nie_weight_store #(
   input  logic                  rd_valid,
   input  logic [5:0]            rd_addr,
   input  logic                  rd_set,
+  input  logic                  rd_valid_next,
+  input  logic                  rd_set_next,
   input  logic                  set_swap,
   output logic                  set_active,
   output logic                  active_set,
@@ -62,9 +65,13 @@ module nie_weight_store #(
   logic         idle;
   logic         read_a;
   logic         read_b;
-  logic         write_a;
-  logic         write_b;
   logic [255:0] word;
+  logic         write_a_q;
+  logic         write_b_q;
+  logic [5:0]   write_address_q;
+  logic [127:0] second_q;
+  logic         enable_a_q;
+  logic         enable_b_q;
   logic [255:0] rdata_a;
   logic [255:0] rdata_b;
 
@@ -139,28 +146,60 @@ module nie_weight_store #(
   end
 
   // memories: the idle set takes loads, the tone's set is read
+  // A word is written in the cycle after its second beat is taken, from registers, so that the memory's clock enable is
+  // known a cycle ahead without the port. By then the beat count has moved on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_a_q <= 1'b0;
+      write_b_q <= 1'b0;
+    end else begin
+      write_a_q <= write && !idle;
+      write_b_q <= write && idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      write_address_q <= beats_q[6:1];
+      second_q        <= wgt_data_q;
+    end
+  end
+
+  // memory clock enables, a cycle ahead of the access
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_a_q <= 1'b0;
+      enable_b_q <= 1'b0;
+    end else begin
+      enable_a_q <= (rd_valid_next && !rd_set_next) || (write && !idle);
+      enable_b_q <= (rd_valid_next && rd_set_next) || (write && idle);
+    end
+  end
+
   assign read_a  = rd_valid && !rd_set;
   assign read_b  = rd_valid && rd_set;
-  assign write_a = write && !idle;
-  assign write_b = write && idle;
-  assign word    = {wgt_data_q, half_q};
+  assign word    = {second_q, half_q};
 
   nie_wgt_ram u_ram_a (
-    .clk   (clk),
-    .ce    (read_a || write_a),
-    .we    (write_a),
-    .addr  (write_a ? beats_q[6:1] : rd_addr),
-    .wdata (word),
-    .rdata (rdata_a)
+    .clk         (clk),
+    .test_en     (scan_en),
+    .clock_enable(enable_a_q),
+    .ce          (read_a || write_a_q),
+    .we          (write_a_q),
+    .addr        (write_a_q ? write_address_q : rd_addr),
+    .wdata       (word),
+    .rdata       (rdata_a)
   );
 
   nie_wgt_ram u_ram_b (
-    .clk   (clk),
-    .ce    (read_b || write_b),
-    .we    (write_b),
-    .addr  (write_b ? beats_q[6:1] : rd_addr),
-    .wdata (word),
-    .rdata (rdata_b)
+    .clk         (clk),
+    .test_en     (scan_en),
+    .clock_enable(enable_b_q),
+    .ce          (read_b || write_b_q),
+    .we          (write_b_q),
+    .addr        (write_b_q ? write_address_q : rd_addr),
+    .wdata       (word),
+    .rdata       (rdata_b)
   );
 
   // weight broadcast

@@ -1,5 +1,7 @@
 module nie_wgt_ram (
   input  logic         clk,
+  input  logic         test_en,
+  input  logic         clock_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -7,8 +9,17 @@ module nie_wgt_ram (
   output logic [255:0] rdata
 );
 
+  logic gclk;
+
+  nie_clock_gate #(.MEMORY(1'b1)) u_gate (
+    .clk    (clk),
+    .en     (clock_enable),
+    .test_en(test_en),
+    .gclk   (gclk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (gclk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -5,7 +5,7 @@ CHECK_STAGE ?= final
 XPROP_NETLIST ?= $(BUILD)/synth.v
 EQUIV_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
 
-.PHONY: xprop scan-sim networks flow-check equiv ci
+.PHONY: xprop scan-sim networks flow-check equiv ci gate-check
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
@@ -56,3 +56,17 @@ ci:
 bus-tracks: $(BUILD)/final.def
 	python3 scripts/bus_over_memories.py $< 50 > $(BUILD)/reports/bus_over_memories.txt || { cat $(BUILD)/reports/bus_over_memories.txt; exit 1; }
 	@tail -1 $(BUILD)/reports/bus_over_memories.txt
+
+# every memory's clock enable equals its access in every cycle of these bench runs
+GATE_TESTS ?= workload random burst weights core_reset
+GATE_SOURCES := tests/gate/nie_gate_check.sv tb/nie_model.sv tb/nie_tb.sv $(wildcard rtl/*.sv) $(wildcard models/*.sv) $(CELL_MODELS)
+gate-check: $(GATE_SOURCES)
+	@mkdir -p $(BUILD)/gate
+	@status=0; for test in $(GATE_TESTS); do \
+	  $(SIM_RUN) --top nie_gate_check $(GATE_SOURCES) +test=$$test +seed=1 > $(BUILD)/gate/$$test.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BUILD)/gate/$$test.log && grep -q "^GATE PASS" $(BUILD)/gate/$$test.log; then \
+	    echo "$$test: $$(grep -h '^GATE PASS' $(BUILD)/gate/$$test.log)"; \
+	  else \
+	    echo "$$test: failed"; grep -h "BENCH FAIL\|GATE" $(BUILD)/gate/$$test.log | head -8; status=1; \
+	  fi; \
+	done; exit $$status

@@ -6,18 +6,31 @@ source flow/constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# memory clock pins
-# They are taken off the clock before the tree is built and hung on an earlier branch after it, so that the memories'
-# 50 ps of input hold is met by skew instead of delay cells.
+# memory clock gates
+# Each memory's clock gate is taken off the clock before the tree is built and hung on an earlier branch after it, so that
+# the memories' 50 ps of input hold is met by skew instead of delay cells.
 set memory_pins {}
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend memory_pins $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    lappend memory_pins $iterm
+    set drivers {}
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend drivers [$pin getInst]
+      }
     }
+    set gate [lindex $drivers 0]
+    if {[llength $drivers] != 1 || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate alone"
+    }
+    dict set memory_gates $inst $gate
   }
+}
+dict for {memory gate} $memory_gates {
+  [$gate findITerm CLK] disconnect
 }
 
 # register tree
@@ -28,10 +41,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # memory branch
-# The memories hang on a trunk of their own from the clock port, so that their arrival does not depend on the load
-# they put on the register tree. Each group of memories (lane 0, lane 1, weight sets) has a feed buffer at the centre of
-# its clock pins and each memory a buffer beside its pins. Delay buffers in front of a feed bring the group's mean arrival
-# to within half a stage of the registers' mean less the lead, and the feed's size then takes up what is left.
+# The memory gates hang on a trunk of their own from the clock port, so that the memories' arrival does not depend on the
+# load they put on the register tree. Each group of memories (lane 0, lane 1, weight sets) has a feed buffer at the centre
+# of its clock pins, and each memory's gate stands beside its pins and drives them. Delay buffers in front of a feed bring
+# the group's mean arrival to within half a stage of the registers' mean less the lead, and the feed's size then takes up
+# what is left.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set db [ord::get_db]
@@ -83,10 +97,11 @@ dict for {group pins} $groups {
   }
   dict for {memory pins_of_memory} $by_memory {
     lassign [location [lindex $pins_of_memory 0]] x y
-    set buffer [add_buffer $memory_clock_buffer "[$memory getName].clock_buffer" $x $y [[$feed findITerm Y] getNet]]
-    foreach pin $pins_of_memory {
-      $pin connect [[$buffer findITerm Y] getNet]
-    }
+    set gate [dict get $memory_gates $memory]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [[$feed findITerm Y] getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
   }
   dict set feeds $group [list $feed $cx $cy {}]
 }

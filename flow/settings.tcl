@@ -44,7 +44,6 @@ set core_chains 16
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set memory_clock_buffer BUFx16f_ASAP7_75t_L
 set memory_delay_buffer BUFx4_ASAP7_75t_L
 set memory_feed_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx4f_ASAP7_75t_L}

@@ -140,4 +140,5 @@ signoff:
 	$(MAKE) bus-tracks || status=1; \
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) model-check || status=1; \
+	$(MAKE) gate-check || status=1; \
 	exit $$status

@@ -37,6 +37,8 @@ has_target() {
 signoff run signoff/nie.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function > build/ci/function.log 2>&1 &
 function_job=$!
 
+run gate-check make gate-check
+
 # the flow at full size, as far as it goes
 stage=""
 for target in synth place cts route; do

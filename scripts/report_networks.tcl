@@ -87,5 +87,45 @@ foreach {group pattern} {stall *stall_q* broadcast *bcast_*} {
     $group [llength $registers] $worst_slack $worst_register $largest $largest_register]
   report_checks -from [get_cells $worst_register] -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
 }
+
+# memory clock enables
+# Each memory's enable register is reached from the stall registers in one cycle and drives its gate's enable the next.
+set stalls [get_cells -hierarchical *stall_q* -filter "is_sequential == 1"]
+set enables [get_cells -hierarchical {*memory_enable_q* *enable_a_q* *enable_b_q*} -filter "is_sequential == 1"]
+if {[llength $enables] != 20} {
+  error "found [llength $enables] memory enable registers, expected 20"
+}
+set gate_pins {}
+foreach enable $enables {
+  foreach out [get_pins -of_objects $enable -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $load] is_clock_gate]} {
+        lappend gate_pins $load
+      }
+    }
+  }
+}
+proc worst_path {args} {
+  set worst 1e9
+  set name ""
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    if {[get_property $path slack] < $worst} {
+      set worst [get_property $path slack]
+      set name "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    }
+  }
+  if {$name eq ""} {
+    error "no timed path for $args"
+  }
+  return [list $worst $name]
+}
+lassign [worst_path -from $stalls -to $enables] slack path
+puts $report [format "%-9s registers %5d  worst setup slack %8.1f ps from a stall (%s)" gates [llength $enables] $slack $path]
+lassign [worst_path -to $enables] slack path
+puts $report [format "%-9s worst setup slack into an enable register %8.1f ps (%s)" gates $slack $path]
+lassign [worst_path -through $gate_pins] slack path
+puts $report [format "%-9s worst setup slack at a gate's enable %8.1f ps on %d gate pins (%s)" gates $slack [llength $gate_pins] $path]
+report_checks -to $enables -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
+report_checks -through $gate_pins -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
 close $report
 puts [exec cat $build/reports/networks_$stage.txt]

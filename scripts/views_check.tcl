@@ -263,6 +263,7 @@ if {$check eq "netlist"} {
     }
     set listed 0
     set loaded {}
+    set unconnected {}
     foreach line [split $text \n] {
       if {![regexp {^\s+(\S+)$} $line -> name]} continue
       incr listed
@@ -273,7 +274,12 @@ if {$check eq "netlist"} {
       if {![llength $pin]} {
         fail "unannotated driver $name is not in the netlist"
       }
-      set net [get_nets -of_objects $pin]
+      # a pin that the netlist leaves open, such as a full adder's unused carry, has the net NULL
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net] || $net eq "NULL"} {
+        lappend unconnected $name
+        continue
+      }
       set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
       if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
         lappend loaded $name
@@ -283,7 +289,8 @@ if {$check eq "netlist"} {
       fail "the annotation report lists $listed drivers for $unannotated and $partial"
     }
     puts "readback spef $::env(READBACK_SPEF): [expr {$unannotated + $partial - [llength $loaded]}] drivers without a load\
-      and [llength $loaded] with loads left unannotated or partly annotated"
+      ([llength $unconnected] on no net: [lrange $unconnected 0 9]) and [llength $loaded] with loads left unannotated or\
+      partly annotated"
     if {[llength $loaded]} {
       fail "$spef leaves drivers with loads unannotated: [lrange $loaded 0 9]"
     }

@@ -89,22 +89,17 @@ foreach {group pattern} {stall *stall_q* broadcast *bcast_*} {
 }
 
 # memory clock enables
-# Each memory's enable register is reached from the stall registers in one cycle and drives its gate's enable the next.
+# Each memory's enable register is reached from the stall registers in one cycle and drives its gate's enable pin.
 set stalls [get_cells -hierarchical *stall_q* -filter "is_sequential == 1"]
 set enables [get_cells -hierarchical {*memory_enable_q* *enable_a_q* *enable_b_q*} -filter "is_sequential == 1"]
 if {[llength $enables] != 20} {
   error "found [llength $enables] memory enable registers, expected 20"
 }
-set gate_pins {}
-foreach enable $enables {
-  foreach out [get_pins -of_objects $enable -filter "direction == output"] {
-    foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
-      if {[get_property [get_cells -of_objects $load] is_clock_gate]} {
-        lappend gate_pins $load
-      }
-    }
-  }
+set gates [get_cells -hierarchical *g_memory.u_icg]
+if {[llength $gates] != 20} {
+  error "found [llength $gates] memory clock gates, expected 20"
 }
+set gate_pins [lmap gate $gates { get_pins "[get_full_name $gate]/ENA" }]
 proc worst_path {args} {
   set worst 1e9
   set name ""

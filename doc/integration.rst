@@ -107,24 +107,27 @@ the north and south edges, and may join the M8 straps by abutment at the west an
      - 23 horizontal straps, 1.6 um wide, lower edges at y = 2.17 + 5.4 k um, pin shapes at the west and east edges
 
 Below M8 the block has M5 straps at 2.7 um over the logic and 1.44 um over the memories, and M1 and M2 rails on every row
-(the layout document, Power grid). The static drop inside the block is 0.87% on VDD and 0.86% on VSS (signoff_6), measured
+(the layout document, Power grid). The static drop inside the block is 0.91% on VDD and 0.88% on VSS (signoff_7), measured
 with each rail fed along the whole length of its M9 straps. The level above adds its own drop from the bumps to those straps,
 and the sum must stay within the chip's budget.
 
-Power at the typical corner with the sustained workload is 234.8 mW (signoff_6): 186.5 mW in the memories, 7.5 mW in the
-clock network, 2.6 mW leakage, the rest in the logic. The memory figure is an estimate from the kit's typical views, whose
-clock pins draw power in every cycle whether or not a word is accessed. Leakage at the slow corner is about seven times the
-typical figure.
+Power at the typical corner with the sustained workload is 97.3 mW (signoff_7): 48.5 mW in the memories, 7.5 mW in the
+clock network, 2.6 mW leakage, the rest in the logic. Each memory's clock is gated by its accesses, so a memory's clock pins
+take power only in the cycles in which it is read or written (about 8% of the cycles for a covariance memory and 22% for a
+weight memory on the workload). The memory figure is an estimate: 15.5 mW from the kit's typical views and 33 mW of fixed
+estimates from the specification. Release 1.0, whose memory clocks ran in every cycle, drew 234.8 mW. Leakage at the slow
+corner is about seven times the typical figure.
 
 Clocks
 ------
 
 ``core_clk`` (678 ps) enters on the north edge and ``cfg_clk`` (5 ns) on the south edge. The two are asynchronous. The tree
 inside the block is built and balanced for each clock, and the memories of core_clk hang on a branch of their own that
-reaches them early, which gives their inputs hold margin.
+reaches them early, which gives their inputs hold margin. Each memory's clock passes a clock gate beside the memory, at the
+end of that branch.
 
 Insertion delays from the clock pin, rising edge, midway between early and late arrival, measured on the final database with
-its parasitics and one corner loaded in each session (clock_1 and signoff_6, ``make clock-tree``):
+its parasitics and one corner loaded in each session (the layout of signoff_7, ``make clock-tree``):
 
 .. list-table::
    :header-rows: 1
@@ -133,22 +136,22 @@ its parasitics and one corner loaded in each session (clock_1 and signoff_6, ``m
      - SS
      - TT
      - FF
-   * - core_clk, 9,976 registers, minimum / mean / maximum
-     - 238.2 / 245.5 / 255.5
-     - 171.7 / 179.0 / 187.0
-     - 133.7 / 141.1 / 148.4
+   * - core_clk, 10,132 registers, minimum / mean / maximum
+     - 239.1 / 244.9 / 254.5
+     - 173.1 / 178.6 / 185.8
+     - 134.7 / 140.6 / 148.0
    * - core_clk, 38 memory clock pins, minimum / mean / maximum
-     - 168.0 / 173.9 / 179.5
-     - 124.1 / 130.8 / 135.0
-     - 95.2 / 106.3 / 109.7
+     - 180.6 / 185.3 / 189.5
+     - 128.4 / 138.0 / 142.2
+     - 97.9 / 111.9 / 116.3
    * - memory branch lead on the register mean
-     - 71.6
-     - 48.1
-     - 34.7
+     - 59.6
+     - 40.6
+     - 28.7
    * - cfg_clk, 99 registers, minimum / mean / maximum
-     - 63.2 / 63.8 / 64.4
-     - 46.6 / 47.2 / 47.8
-     - 37.1 / 37.6 / 38.2
+     - 76.2 / 77.3 / 78.3
+     - 56.0 / 57.0 / 57.9
+     - 44.1 / 45.1 / 45.9
 
 For top-level balancing use the register mean: the port budgets below count from it, and the timing models carry the same
 latency in their arcs. The memory branch is internal, and no port path starts or ends at a memory.
@@ -230,13 +233,13 @@ odd length inverts the data that pass through it.
      - clock
      - length
      - inverts
-   * - 0, 2, 4, ... 14
+   * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
      - core_clk
-     - 623
+     - 633
      - yes
-   * - 1, 3, 5, ... 15
+   * - 3, 7, 11, 15
      - core_clk
-     - 624
+     - 634
      - no
    * - 16
      - cfg_clk
@@ -251,9 +254,8 @@ Views
 -----
 
 ``make views`` builds every view from the final database into ``build/nie/handoff`` and reads each one back before it
-finishes (Read-back, below). A single view is built with ``make build/nie/handoff/FILE``. The views of release 1.0 come from
-signoff_6, a clean build of commit d9065bf. Two earlier clean builds of the flow's inputs gave the same files, the GDS's
-time stamp aside.
+finishes (Read-back, below). A single view is built with ``make build/nie/handoff/FILE``. The figures in these notes come
+from signoff_7, a build of the RTL of release 1.1 (the README names the release's own run).
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +301,7 @@ load of the constraints. Their tables reach beyond that point, as follows:
      - points
    * - setup and hold
      - clock transition
-     - 0, 5, 10, 20, 40, 80, 160 and about 318 ps
+     - 0, 5, 10, 20, 40, 80, 160 and about 316 ps
    * - setup and hold
      - data transition
      - 0, 5, 10, 20, 40, 80, 160 and about 320 ps (the port's maximum transition)
@@ -308,7 +310,7 @@ load of the constraints. Their tables reach beyond that point, as follows:
      - 0, 40, 80, 160 and about 315 ps (SS); 0, 20, 40, 80, 160 and about 315 ps (FF)
    * - clock to output
      - load
-     - the pin's own wire capacitance (0.05 to 1.30 fF), then points from 2.88 to 184.32 fF
+     - the pin's own wire capacitance (0.06 to 1.54 fF), then points from 2.88 to 184.32 fF
 
 Read the load axis at the top's load plus the pin's own capacitance, which the timing tools add by themselves. The models
 must be used with propagated clocks at the top, because their clock-to-output arcs contain the block's clock tree.
@@ -328,7 +330,8 @@ the block's clock-to-output time is compared with the model's arc at the same lo
 ``cfg_rdata[9]``, each at the writing point and again at 40 ps on every input. The tolerance is 1 ps. The two sides agree
 exactly where both lie on points of the tables (the inputs), and reading the load axis between its points leaves up to
 0.5 ps at the outputs. The smallest real fault seen, the pin's own wire left out of the load, moves an arc by 1.8 ps. All 256
-comparisons were within 0.51 ps (model_1, and again in signoff_6).
+comparisons were within 0.42 ps on the layout of signoff_7 (1.0: 0.51 ps, model_1 and signoff_6). The table gives, for each
+port at 0 ps, the larger of the rise and fall values of setup, hold and the late arc, and the smaller of the early arc.
 
 .. list-table::
    :header-rows: 1
@@ -341,48 +344,48 @@ comparisons were within 0.51 ps (model_1, and again in signoff_6).
      - block at FF
    * - ``smp_valid``
      - setup / hold
-     - -28.03 / 94.01
-     - -28.03 / 94.01
-     - -32.27 / 70.10
-     - -32.27 / 70.10
+     - -64.73 / 136.79
+     - -64.73 / 136.79
+     - -53.61 / 98.20
+     - -53.61 / 98.20
    * - ``rdo_req_valid``
      - setup / hold
-     - -73.97 / 134.60
-     - -73.97 / 134.60
-     - -55.13 / 90.14
-     - -55.13 / 90.14
+     - -89.23 / 154.49
+     - -89.23 / 154.49
+     - -59.01 / 97.32
+     - -59.01 / 97.32
    * - ``pt_in_data[300]``
      - setup / hold
-     - -61.28 / 123.45
-     - -61.28 / 123.45
-     - -48.10 / 83.53
-     - -48.10 / 83.53
+     - -30.21 / 112.54
+     - -30.21 / 112.54
+     - -42.90 / 87.84
+     - -42.90 / 87.84
    * - ``cfg_req``
      - setup / hold
-     - 41.68 / -3.32
-     - 41.68 / -3.32
-     - 15.30 / 5.18
-     - 15.30 / 5.18
+     - 38.21 / 8.58
+     - 38.21 / 8.58
+     - 12.49 / 14.73
+     - 12.49 / 14.73
    * - ``rdo_valid``
      - clock to output, max / min
-     - 414.50 / 392.74
-     - 413.99 / 392.77
-     - 228.75 / 217.58
-     - 228.42 / 217.58
+     - 440.77 / 408.64
+     - 440.45 / 408.69
+     - 233.41 / 223.09
+     - 233.23 / 223.09
    * - ``pt_out_data[300]``
      - clock to output, max / min
-     - 359.16 / 346.41
-     - 358.71 / 346.47
-     - 199.82 / 192.29
-     - 199.59 / 192.30
+     - 359.93 / 341.04
+     - 359.78 / 341.07
+     - 198.49 / 190.09
+     - 198.32 / 190.10
    * - ``cfg_ack``
      - clock to output, max / min
-     - 264.03 / 246.91
-     - 263.81 / 247.07
-     - 129.04 / 121.53
-     - 128.95 / 121.54
+     - 277.27 / 250.27
+     - 276.98 / 250.33
+     - 136.42 / 127.69
+     - 136.23 / 127.70
 
-Setup and hold count from the edge at the block's clock pin, so the core_clk inputs need 70 to 135 ps of hold at the pin,
+Setup and hold count from the edge at the block's clock pin, so the core_clk inputs need 79 to 155 ps of hold at the pin,
 which the block's own clock insertion supplies when the top balances its registers to the block's register mean. The
 full table is in ``build/nie/reports/model_check.txt``. The models leave out the constraints that name ``-through`` or
 ``-to`` (the two clocks' crossings and the resets' settling bounds), and no port has an arc from one clock to the other.
@@ -396,9 +399,9 @@ Before ``make views`` ends, each view is read back once, and a broken view stops
 - the LEF and each timing model on a trial top that instantiates ``nie_top`` once, with the kit's LEFs and one corner's
   Liberty. LEF, model and netlist agree on 1,376 pins, and the setup check at ``smp_valid`` and the clock-to-output arc at
   ``rdo_valid`` are timed.
-- the netlist linked against the kit's cells and the memories: 48,597 instances of 214 cells, all with LEF and Liberty.
-- each SPEF on the linked netlist, with every driver that has a load annotated (412 drivers have no load and no wire: unused
-  memory outputs and adder carries).
+- the netlist linked against the kit's cells and the memories: 49,526 instances of 222 cells, all with LEF and Liberty.
+- each SPEF on the linked netlist, with every driver that has a load annotated (431 drivers have no load and no wire: unused
+  memory outputs and adder carries, two of them on no net).
 - each SDC on the linked netlist with no object that matches nothing.
 - the GDS in KLayout, whose only top cell is ``nie_top`` and whose die area equals the LEF's size within 1 nm.
 

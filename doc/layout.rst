@@ -30,7 +30,9 @@ the area is divided by the starting utilization of 62%:
 
 The first netlist (39,957 cells, 8,706 flip-flops) gave 194.832 x 121.770 um. The netlist with the pipelined projection lane
 put 63.8% on that outline, so it was sized again. ``make outline`` repeats the computation. The core fills the outline but for one row at the south and north edges, which
-keeps the outer supply rails inside the outline, so the channels and strips between the memories count as core. The count of synthesized cells lies well under the requirement's estimate of 78,000, so BEAMS stays at 16.
+keeps the outer supply rails inside the outline, so the channels and strips between the memories count as core. The count of synthesized cells lies well under the requirement's estimate of 78,000, so BEAMS stays at 16. The netlist of
+1.1 (40,455 cells, 10,231 flip-flops, 7,109.8 um2 with scan flip-flops) puts 62.5% on the frozen outline, within the point
+that the rule allows, so the outline is kept.
 
 Memories
 --------
@@ -138,10 +140,10 @@ Power grid
      - 1.6 um, 10.8 um
 
 M3, M4, M6 and M7 carry no straps. The pitches follow from the limit of 2% static drop on each rail, 14 mV of 0.7 V, at the
-power that sign-off measures with the workload: 235 mW at the typical corner, 186 mW of it in the memories. The memories'
-Liberty charges their clock pins on every edge, so each register file draws about 8 mW from its view and 1.5 mW more from
-the specification's estimate, 13.6 mA on each rail over 8.36 x 33.6 um, eight times the density of the logic. The drop is
-therefore set over the memories, where the current climbs from the M9 straps along M8 and down stacks of vias to the M5
+power that sign-off measured with the workload in 1.0: 235 mW at the typical corner, 186 mW of it in the memories. The
+memories' Liberty charges their clock pins on every edge, which were then never gated, so each register file drew about 8 mW
+from its view and 1.5 mW more from the specification's estimate, 13.6 mA on each rail over 8.36 x 33.6 um, eight times the
+density of the logic. The drop was therefore set over the memories, where the current climbs from the M9 straps along M8 and down stacks of vias to the M5
 straps over the memory. With the kit's resistances (V5 11.8 ohm a cut, V6 and V7 8.2; M5 at 0.12 um 3.9 ohm per um; M8 and M9
 at 1.6 um 0.25 ohm per um):
 
@@ -164,11 +166,20 @@ at 1.6 um 0.25 ohm per um):
      - 4.08%, 3.07%
      - 0.87%, 0.86%
 
+Release 1.1 gates the memory clocks, and the workload then draws 97.3 mW, 48.5 mW of it in the memories (signoff_7). A
+register file draws about 0.75 mW from its view and 1.5 mW from the estimate, 3.2 mA on each rail, a quarter of 1.0's. The
+grid is kept. Scaled by that quarter, the present grid's stack carries 0.07 mA and drops 0.5 mV, and the first grid's would
+carry 0.54 mA and drop about 6 mV with its M8, under 1% of the rail, so either grid meets the limit. Sign-off's drop on the
+present grid is 0.91% on VDD and 0.88% on VSS, and it is no longer set over the memories but at the lane 0 memory clock feed
+buffer (56.8, 47.5 um), a cell that switches in every cycle in the core's grid, which the memory straps do not touch.
+Relaxing the straps over the memories would therefore not lower the worst drop, and it would give back M5 tracks that the
+routing, which ends without overflow, does not need.
+
 Each stack of vias from M5 to M8 holds four cuts rather than a column under the whole M8 strap: a full column leaves M6 pads
 1.6 um tall that close every M6 track under the strap, over the memories too, where M6 is the only horizontal layer. The
 denser grid wins back by the number of stacks what the short stacks lose. The core's M5 straps stand at 2.7 um because
 a row that ends at a memory's halo, where the core's straps stop, hangs on its thin rails up to the next strap, and the
-memories' clock buffers sit at those row ends.
+memories' clock gates sit at those row ends.
 
 The M9 straps are the supply pins, and sign-off feeds each rail over them along their length, so the drop above is the
 block's own share, and the level above adds its own. The vias from M5 to M8 are drawn with a cut pitch of 0.34 by 0.08 um and
@@ -211,19 +222,22 @@ Clock tree
 ----------
 
 The register tree of core_clk is built with LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``, a ``BUFx12`` at the root), with
-clock wires priced on M5. The memories' clock pins are taken off the clock before the tree is built and hung on a trunk of
-their own after it:
+clock wires priced on M5. Each memory's clock gate, which stands in the memory's wrapper and drives both its clock pins, is
+taken off the clock before the tree is built and hung on a trunk of its own after it:
 
 - a ``BUFx12`` beside the clock port drives the trunk, so the memories load the port with one buffer input and never the
   register tree;
 - each group of memories (lane 0's nine, lane 1's nine, the two weight sets) has a feed buffer at the centre of its clock
-  pins, and each memory a ``BUFx16f`` beside its pins, because a register file's two clock pins load 50 fF;
+  pins, and each memory's gate (``ICGx8DC``, sized in the RTL for a register file's two clock pins, which load 50 fF) is
+  placed beside its pins;
 - ``BUFx4`` delay stages are put in front of a group's feed for as long as each brings the group's mean arrival nearer to 70 ps
   before the registers' mean arrival (the memories' 50 ps of input hold, the 8 ps of hold uncertainty and the derates), and
   the feed is then sized, from ``BUFx16f`` down to ``BUFx4f``, to come nearest.
 
-The lanes' trunks take about 200 ps from the port and need no delay stage; the weight sets, near the port, get two. The
-groups are measured at the slow corner on placement wires, and the lead moves little once the trunks are routed:
+The lanes' trunks take about 200 ps from the port and need no delay stage; the weight sets, near the port, get two. In 1.0 a
+``BUFx16f`` stood where each gate now stands. The gate is slower and loads the feed more, and the lane groups have no delay
+stage to give up, so they end 12.8 and 10.2 ps short of the aim with ``BUFx16f`` feeds. The groups are measured at the slow
+corner on placement wires, and the lead moves little once the trunks are routed:
 
 .. list-table::
    :header-rows: 1
@@ -232,23 +246,31 @@ groups are measured at the slow corner on placement wires, and the lead moves li
      - registers' mean arrival (SS)
      - memory clock pins before it (SS)
      - the same at FF
-   * - placement estimate, after the tree
+   * - placement estimate, after the tree (1.0)
      - 251.8 ps
      - 66.4 to 79.6 ps
      -
-   * - routed and extracted
+   * - routed and extracted (1.0)
      - 245.4 ps
      - 65.9 to 77.4 ps
      - 31.3 to 45.8 ps
+   * - placement estimate, after the tree (1.1)
+     - 252.7 ps
+     - 57.6 to 71.3 ps
+     -
+   * - routed and extracted (1.1)
+     - 244.9 ps
+     - 55.4 to 64.3 ps
+     - 24.3 to 42.7 ps
 
 The early branch meets the memories' input hold by skew rather than by delay cells, and gives their read paths the same
-time. After the tree the constraints are read again, so that port budgets count from the registers' mean clock arrival,
+time. Hold repair after the tree covers any memory input that the smaller lead of 1.1 leaves short. After the tree the constraints are read again, so that port budgets count from the registers' mean clock arrival,
 and setup and hold are repaired on placement wires.
 
 On the final database, with its extracted parasitics and one corner loaded in each session, ``make clock-tree`` gives the
-figures below (run clock_1, on the layout of signoff_4). Arrivals are rising-edge insertion delays from the clock port,
-midway between early and late. Registers are the flip-flops (9,976 on core_clk and 99 on cfg_clk), without clock gates and
-memories. Memories are the 38 clock pins of the 20 macros (read and write clock of each register file, clock of each RAM).
+figures below for 1.1 (on the layout of signoff_7), with 1.0's (run clock_1, on the layout of signoff_4) beside them.
+Arrivals are rising-edge insertion delays from the clock port, midway between early and late. Registers are the flip-flops
+(10,132 on core_clk and 99 on cfg_clk in 1.1, 9,976 and 99 in 1.0), without clock gates and memories. Memories are the 38 clock pins of the 20 macros (read and write clock of each register file, clock of each RAM).
 The lead is the registers' mean less the memories' mean, and skew is the spread of arrivals over all register clock pins.
 
 .. list-table::
@@ -258,34 +280,57 @@ The lead is the registers' mean less the memories' mean, and skew is the spread 
      - SS
      - TT
      - FF
+     - SS, 1.0
+     - TT, 1.0
+     - FF, 1.0
    * - core_clk registers, minimum / mean / maximum
+     - 239.1 / 244.9 / 254.5
+     - 173.1 / 178.6 / 185.8
+     - 134.7 / 140.6 / 148.0
      - 238.2 / 245.5 / 255.5
      - 171.7 / 179.0 / 187.0
      - 133.7 / 141.1 / 148.4
    * - core_clk global skew at the registers
+     - 15.5
+     - 12.7
+     - 13.3
      - 17.3
      - 15.3
      - 14.8
    * - memory clock pins, minimum / mean / maximum
+     - 180.6 / 185.3 / 189.5
+     - 128.4 / 138.0 / 142.2
+     - 97.9 / 111.9 / 116.3
      - 168.0 / 173.9 / 179.5
      - 124.1 / 130.8 / 135.0
      - 95.2 / 106.3 / 109.7
    * - memory branch lead on the register mean
+     - 59.6
+     - 40.6
+     - 28.7
      - 71.6
      - 48.1
      - 34.7
    * - cfg_clk registers, minimum / mean / maximum
+     - 76.2 / 77.3 / 78.3
+     - 56.0 / 57.0 / 57.9
+     - 44.1 / 45.1 / 45.9
      - 63.2 / 63.8 / 64.4
      - 46.6 / 47.2 / 47.8
      - 37.1 / 37.6 / 38.2
    * - cfg_clk global skew at the registers
+     - 2.1
+     - 1.9
+     - 1.8
      - 1.2
      - 1.1
      - 1.1
 
-TT is read with the same extraction as the other corners, since the kit has one set of rules. Run in the router, the
-sign-off's own mean-arrival procedure for the port budgets also counts one clock pin of each memory as a register, which
-puts its mean 0.1 ps below the registers' own (245.4 against 245.5 ps at SS).
+TT is read with the same extraction as the other corners, since the kit has one set of rules. The sign-off's own mean
+arrival for the port budgets does not count the same pins as this table. In 1.0, run in the router, its procedure also
+counted one clock pin of each memory as a register, which put its mean 0.1 ps below the registers' own (245.4 against
+245.5 ps at SS). In 1.1 sign-off reports 245.4 ps at SS (signoff_7), 0.5 ps above the registers' mean here; which pins make
+the difference was not traced.
 
 Routing
 -------

@@ -355,16 +355,17 @@ The enable is not taken from the input ports: a weight beat is known to be taken
 the weight memories write one cycle late.
 
 Timing of the enable. The enable register is on the register tree and the gate's clock pin on the memory branch, which is
-early at SS by the lead and the gate's own delay, and the gate's setup is about 83 ps at SS. The enable therefore loses
-about 200 ps of the 678 ps period, which leaves some 380 ps of slack at SS, and gains the early clock for hold (about 70 ps at
-FF). The logic in front of the enable register is at most a 4-bit compare and a few gates, from registers of the lane, the
-readout or the front end.
+early at SS by the lead and the gate's own delay, and the gate's setup is about 83 ps at SS (103 ps with a slow enable). The
+enable therefore loses about 250 ps of the 678 ps period and gains the early clock for hold. On the routed layout of run
+signoff_7 the worst enable has 158.8 ps of setup slack at its gate at SS, and the worst path into an enable register 113.8 ps
+(runs/networks.rst). The logic in front of the enable register is at most a 4-bit compare and a few gates, from registers of
+the lane, the readout or the front end.
 
 Each memory branch ends at its gate, placed beside the memory's clock pins, so the gate replaces the buffer that 1.0 had there.
 The gate is slower than that buffer and puts more load on the group's feed. In 1.0 the lane groups already needed no delay
-buffer to reach the lead, so the lead now comes out at what the branch reaches, about 50 ps at SS and 27 ps at FF rather than
-70 and 35 ps, and the hold repair after the tree covers any memory input that the smaller lead leaves short. The lead reached
-at each corner is reported by the clock-tree figures.
+buffer to reach the lead, so the lead now comes out at what the branch reaches, and the hold repair after the tree covers any
+memory input that the smaller lead leaves short. On the routed layout of signoff_7 the lead is 59.6, 40.6 and 28.7 ps at SS,
+TT and FF, against 71.6, 48.1 and 34.7 ps in 1.0 (doc/layout.rst).
 
 Scan. In shift mode ``scan_en`` holds each gate open, so the memories are clocked in every shift cycle and take whatever the
 chains shift into their enables, as in 1.0. In capture the gate follows its enable register, which is a scan flip-flop. A
@@ -444,6 +445,10 @@ the memories in 1.0, the 33 mW of fixed estimates, 2.6 mW of the memories' leaka
 enables, the workload run should draw about 97 mW. The project's own goal on the workload run is at most
 115 mW at TT, in signoff/nie.toml.
 
+The gate check's counts on the workload run (``make gate-check``) agree: each covariance memory is enabled in 4.0% to 9.7% of
+the cycles (7.7% on average, readouts included) and each weight memory in 22% to 23%. Sign-off measured 97.3 mW on signoff_7,
+48.5 mW of it in the memories (15.5 mW from their views and the 33 mW of fixed estimates), against 234.8 and 186.5 mW in 1.0.
+
 Size
 ----
 
@@ -451,7 +456,9 @@ The beam count sets the size: projection lanes are half the beams. The first syn
 (8,706 flip-flops, 13,897 um2 with the memories) against the requirement's estimate of about 78,000, so BEAMS stays at 16, its
 largest value, and the planned size is 40,000 cells rather than 78,000. The design is neither padded nor cut to reach the
 estimate. The estimate of the plan by unit (51,000) was also high, mostly in the projection lanes. After the lanes were
-pipelined for the slow corner the netlist has 39,465 cells and 10,075 flip-flops (sign-off's size figures).
+pipelined for the slow corner the netlist of 1.0 had 39,465 cells and 10,075 flip-flops (sign-off's size figures). The memory
+clock gates of 1.1, their enable registers and the weight store's second-beat register bring it to 40,455 cells and 10,231
+flip-flops (signoff_7).
 
 RTL freeze
 ----------
@@ -460,8 +467,8 @@ Release 1.0 was built from RTL frozen at commit fd3baea. The power report of tha
 234.8 mW in the memories, whose clock pins took power in every cycle, and the RTL was reopened for release 1.1 only to gate
 the memory clocks (see Memory clocks). The frozen outline and BEAMS = 16 are kept.
 
-For release 1.0, the RTL was frozen at commit fd3baea, the last change to rtl/ before it. The register file's simulation model was changed after it
-only to refuse an access whose clock edge is not shared by both ports (see Memories), which changes no result of a correct
-design. The outline is frozen with it at 197.694 x 123.660 um
-(1.6:1, long side east-west), which puts the netlist with scan flip-flops (6,976 um2 of cells and 8,168 um2 of memories) at
-61.95% of the core. Later RTL changes need a reason from a report, a review or a failing test.
+For release 1.0, the RTL was frozen at commit fd3baea. The register file's simulation model was changed after it only to
+refuse an access whose clock edge is not shared by both ports (see Memories), which changes no result of a correct design.
+The outline is frozen with it at 197.694 x 123.660 um (1.6:1, long side east-west), which puts the netlist with scan
+flip-flops (6,976 um2 of cells and 8,168 um2 of memories) at 61.95% of the core. The RTL of release 1.1 is that of commit
+167ba2a. Later RTL changes need a reason from a report, a review or a failing test.

@@ -23,3 +23,6 @@ clock_1,2026-12-21,891854e,final,,,,,,,,make clock-tree on the final database of
 model_1,2026-12-21,8c1baf2,final,,,,,,,,make model-check on the views of signoff_4: 256 comparisons at SS and FF within 0.51 ps (tolerance 1 ps)
 signoff_5,2026-12-21,2eb6f70,signoff,52.4,0.0,6.3,0,0,16105,48577,release 1.0: make signoff --release from a clean checkout beside the renewed limits: SIGNOFF PASS (29 passed); mutants 100%/100%; every own check and the view read-back passed; 33 minutes
 signoff_6,2026-12-21,d9065bf,signoff,52.4,0.0,6.3,0,0,16105,48577,release 1.0: make signoff --release from a clean checkout: SIGNOFF PASS (29 passed); figures and views as signoff_5; every own check passed; 30 minutes
+gate_1,2026-12-21,c856665,rtl,,,,,,,,make gate-check: five bench runs with every memory's clock enable equal to its access in every cycle; workload enabled shares 4.0% to 9.7% (covariance) and 21.7% to 23.2% (weight); fails on a lane that ignores the readout's bank and on one enabled while a tone is held
+mutants_2,2026-12-21,167ba2a,rtl,,,,,,,,signoff --only coverage and mutants on the gated RTL: lines 100% and branches 98.8%; mutants 30 of 30 and 20 of 20; the inverted gated write clock of u_upd0.g_ram[8] drawn again and caught
+signoff_7,2026-12-21,52e3a0a,signoff,49.0,0.0,6.8,0,0,16248,49506,memory clocks gated (layout of 5699088; later commits touch no flow input): SIGNOFF FAIL on record alone (power 97.3 against the recorded 234.8 mW; 40455 cells against 39465); goal power 97.3 of 115 mW met; memory lead 59.6/40.6/28.7 ps; IR 0.91%; every own check passed

@@ -184,3 +184,54 @@ check passed with the results in the table above. It took 30 minutes.
     SIGNOFF PASS nie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     256 comparisons, tolerance 1.00 ps, largest difference 0.51 ps
     MODEL CHECK PASS
+
+Memory clock gates (signoff_7)
+------------------------------
+
+The RTL of 1.1 (commit 167ba2a) gates each memory's clock by its accesses (runs/power.rst). The layout was rebuilt from
+synthesis on the frozen outline with the flow of commit 5699088, in about 5 minutes on 8 threads to GDS and views. The
+sign-off run on it (commit 52e3a0a, whose later changes touch no flow input) passed every check and all three goals, in
+25 minutes. It failed only the record, which holds 1.0's power and cell count. Both moves are the intended result, and the
+release run renews the record with ``--record``.
+
+::
+
+    PASS  slack        36 of 36 items passed, 315 s
+    PASS  clocks       16 of 16 items passed, 1521 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       14 of 16 items passed, 0 s
+            fail power_mw: 97.264, recorded as 234.77 (within 4.7)
+            fail synth_cells: 40455, recorded as 39465 (within 789)
+    SIGNOFF FAIL nie (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks, run one by one on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan
+     - all passed; chains 633 and 634 long, cfg_clk chain 99; SLVT 6.5% of 51,492 placed cells
+   * - four-state reset, final netlist
+     - 401 cycles, no unknown control output
+   * - scan shift
+     - 17 chains, longest 634, 11,461 bits compared
+   * - networks of requirement 8 and the memory clock enables
+     - stall 149.7 ps worst setup slack, fanout 12; broadcast 50.0 ps, fanout 343; 113.8 ps into an enable register, 158.8 ps
+       at a gate's enable
+   * - flow gate
+     - setup 42.7 ps on extracted wires, hold 7.0 ps, overflow 0, router markers 0
+   * - equivalence, final netlist against the RTL
+     - equivalent, 26 s
+   * - pass-through bus over a memory
+     - 29% of the M6 tracks at most
+   * - view read-back
+     - pass, once two full adders' open carry pins were counted as drivers on no net (the check had reported them as
+       problem lines)
+   * - clock tree
+     - core_clk register mean 244.9 / 178.6 / 140.6 ps at SS / TT / FF, memory lead 59.6 / 40.6 / 28.7 ps
+   * - timing models against the block
+     - 256 comparisons, largest difference 0.42 ps (tolerance 1 ps)
+   * - memory clock enables (``make gate-check``)
+     - equal to the access in every cycle of five bench runs

@@ -8,64 +8,58 @@ exponential forgetting, which the IRC weight solver reads out one subband at a t
 
 ![layout](doc/layout.png)
 
-**Status: released as 1.0.** `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit d9065bf (RTL frozen
-at fd3baea) rebuilt every stage to GDS and the hand-off views, read each view back, and ended in SIGNOFF PASS under the
-release bars (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable). Every own check passed:
-floorplan, four-state reset, scan shift, flow gate, equivalence, bus tracks, network report, clock tree and the timing
-models against the block. It took 30 minutes. The figures below come from that run, signoff_6 (runs/signoff.rst), unless
-the row names another.
+**Status: release 1.1 built, release run to follow.** Release 1.1 gates each memory's clock by its accesses, which takes the
+workload's power at TT from 234.8 to 97.3 mW with the outline, BEAMS = 16 and every target of 1.0 kept. The layout was rebuilt
+from synthesis, and `signoff run` on it (signoff_7) passed every check and goal but the record, which still holds 1.0's power
+and cell count; every own check passed. The figures below come from signoff_7 (runs/power.rst, runs/signoff.rst) unless the
+row names another.
 
-## Release 1.0
+## Releases
 
-| item | |
-|---|---|
-| commit | d9065bf |
-| run | signoff_6, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits |
-| signed off | the routed block in both modes (func at 678 ps and 200 MHz, shift at 10 ns) at SS, TT and FF: timing, clocks, electrical limits, DRC, LVS, drop, power, equivalence, crossings, the bench with coverage and mutants, and the goals on tone cycles and die area |
-| hand-off | `make views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF at both corners, one SDC for each mode, each read back once; `doc/integration.rst` for the chip team |
-| open | the memory clock power, and the memories' typical-only views (Open items below) |
+| release | commit | run | how to rebuild |
+|---|---|---|---|
+| 1.0 | d9065bf | signoff_6, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits | check out d9065bf and run `make signoff` |
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, core_clk at 678 ps, func, SS / TT / FF | at least 0 | 52.4 / 148.8 / 184.2 ps | signoff_6 |
-| hold slack, func, SS / TT / FF | at least 0 | 16.6 / 11.7 / 6.3 ps | signoff_6 |
-| setup and hold slack, shift at 10 ns | at least 0 | 6,740 and 6.3 ps | signoff_6 |
-| setup / hold uncertainty, OCV | 20 / 8 ps, 5% (10% on the memories) | as the limits | signoff_6 sdc |
-| port budgets (samples 270, weights and requests 300, readout 340, pass-through 373 ps, register port 2 ns) | met | met | signoff_6 sdc, slack |
-| port register skew | within 30 ps of the mean | at most 7.6 ps | signoff_6 clocks |
-| static IR drop per rail | 2% | 0.87% VDD, 0.86% VSS | signoff_6 ir |
-| power at TT, workload | | 234.8 mW (186.5 mW in the memories, an estimate from typical views) | signoff_6 power |
-| DRC, LVS, router markers, overflow | none | none (37,711 markers only in rules that stock blocks break) | signoff_6 drc, lvs, routing |
+| setup slack, core_clk at 678 ps, func, SS / TT / FF | at least 0 | 49.0 / 138.3 / 178.4 ps | signoff_7 |
+| hold slack, func, SS / TT / FF | at least 0 | 22.3 / 12.5 / 6.8 ps | signoff_7 |
+| setup and hold slack, shift at 10 ns | at least 0 | 6,664 and 6.8 ps | signoff_7 |
+| setup / hold uncertainty, OCV | 20 / 8 ps, 5% (10% on the memories) | as the limits | signoff_7 sdc |
+| port budgets (samples 270, weights and requests 300, readout 340, pass-through 373 ps, register port 2 ns) | met | met | signoff_7 sdc, slack |
+| port register skew | within 30 ps of the mean | at most 9.6 ps | signoff_7 clocks |
+| static IR drop per rail | 2% | 0.91% VDD, 0.88% VSS | signoff_7 ir |
+| power at TT, workload (the project's goal) | at most 115 mW | 97.3 mW (48.5 mW in the memories, an estimate from typical views and fixed estimates; 1.0: 234.8 and 186.5 mW) | signoff_7 power, runs/power.rst |
+| memory clock enables | equal to each memory's access in every cycle | equal in five bench runs; 7.7% of cycles enabled on average for a covariance memory, 22% for a weight memory | `make gate-check` |
+| DRC, LVS, router markers, overflow | none | none (36,836 markers only in rules that stock blocks break) | signoff_7 drc, lvs, routing |
 | throughput, FIGURE tone_cycles | at most 128 | 103.94; the burst run measures exactly 128 cycles a tone | bench `+test=workload`, `+test=burst` |
 | readout, request to first entry | at most 6 cycles | 5 after the handshake, 6 from a request in a low-ready cycle | bench `+test=burst` |
-| synthesized cells at BEAMS = 16 | 80,000 planned in the limits (the requirement's estimate is 78,000) | 39,465, or 39,446 without buffers and ties (39,977 at the first synthesis) | signoff_6 size, synth_1 |
-| die area | at most 24,447 um2 (the frozen outline) | 24,446.8 um2 | signoff_6 goals |
-| starting utilization | 62% | 61.95% | `make outline` at RTL freeze |
-| outline | 1.6:1, long side east-west | 197.694 x 123.660 um | signoff_6 placement |
-| SLVT share | at most 32% | 8.0% of the final netlist's 48,577 cells (2.0% after synthesis, 6.9% of placed cells with taps at placement) | signoff_6 final.v; `make check-floorplan` at placement |
-| pass-through bus over a memory | at most half of the M6 tracks | 30% | `make bus-tracks` |
-| timing models against the block, 16 ports at SS and FF | within 1 ps | 0.51 ps at most | signoff_6 (`make model-check`) |
-| stall network, routed, SS | report | 116.6 ps worst setup slack, fanout 17 | signoff_6 (`make networks`), runs/networks.rst |
-| broadcast operands, routed, SS | report | 45.2 ps worst setup slack, fanout 343 | signoff_6 (`make networks`), runs/networks.rst |
-| core_clk insertion, register mean SS / TT / FF | for the level above | 245.5 / 179.0 / 141.1 ps, skew 17.3 / 15.3 / 14.8 ps | signoff_6 (`make clock-tree`), as clock_1 |
-| memory clock lead on the register mean, SS / TT / FF | for the level above | 71.6 / 48.1 / 34.7 ps | signoff_6, as clock_1 |
-| cfg_clk insertion, register mean SS / TT / FF | for the level above | 63.8 / 47.2 / 37.6 ps, skew 1.2 / 1.1 / 1.1 ps | signoff_6, as clock_1 |
-| coverage, lines / branches | 90% | 100% / 98.7% | signoff_6 coverage |
-| mutants, all / control | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | signoff_6 mutants |
+| synthesized cells at BEAMS = 16 | 80,000 planned in the limits (the requirement's estimate is 78,000) | 40,455, or 40,371 without buffers and ties (1.0: 39,465) | signoff_7 size |
+| die area | at most 24,447 um2 (the frozen outline) | 24,446.8 um2 | signoff_7 goals |
+| starting utilization | 62% | 62.5% on the frozen outline (61.95% at RTL freeze) | `make outline` |
+| outline | 1.6:1, long side east-west | 197.694 x 123.660 um | signoff_7 placement |
+| SLVT share | at most 32% | 7.1% of the final netlist's 49,506 cells (1.2% after synthesis, 6.5% of placed cells with taps at placement) | signoff_7 final.v; `make check-floorplan` at placement |
+| pass-through bus over a memory | at most half of the M6 tracks | 29% | `make bus-tracks` |
+| timing models against the block, 16 ports at SS and FF | within 1 ps | 0.42 ps at most | `make model-check` on the views of signoff_7 |
+| stall network, routed, SS | report | 149.7 ps worst setup slack, fanout 12 | `make networks` on signoff_7, runs/networks.rst |
+| broadcast operands, routed, SS | report | 50.0 ps worst setup slack, fanout 343 | `make networks` on signoff_7, runs/networks.rst |
+| memory clock enables, routed, SS | report | 113.8 ps into an enable register, 158.8 ps at a gate's enable | `make networks` on signoff_7, runs/networks.rst |
+| core_clk insertion, register mean SS / TT / FF | for the level above | 244.9 / 178.6 / 140.6 ps, skew 15.5 / 12.7 / 13.3 ps | `make clock-tree` on signoff_7 |
+| memory clock lead on the register mean, SS / TT / FF | for the level above | 59.6 / 40.6 / 28.7 ps | `make clock-tree` on signoff_7 |
+| cfg_clk insertion, register mean SS / TT / FF | for the level above | 77.3 / 57.0 / 45.1 ps, skew 2.1 / 1.9 / 1.8 ps | `make clock-tree` on signoff_7 |
+| coverage, lines / branches | 90% | 100% / 98.8% | signoff_7 coverage |
+| mutants, all / control | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | signoff_7 mutants |
 
 BEAMS stays at 16, its largest value: the design synthesizes to about half of the requirement's estimate of 78,000 cells,
 and it is neither padded nor cut to reach it.
 
 ## Open items
 
-- Memory clock power. The workload puts 186.5 of the 234.8 mW at TT in the memories (signoff_6), because their clock pins
-  toggle in every cycle whether or not a word is read or written. That is about 9.3 mW for each memory on average, against
-  the 1.5 mW of the specification's estimate for a register file. The power grid was made denser to carry it (core M5 straps
-  at 2.7 um, M5 over the memories at 1.44 um, M8 at 5.4 um, M9 at 10.8 um). Gating the memory clocks is left for a power
-  recovery after the release.
 - The memories have typical timing and power views only, so every figure that crosses them is an estimate, and timing derates
-  them by 10%.
-- The hold margin at FF (6.3 ps) is thin, and the IR figure is the block's own share of the drop.
+  them by 10%. The memory power also carries the specification's fixed estimates (33 mW of the 48.5 mW).
+- The hold margin at FF (6.8 ps) is thin, and the IR figure is the block's own share of the drop.
+- The memory branch leads the registers by less than in 1.0 (59.6 against 71.6 ps at SS), because the gate that drives each
+  memory is slower than 1.0's buffer; the hold repair after the tree covers the memory inputs.
 
 ## Using it
 
@@ -74,12 +68,13 @@ The design's interface, registers and arithmetic are in `doc/interface.rst`, and
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, mutants) beside the flow at full size as far as it reaches, the flow's gate, the early constraint run, the floorplan and scan checks, the four-state reset check, and the proof that the last netlist equals the RTL |
+| `make ci` | the test command: function checks (lock, design, bench, mutants) and the memory clock enable check beside the flow at full size as far as it reaches, the flow's gate, the early constraint run, the floorplan and scan checks, the four-state reset check, the views with their read-back, the timing models and clock figures, and the proof that the last netlist equals the RTL |
 | `make synth`, `make place`, `make cts`, `make route` | the flow's stages; each stage reruns only when the content of its inputs changes |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC), each read back once before the target ends |
 | `make model-check` | the hand-off timing models' setup, hold and clock-to-output at 16 ports against the block's own timing, at SS and FF |
 | `make clock-tree` | clock insertion delay, skew and the memory branch's lead on the final database, one corner a session (SS, TT, FF) |
+| `make gate-check` | five bench runs under a checker that compares each memory's clock enable with its access in every cycle |
 | `make equiv`, `make xprop`, `make scan-sim`, `make networks`, `make check-floorplan`, `make flow-check` | the project's own checks on the stage that `CHECK_STAGE` names (default `final`) |
 
 Sign-off is the machine's `signoff` command (`signoff run signoff/nie.toml`); only SIGNOFF PASS is signed off. The tools

@@ -328,8 +328,8 @@ Memory clocks
 
 Each memory's clock passes an ICG cell (``nie_clock_gate``) in its wrapper, and both pins of a register file take the one gated
 clock, so they share every edge as before. The wrapper's memory variant is ICGx8DC_ASAP7_75t_L, because a register file's
-two clock pins take 50 fF, above the 46 fF limit of the lanes' ICGx1 and enough to slow ICGx4 past the clock slew limit. The gate is enabled by a register of its own, set in cycle c - 1 exactly when the
-memory is read or written in cycle c. Memories take power on every clock edge, whether or not they are enabled, so the gate
+two clock pins take 50 fF, above the 46 fF limit of the lanes' ICGx1 and enough to slow ICGx4 past the clock slew limit. The
+gate is enabled by a register of its own, set in cycle c - 1 exactly when the memory is read or written in cycle c. Memories take power on every clock edge, whether or not they are enabled, so the gate
 removes the clock power of every cycle without an access (see Power).
 
 Each enable register is loaded with the value that the memory's enables will have in the next cycle. Those enables are all
@@ -351,21 +351,21 @@ registers, or logic on registers, so their next values are those registers' inpu
        is complete in this cycle and the set is the idle one. The write follows one cycle later from the registers that hold
        the second beat, the address and the set.
 
-The enable is not taken from the input ports: a weight beat is known to be taken only once it is registered, which is why
-the weight memories write one cycle late.
+The enable is not taken from the input ports, which drive registers alone (see Clocks and timing). A weight beat is known
+to be taken only once it is registered, which is why the weight memories write one cycle late.
 
 Timing of the enable. The enable register is on the register tree and the gate's clock pin on the memory branch, which is
 early at SS by the lead and the gate's own delay, and the gate's setup is about 83 ps at SS (103 ps with a slow enable). The
 enable therefore loses about 250 ps of the 678 ps period and gains the early clock for hold. On the routed layout of run
 signoff_7 the worst enable has 158.8 ps of setup slack at its gate at SS, and the worst path into an enable register 113.8 ps
-(runs/networks.rst). The logic in front of the enable register is at most a 4-bit compare and a few gates, from registers of
+(the run record Stall network and broadcast operands, Memory clock gates). The logic in front of the enable register is at most a 4-bit compare and a few gates, from registers of
 the lane, the readout or the front end.
 
 Each memory branch ends at its gate, placed beside the memory's clock pins, so the gate replaces the buffer that 1.0 had there.
 The gate is slower than that buffer and puts more load on the group's feed. In 1.0 the lane groups already needed no delay
 buffer to reach the lead, so the lead now comes out at what the branch reaches, and the hold repair after the tree covers any
 memory input that the smaller lead leaves short. On the routed layout of signoff_7 the lead is 59.6, 40.6 and 28.7 ps at SS,
-TT and FF, against 71.6, 48.1 and 34.7 ps in 1.0 (doc/layout.rst).
+TT and FF, against 71.6, 48.1 and 34.7 ps in 1.0 (the layout document, Clock tree).
 
 Scan. In shift mode ``scan_en`` holds each gate open, so the memories are clocked in every shift cycle and take whatever the
 chains shift into their enables, as in 1.0. In capture the gate follows its enable register, which is a scan flip-flop. A

@@ -1,15 +1,15 @@
 name,figure,value
 nie,bench_tone_cycles,103.94
-nie,cell_area_um2,7782.7
+nie,cell_area_um2,7926.24
 nie,core_area_um2,24340.1
 nie,die_area_um2,24446.8
 nie,excepted_endpoints,332
 nie,exceptions,18
-nie,hold_slack_ns,0.0063
+nie,hold_slack_ns,0.006806
 nie,max_delays_ns,15.678
 nie,period_ns,0.678
-nie,power_mw,234.77
-nie,setup_slack_ns,0.052432
-nie,synth_cells,39465
-nie,timed_endpoints,44448
-nie,wire_length_um,426440
+nie,power_mw,97.2638
+nie,setup_slack_ns,0.048951
+nie,synth_cells,40455
+nie,timed_endpoints,45112
+nie,wire_length_um,432223

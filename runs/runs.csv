@@ -28,3 +28,5 @@ mutants_2,2026-12-21,167ba2a,rtl,,,,,,,,signoff --only coverage and mutants on t
 signoff_7,2026-12-21,52e3a0a,signoff,49.0,0.0,6.8,0,0,16248,49506,memory clocks gated (layout of 5699088; later commits touch no flow input): SIGNOFF FAIL on record alone (power 97.3 against the recorded 234.8 mW; 40455 cells against 39465); goal power 97.3 of 115 mW met; memory lead 59.6/40.6/28.7 ps; IR 0.91%; every own check passed
 ci_1,2026-12-21,e4d76c7,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 16 passed and 0 failed (gate check; flow through routing with the flow gate 42.7 ps setup and 7.0 ps hold; floorplan; early; scan; four-state; bus tracks; views; model check; clock tree; equivalence; function) in 8 minutes 53 seconds
 signoff_8,2026-12-21,8eb5f45,signoff,49.0,0.0,6.8,0,0,16248,49506,record renewed: signoff run --record on a clean build of 8eb5f45 beside the lock (make signoff with --release --record was refused by the command): SIGNOFF PASS (28 passed; record written, not compared); figures equal to signoff_7; every own check passed in the same build
+signoff_9,2026-12-21,538aada,signoff,49.0,0.0,6.8,0,0,16248,49506,release 1.1: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock: SIGNOFF PASS (29 passed; record compared with signoff_8's); goals tone_cycles 103.94 and die area and power 97.3 of 115 mW met; final DEF and views the same as signoff_7's; every own check passed; 33 minutes
+signoff_10,2026-12-21,d9065bf,signoff,52.4,0.0,6.3,0,0,16105,48577,release 1.0 rebuilt: make signoff from a clean checkout of d9065bf beside today's lock: SIGNOFF PASS (29 passed; record compared with 1.0's); every own check passed; 42 minutes beside other runs

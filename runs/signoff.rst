@@ -235,3 +235,25 @@ The own checks, run one by one on the same build:
      - 256 comparisons, largest difference 0.42 ps (tolerance 1 ps)
    * - memory clock enables (``make gate-check``)
      - equal to the access in every cycle of five bench runs
+
+Release 1.1
+-----------
+
+The command refuses ``--release`` and ``--record`` in one run, so the record was renewed first. signoff_8 ran ``signoff run
+--record`` on a clean build of commit 8eb5f45 beside the lock and ended in SIGNOFF PASS with the record written, and its
+``runs/signoff.csv`` was committed as 538aada. signoff_9 then ran ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout
+of 538aada beside the lock. It ended in SIGNOFF PASS under the release bars with all three goals met and the record compared,
+and every own check passed. Its final DEF and its LEF, netlist, timing models, SPEF and SDC views are byte for byte those of
+signoff_7, so the figures of signoff_7 stand for the release. It took 33 minutes.
+
+::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    256 comparisons, tolerance 1.00 ps, largest difference 0.42 ps
+    MODEL CHECK PASS
+    workload: GATE PASS 38987 cycles of 20 memories, clock enable equal to the access in each
+
+Release 1.0 was rebuilt the same way (signoff_10): ``make signoff`` in a clean checkout of d9065bf, beside today's lock,
+ended in SIGNOFF PASS with 29 checks passed and the record compared with 1.0's, and every own check of that commit passed.

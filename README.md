@@ -8,17 +8,26 @@ exponential forgetting, which the IRC weight solver reads out one subband at a t
 
 ![layout](doc/layout.png)
 
-**Status: release 1.1 built, release run to follow.** Release 1.1 gates each memory's clock by its accesses, which takes the
-workload's power at TT from 234.8 to 97.3 mW with the outline, BEAMS = 16 and every target of 1.0 kept. The layout was rebuilt
-from synthesis, and `signoff run` on it (signoff_7) passed every check and goal but the record, which still holds 1.0's power
-and cell count; every own check passed. The figures below come from signoff_7 (runs/power.rst, runs/signoff.rst) unless the
-row names another.
+**Status: released as 1.1.** Release 1.1 gates each memory's clock by its accesses, which takes the workload's power at TT
+from 234.8 to 97.3 mW with the outline, BEAMS = 16 and every target of 1.0 kept. `make signoff SIGNOFF_ARGS=--release` from
+a clean checkout of commit 538aada rebuilt every stage from synthesis to GDS and the hand-off views, read each view back, and
+ended in SIGNOFF PASS under the release bars (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable),
+with the goals on tone cycles, die area and power met. Every own check passed: floorplan, four-state reset, scan shift, flow
+gate, equivalence, bus tracks, network report, clock tree, the timing models against the block and the memory clock
+enables. It took 33 minutes. That run, signoff_9, built the same final DEF and views as signoff_7, whose reports give the
+figures below (runs/signoff.rst, runs/power.rst).
 
 ## Releases
 
 | release | commit | run | how to rebuild |
 |---|---|---|---|
-| 1.0 | d9065bf | signoff_6, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits | check out d9065bf and run `make signoff` |
+| 1.0 | d9065bf | signoff_6, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits; rebuilt as signoff_10 | check out d9065bf and run `make signoff` |
+| 1.1 | 538aada | signoff_9, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the record was renewed before it by signoff_8 | check out 538aada and run `make signoff` |
+
+Release 1.1 signs off the routed block in both modes (func at 678 ps and 200 MHz, shift at 10 ns) at SS, TT and FF: timing,
+clocks, electrical limits, DRC, LVS, drop, power, equivalence, crossings, the bench with coverage and mutants, and the goals.
+Its hand-off is `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF at both corners, one SDC for each mode, each read
+back once) and `doc/integration.rst` for the chip team.
 
 | target | limit | measured | run |
 |---|---|---|---|

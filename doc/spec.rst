@@ -221,7 +221,10 @@ Every stall is a register, computed one cycle ahead, and reaches every enable an
      - ``smp_ready``
    * - readout, held subband, no tone
      - each update lane's stall register
-     - the lane's entry sequencer and clock gate
+     - the lane's entry sequencer and clock gate, and its memories' clock enable registers
+
+A memory's clock enable register takes the stall register's input, not its output, because it decides the memory's clock
+one cycle ahead (see Memory clocks). Its gate therefore follows the stall in the same cycle as the lane's read enable.
 
 The sample valid and each update lane's stall are replicated, one copy for each group of lanes or for each unit, placed beside
 what they drive, and synthesis keeps the copies.

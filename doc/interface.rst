@@ -374,6 +374,12 @@ Addresses are byte addresses of 32-bit registers. Unlisted addresses read as 0 a
      - 0 ready, 1 set active, 2 active set (0 A, 1 B), 3 set waiting, 4 readout active
      - 0
      - ready rises when the memories have been cleared after a core reset
+   * - 0x000C
+     - ``COUNTER_CLEAR``
+     - WO
+     - 0 clear
+     - 
+     - a write with bit 0 set clears the eight counters (release 1.2); reads as 0
    * - 0x0010
      - ``NOSET_TONES``
      - RO
@@ -429,10 +435,29 @@ Addresses are byte addresses of 32-bit registers. Unlisted addresses read as 0 a
      - 2^28 - 1
      - median energy of subband n, n = 0 to 15
 
-Counters saturate at 0xFFFF and clear only on a core reset. A counter or median counts a tone once the block has decided it,
-a few cycles to about 140 cycles after its last sample, so a read during traffic returns a value from some cycle of the access.
+Counters saturate at 0xFFFF and clear on a core reset and, from release 1.2, on a write of ``COUNTER_CLEAR`` with bit 0 set.
+A counter or median counts a tone once the block has decided it, a few cycles to about 140 cycles after its last sample, so a
+read during traffic returns a value from some cycle of the access.
 A write takes effect for every tone whose first sample is taken after the core executes it, and a tone whose first sample is
 taken while the write is in flight may see either value. A tone's fields never change after its first sample.
+
+Counter clear
+-------------
+
+Release 1.2 adds ``COUNTER_CLEAR``. Release 1.1 ignores a write to 0x000C and reads it as 0, as any unlisted address.
+
+A write of ``COUNTER_CLEAR`` with bit 0 set sets all eight counters to 0 at the core_clk edge at which the core executes the
+write, whatever their values, saturated ones included. Bits 31 to 1 are ignored, and a write with bit 0 clear changes nothing.
+``CONFIG``, ``STATUS``, the medians, the covariance records and the weight sets are not changed. A read of 0x000C returns 0.
+
+The core executes an access at the third rising core_clk edge after the second rising cfg_clk edge at which ``cfg_req`` is
+high (an edge of core_clk at the same instant as that cfg_clk edge does not count). Each counter adds an event at a fixed
+core_clk edge after the core decides it. A stray sample (``STRAY_SAMPLES``) and a sample with ``smp_slot`` but without
+``smp_first`` (``SLOT_ERRORS``) are counted at the second core_clk edge after their handshake.
+
+An event whose count falls on the clear's edge is lost, and every event counted at a later edge is kept. A ``FRAME_ERRORS``
+edge that adds two tones at once is lost whole. A read that the core executes after the clear returns the events counted since
+its edge.
 
 Requests that meet
 ------------------
@@ -454,6 +479,12 @@ Requests that meet
      - the open tone keeps its fields
    * - two accesses
      - cannot meet: the master waits for ``cfg_ack`` low
+   * - counter clear and a count on the same core_clk edge
+     - the count is lost; the counter reads 0 after that edge
+   * - counter clear of a saturated counter
+     - the counter is 0 and counts again from the next event
+   * - counter clear, then a read of a counter in the next access
+     - the read returns the events counted after the clear's edge
    * - readout and an update of another subband in one lane
      - the readout has priority on the lane's read port; the update resumes after it, and its result is unchanged
 
@@ -465,11 +496,13 @@ the counters, the medians (to 2^28 - 1) and, in the 128 cycles after it ends, ev
 readout ports take nothing until STATUS.ready is set. The pass-through is unaffected.
 
 A register access that is pending when a core reset starts is executed after the reset ends and acknowledged only then, so a
-write may be applied twice, which no register can show. An access that the core had acknowledged up to three cfg_clk cycles
+write may be applied twice, which no register can show. A counter clear that is pending then is executed a few cycles after
+the reset ends, before any port takes a transfer, so every counter reads 0 after it as after the reset alone. An access that the core had acknowledged up to three cfg_clk cycles
 before the core reset starts can still complete at the port during the reset, and its write is then cleared by the reset. Read
 data are not cleared by a core reset, so such a read returns what was read before the reset. After any core reset the
 configuration is written again.
 
 A cfg reset drops the request that crosses to the core and ``cfg_ack``, and leaves the core domain running with its registers as
-they were. An access in flight during a cfg reset may or may not take effect. After the cfg reset the port takes a new request
+they were. An access in flight during a cfg reset may or may not take effect, so a counter clear then may or may not clear the counters,
+and never clears them twice. After the cfg reset the port takes a new request
 once the core has dropped its acknowledge, a few cycles later.

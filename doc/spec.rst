@@ -452,6 +452,90 @@ The gate check's counts on the workload run (``make gate-check``) agree: each co
 the cycles (7.7% on average, readouts included) and each weight memory in 22% to 23%. Sign-off measured 97.3 mW on signoff_7,
 48.5 mW of it in the memories (15.5 mW from their views and the 33 mW of fixed estimates), against 234.8 and 186.5 mW in 1.0.
 
+Counter clear
+-------------
+
+Release 1.2 adds the ``COUNTER_CLEAR`` register of the interface document as a functional ECO on the routed database of
+release 1.1. The RTL, testbench and scripts of 1.1 are not edited, so make still rebuilds the 1.1 database from them. The
+change is a patch in eco/ that make applies to a copy of the RTL and of the testbench, and a script on the routed database
+that adds the same logic as gates. The reasoning below is for the patched RTL and holds for the gates too.
+
+Logic. The register block decodes the clear from the access that it executes:
+
+.. code-block:: text
+
+   counter_clear = execute & held_write_q & (held_addr_q == 3) & held_wdata_q[0]
+
+``held_wdata_q`` already keeps bit 0 of the write data for ``CONFIG``, so no input register is added. The clear goes to the
+front end (``NOSET_TONES``, ``FRAME_ERRORS``, ``STRAY_SAMPLES``, ``SLOT_ERRORS``), the weight store (``WGT_SHORT``,
+``WGT_LONG``) and the median tracker (``OUTLIER_TONES``, ``UPDATE_TONES``). In each counter's register the clear ranks below
+the core reset and above the count, so the counter is 0 at the next edge whatever it counts in that cycle. No register is
+added, so the clock tree, the scan chains and the flip-flop count stay those of 1.1. The read mux already returns 0 for
+0x000C, and a write there already executes and is acknowledged like any other.
+
+In the layout the counters stand together east of the die's centre (x 160 to 171 um, y 31 to 51 um on the 1.1 database), and
+the register block's held registers and synchronizers along the south edge (x 104 to 160 um, y 2 to 11 um). The ECO adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - placed
+   * - decode of the held address, write flag, write data bit 0 and the execute condition, active low
+     - 7 (three AND4, NOR3, NOR2, AND3, NAND4)
+     - beside the register block's held registers
+   * - driver of the long wire to the counters
+     - 1 buffer
+     - beside the decode
+   * - one buffer for each counter
+     - 8
+     - at the centre of its 16 flip-flops
+   * - an AND2 in front of the D pin of each counter bit, with the active-low clear as its second input
+     - 128
+     - beside its flip-flop
+   * - total
+     - 144
+     -
+
+The execute condition is rebuilt from its registers (the request synchronizer's output and the acknowledge level) rather
+than taken from a net of the 1.1 netlist, because synthesis names no such net. The core reset is left out of the gates'
+decode. It already sets every counter to 0 ahead of the clear, so the counters' next state is that of the patched RTL in
+every cycle, and the equivalence check proves it. Every register is an SDFH flip-flop with an inverting output, so the
+decode reads each register's QN pin with the opposite polarity. Synthesis maps the D pin of each counter bit to the true
+next state, which the gate ANDs with the active-low clear.
+
+Nets. The 128 nets that fed the counters' D pins now end at the AND2 gates, the 18 register outputs that the decode reads
+gain one load each, and 144 nets are new (the decode's six inner nets, the clear, its buffer's output, the eight counter
+branches and the 128 gate outputs). The estimate is 144 cells added and about 300 nets rerouted (290 that the change
+touches, and a few neighbours that the router moves). The ECO's sign-off configuration bounds each at twice the estimate.
+
+Placement. The new cells take sites that hold only filler cells, chosen by query as the nearest run of fillers whose width
+equals the cell's, so that no other cell moves and only those fillers are removed. The core is 62% used at the start, so
+free sites stand within a few microns of every counter bit.
+
+Timing. The clear's path starts at the request synchronizer's output and the acknowledge level, which are core_clk
+registers, and at the held registers, which are cfg_clk registers held stable while the access executes. The cfg_clk
+paths are bounded by the existing 678 ps maximum delay without clock latency. The path is about 3 gate levels of decode,
+about 75 um of wire with one buffer, the counter's buffer and the AND2, about 250 ps at SS against 678 ps. The counters'
+own paths lose the AND2's delay, about 20 ps at SS. On the 1.1 database the worst of them is the median tracker's outlier
+count at 74.7 ps of setup slack at SS, so about 55 ps should remain. The gate adds delay on every counter input, so hold at FF
+on the counters (35.4 ps at worst on 1.1) can only grow, and the decode starts from registers of the other domain or from
+core_clk registers several gates away.
+
+Crossing. The held registers reach the counters through the decode, which the synchronized request level qualifies, as
+they reach ``CONFIG``. The request level is stable for the whole access and the held registers do not change while it is
+high, so the clear is a single cycle of execute. The existing qualified crossing entries name the held registers and cover
+the new destinations.
+
+Scan. The new gates are combinational and stand in front of D pins, so the chains, their order and their length are
+unchanged. In shift mode ``scan_en`` selects the scan input of each counter bit and the gates have no effect. In capture
+the clear follows the scanned values of the held registers and the synchronizer, as any other logic.
+
+Reset. A clear that is pending when a core reset starts executes after the reset ends and before any port can take a
+transfer, so it changes nothing that can be seen. A cfg reset drops the request level, and the core either executed the
+clear before it or never does. The acknowledge level stops a second execution.
+
 Size
 ----
 
@@ -474,4 +558,5 @@ For release 1.0, the RTL was frozen at commit fd3baea. The register file's simul
 refuse an access whose clock edge is not shared by both ports (see Memories), which changes no result of a correct design.
 The outline is frozen with it at 197.694 x 123.660 um (1.6:1, long side east-west), which puts the netlist with scan
 flip-flops (6,976 um2 of cells and 8,168 um2 of memories) at 61.95% of the core. The RTL of release 1.1 is that of commit
-167ba2a. Later RTL changes need a reason from a report, a review or a failing test.
+167ba2a. Later RTL changes need a reason from a report, a review or a failing test. Release 1.2 leaves rtl/ as it is and
+adds the counter clear as a patch and an ECO (see Counter clear).

@@ -451,12 +451,13 @@ write, whatever their values, saturated ones included. Bits 31 to 1 are ignored,
 ``CONFIG``, ``STATUS``, the medians, the covariance records and the weight sets are not changed. A read of 0x000C returns 0.
 
 The core executes an access at the third rising core_clk edge after the second rising cfg_clk edge at which ``cfg_req`` is
-high (an edge of core_clk at the same instant as that cfg_clk edge does not count). Each counter adds an event at a fixed
-core_clk edge after the core decides it. A stray sample (``STRAY_SAMPLES``) and a sample with ``smp_slot`` but without
-``smp_first`` (``SLOT_ERRORS``) are counted at the second core_clk edge after their handshake.
+high (an edge of core_clk at the same instant as that cfg_clk edge does not count). ``NOSET_TONES``, ``FRAME_ERRORS``,
+``STRAY_SAMPLES`` and ``SLOT_ERRORS`` count at the second core_clk edge after the handshake of the sample that decides the
+event, and ``WGT_SHORT`` and ``WGT_LONG`` at the second core_clk edge after the handshake of the beat with ``wgt_last``.
 
-An event whose count falls on the clear's edge is lost, and every event counted at a later edge is kept. A ``FRAME_ERRORS``
-edge that adds two tones at once is lost whole. A read that the core executes after the clear returns the events counted since
+An event whose count falls on the clear's edge is lost, and every event counted at a later edge is kept. A sample with
+``smp_first`` and ``smp_last`` while a tone is open drops two tones, which ``FRAME_ERRORS`` adds at one edge, so both are
+lost when that edge is the clear's. A read that the core executes after the clear returns the events counted since
 its edge.
 
 Requests that meet

@@ -3,7 +3,7 @@ Alder-NIE design review
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. A
 second reading of the plan later added R-01 to R-04, and a review of the memory clock gates of release 1.1 added G-01 to
-G-04. Each row gives the failing case, its severity, the fix or the reason for
+G-04, and a review of the counter clear ECO of release 1.2 added E-01 to E-04. Each row gives the failing case, its severity, the fix or the reason for
 none, and the testbench run (``+test=NAME``) or layout run that covers it.
 
 .. list-table::
@@ -170,3 +170,33 @@ none, and the testbench run (``+test=NAME``) or layout run that covers it.
      - Wording corrected. The first reset cycle's access keeps its enable, the weight memories are never read before a load,
        and the enable has about 380 ps of slack at SS.
      - ``make gate-check`` (``core_reset``: enable equal to access in every cycle, reset cycles included), sign-off timing
+   * - E-01
+     - A cfg reset starts after the core has executed a counter clear, while the master holds ``cfg_req`` high as the
+       four-phase rule tells it to. Once the reset ends the port takes the same request again, and the clear executes a
+       second time, 37 core cycles after the first in a simulation of the register block, so 18 events counted between
+       the two were lost. The plan said that a clear in flight never clears the counters twice.
+     - minor
+     - The interface and the specification now say that a write in flight during a cfg reset can take effect once, twice
+       or not at all, and that a master which must not lose counts drops ``cfg_req`` during a cfg reset. No RTL change, as
+       every write of 1.1 behaves alike.
+     - ``counter_clear_reset`` (a cfg reset with ``cfg_req`` held and with it dropped)
+   * - E-02
+     - The ECO's sign-off configuration listed the removed fillers under ``[frozen]`` ``except``. The placement comparison
+       does not count filler cells, so the entry matched no change and the frozen check would fail on it.
+     - serious
+     - Entry removed. A run of the frozen check alone passed ports, pins, pin order, outline, placement and clock tree
+       with no change.
+     - sign-off ``frozen`` on the ECO's layout
+   * - E-03
+     - The plan's timing figures did not match the 1.1 database: the counters' setup slack at SS, their hold at FF and the
+       wire from the decode's inputs to the counters (about 100 um, not 75).
+     - minor
+     - Figures corrected, and the ECO's own figures are taken from its layout and sign-off run (runs/eco.rst).
+     - sign-off ``slack`` on the ECO's layout, ``make eco`` timing reports
+   * - E-04
+     - The plan's table of added cells (a NAND4 at the end of the decode and a buffer for each counter) did not match the
+       ECO script (an AND4, a BUFx6f driver and an INVx3 for each counter). The logic and the counts, 144 cells and 144 new
+       nets, are the same.
+     - minor
+     - Table corrected to what the script builds.
+     - ``make eco`` (``eco_edit.txt``), ``make eco-signoff`` (clear network report)

@@ -482,14 +482,14 @@ the register block's held registers and synchronizers along the south edge (x 10
    * - part
      - cells
      - placed
-   * - decode of the held address, write flag, write data bit 0 and the execute condition, active low
-     - 7 (three AND4, NOR3, NOR2, AND3, NAND4)
-     - beside the register block's held registers
+   * - decode of the held address, write flag, write data bit 0 and the execute condition
+     - 7 (AND4, AND4, AND4, NOR2, NOR3, AND3, AND4)
+     - above its inputs, just north of the south edge strip
    * - driver of the long wire to the counters
-     - 1 buffer
+     - 1 (BUFx6f)
      - beside the decode
-   * - one buffer for each counter
-     - 8
+   * - one inverter for each counter, giving the active-low clear
+     - 8 (INVx3)
      - at the centre of its 16 flip-flops
    * - an AND2 in front of the D pin of each counter bit, with the active-low clear as its second input
      - 128
@@ -498,7 +498,8 @@ the register block's held registers and synchronizers along the south edge (x 10
      - 144
      -
 
-The execute condition is rebuilt from its registers (the request synchronizer's output and the acknowledge level) rather
+The cells are LVT. A first trial with RVT cells left 32.7 ps of setup slack at SS on the clear's path, against 42.7 ps for
+the worst path of the 1.1 database (runs/eco.rst). The execute condition is rebuilt from its registers (the request synchronizer's output and the acknowledge level) rather
 than taken from a net of the 1.1 netlist, because synthesis names no such net. The core reset is left out of the gates'
 decode. It already sets every counter to 0 ahead of the clear, so the counters' next state is that of the patched RTL in
 every cycle, and the equivalence check proves it. Every register is an SDFH flip-flop with an inverting output, so the
@@ -516,12 +517,13 @@ free sites stand within a few microns of every counter bit.
 
 Timing. The clear's path starts at the request synchronizer's output and the acknowledge level, which are core_clk
 registers, and at the held registers, which are cfg_clk registers held stable while the access executes. The cfg_clk
-paths are bounded by the existing 678 ps maximum delay without clock latency. The path is about 3 gate levels of decode,
-about 75 um of wire with one buffer, the counter's buffer and the AND2, about 250 ps at SS against 678 ps. The counters'
-own paths lose the AND2's delay, about 20 ps at SS. On the 1.1 database the worst of them is the median tracker's outlier
-count at 74.7 ps of setup slack at SS, so about 55 ps should remain. The gate adds delay on every counter input, so hold at FF
-on the counters (35.4 ps at worst on 1.1) can only grow, and the decode starts from registers of the other domain or from
-core_clk registers several gates away.
+paths are bounded by the existing 678 ps maximum delay without clock latency. The path is three gate levels of decode,
+about 100 um of wire from the decode's inputs to the counters with one buffer, the counter's inverter and the AND2. The
+plan put it at about 250 ps, and on the ECO's layout it takes 484 ps at SS from the held registers' clock pins, against the
+678 ps bound. The counters' own paths lose the AND2's delay, about 20 to 30 ps at SS, and the worst of them
+had about 75 ps of setup slack at SS on the 1.1 database. The gate adds delay on every counter input, so hold at FF on the
+counters (about 35 ps at worst on 1.1) can only grow, and the decode starts from registers of the other domain or from
+core_clk registers several gates away. The figures of the ECO's layout are in runs/eco.rst.
 
 Crossing. The held registers reach the counters through the decode, which the synchronized request level qualifies, as
 they reach ``CONFIG``. The request level is stable for the whole access and the held registers do not change while it is
@@ -534,7 +536,9 @@ the clear follows the scanned values of the held registers and the synchronizer,
 
 Reset. A clear that is pending when a core reset starts executes after the reset ends and before any port can take a
 transfer, so it changes nothing that can be seen. A cfg reset drops the request level, and the core either executed the
-clear before it or never does. The acknowledge level stops a second execution.
+clear before it or never does. The acknowledge level stops a second execution of the same request, but a master that holds
+``cfg_req`` through the cfg reset has its request taken again once the reset ends, so the clear can then execute twice, as
+any write can (the interface document, section Resets).
 
 Size
 ----

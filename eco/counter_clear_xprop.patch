@@ -26,7 +26,7 @@
      .cfg_ack(cfg_ack),
      .cfg_rdata(cfg_rdata),
      .pt_in_valid(1'b0),
-@@ -79,6 +83,30 @@
+@@ -79,6 +83,31 @@
      end
    endtask
  
@@ -53,11 +53,12 @@
 +  endtask
 +
 +  logic [31:0] read;
++  int wrong_reads = 0;
 +
    initial begin
      repeat (8) @(posedge cfg_clk);
      @(negedge core_clk);
-@@ -89,6 +117,14 @@
+@@ -89,8 +118,17 @@
        @(negedge core_clk);
        check_controls("after reset");
      end
@@ -66,9 +67,13 @@
 +    access(1'b1, 16'h000C, 32'h0000_0001, read);
 +    access(1'b0, 16'h0010, 32'h0000_0000, read);
 +    if (read !== 32'd0) begin
-+      unknown++;
++      wrong_reads++;
 +      $display("XPROP read of NOSET_TONES after a counter clear returned %h", read);
 +    end
      if (checked < 400) $display("XPROP FAIL: only %0d cycles checked", checked);
-     if (unknown == 0 && checked >= 400) $display("XPROP PASS: %0d cycles, no unknown control output", checked);
+-    if (unknown == 0 && checked >= 400) $display("XPROP PASS: %0d cycles, no unknown control output", checked);
++    if (wrong_reads > 0) $display("XPROP FAIL: %0d register reads were wrong", wrong_reads);
++    if (unknown == 0 && wrong_reads == 0 && checked >= 400) $display("XPROP PASS: %0d cycles, no unknown control output", checked);
      else $display("XPROP FAIL: %0d of %0d cycles had an unknown control output", unknown, checked);
+     $finish;
+   end

@@ -4,3 +4,4 @@ include scripts/views.mk
 include scripts/checks.mk
 include scripts/clock.mk
 include scripts/model.mk
+include eco/eco.mk

@@ -100,7 +100,9 @@ set net_of {}
 set members {}
 foreach record [dict get $records NETS] {
   if {![regexp {^- (\S+)} $record -> net]} { error "unread net: $record" }
-  foreach {- owner pin} [regexp -all -inline {\( (\S+) (\S+) \)} $record] {
+  # a routed DEF gives the wires after the connections, behind the first "+"
+  regexp {^[^+]*} $record connections
+  foreach {- owner pin} [regexp -all -inline {\( (\S+) (\S+) \)} $connections] {
     set owner [string map {\\ {}} $owner]
     dict lappend members $net [list $owner $pin]
     dict set net_of $owner $pin $net

@@ -3,6 +3,7 @@
 CELL_MODELS := build/cells/asap7_cells.v
 CHECK_STAGE ?= final
 XPROP_NETLIST ?= $(BUILD)/synth.v
+XPROP_BENCH ?= tests/xprop/nie_xprop_tb.sv
 EQUIV_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
 
 .PHONY: xprop scan-sim networks flow-check equiv ci gate-check
@@ -19,9 +20,9 @@ $(BUILD)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
 	NETLIST_STAGE=$* FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/write_netlist.tcl > $(LOGS)/netlist_$*.log 2>&1 || { tail -20 $(LOGS)/netlist_$*.log; exit 1; }
 
 # no control output may be unknown once the resets have acted
-xprop: $(XPROP_NETLIST) $(CELL_MODELS)
+xprop: $(XPROP_NETLIST) $(XPROP_BENCH) $(CELL_MODELS)
 	@mkdir -p $(BUILD)/xprop
-	$(SIM_NETLIST_RUN) nie_xprop_tb tests/xprop/nie_xprop_tb.sv $(XPROP_NETLIST) models/*.sv $(CELL_MODELS) > $(BUILD)/xprop/sim.log 2>&1 || true
+	$(SIM_NETLIST_RUN) nie_xprop_tb $(XPROP_BENCH) $(XPROP_NETLIST) models/*.sv $(CELL_MODELS) > $(BUILD)/xprop/sim.log 2>&1 || true
 	@grep -h "XPROP" $(BUILD)/xprop/sim.log | tail -3
 	@grep -q "^XPROP PASS" $(BUILD)/xprop/sim.log
 
@@ -59,7 +60,9 @@ bus-tracks: $(BUILD)/final.def
 
 # every memory's clock enable equals its access in every cycle of these bench runs
 GATE_TESTS ?= workload random burst weights core_reset
-GATE_SOURCES := tests/gate/nie_gate_check.sv tb/nie_model.sv tb/nie_tb.sv $(wildcard rtl/*.sv) $(wildcard models/*.sv) $(CELL_MODELS)
+GATE_RTL ?= $(wildcard rtl/*.sv)
+GATE_BENCH ?= tb/nie_model.sv tb/nie_tb.sv
+GATE_SOURCES := tests/gate/nie_gate_check.sv $(GATE_BENCH) $(GATE_RTL) $(wildcard models/*.sv) $(CELL_MODELS)
 gate-check: $(GATE_SOURCES)
 	@mkdir -p $(BUILD)/gate
 	@status=0; for test in $(GATE_TESTS); do \

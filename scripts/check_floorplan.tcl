@@ -311,7 +311,7 @@ check {$high - $low >= 0.8 * $die_height} [format "pass-through pins span %.0f%%
 
 # scan chains
 proc is_repeater {master} {
-  regexp {^(BUF|INV|HB)} $master
+  regexp {^(BUF|INV|HB|CKINV)} $master
 }
 # the scan inputs reached from a net, through repeaters
 proc next_stage {net} {

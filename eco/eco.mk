@@ -55,7 +55,7 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/copy.sum
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD) < $$patch || exit 1; done
 	python3 eco/design.py design.json $(ECO_BUILD) > $@
 
-.PHONY: eco eco-copy eco-views eco-signoff eco-ci
+.PHONY: eco eco-copy eco-views eco-signoff eco-flow-check eco-equiv
 eco-copy: $(ECO_BUILD)/design.json
 
 # the patched RTL synthesized, for equivalence and sign-off, then the ECO to the stream and the extraction
@@ -83,3 +83,10 @@ eco-signoff: eco-views
 	$(ECO_MAKE) model-check || status=1; \
 	$(ECO_MAKE) gate-check GATE_RTL="$(sort $(wildcard $(ECO_BUILD)/rtl/*.sv))" GATE_BENCH="$(ECO_BUILD)/tb/nie_model.sv $(ECO_BUILD)/tb/nie_tb.sv" || status=1; \
 	exit $$status
+
+# for CI: the flow's gate and the equivalence proof on the ECO's database
+eco-flow-check: eco
+	$(ECO_MAKE) flow-check CHECK_STAGE=final
+
+eco-equiv: eco
+	$(ECO_MAKE) equiv CHECK_STAGE=final

@@ -220,6 +220,12 @@ The register port is a four-phase handshake on ``cfg_clk`` (the Alder-NIE interf
 core_clk and back inside the block and takes about six cfg_clk cycles. The crossings are constrained inside the block, so the
 top sees only ordinary cfg_clk budgets.
 
+Release 1.2 adds one register, ``COUNTER_CLEAR`` at 0x000C. A write with bit 0 set clears the eight event counters in the
+core cycle in which the write executes, and the register reads as 0 (the Alder-NIE interface, Counter clear). In 1.1 the
+address reads as 0 and ignores writes, so software that writes it works on both releases, and only 1.2 clears. A master
+that holds ``cfg_req`` through a cfg reset can have a write applied twice, a clear included. No port, pin or constraint
+changes.
+
 Scan
 ----
 
@@ -284,6 +290,13 @@ from signoff_7, a build of the RTL of release 1.1 (the README names the release'
 
 The kit has no layout for the memories, so their cells in the GDS are empty, and the chip's stream must take them from the
 memories' own views.
+
+Release 1.2 is built by the ECO on the routed database of 1.1 (``make eco``), and ``make eco-views`` builds its views into
+``build/nie_eco1/handoff`` by the same rules. Against the views of 1.1, the LEF and both SDCs are unchanged byte for byte.
+The GDS, the netlist (144 cells more) and both SPEFs change, and so do both timing models, whose figures move by fractions
+of a picosecond (the largest input slew of their tables, for one, from 316.426 to 316.421 ps). The model check gives 0.42 ps
+at most on the views of either release. The figures in these notes are those of 1.1 and hold for 1.2 except where this
+section says otherwise.
 
 Timing models
 -------------

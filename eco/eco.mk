@@ -26,6 +26,8 @@ $(foreach stage,$(ECO_STAGES),$(ECO_BUILD)/$(stage).odb): $(ECO_BUILD)/%.odb: $(
 	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_BUILD) $(PNR_RUN) eco/$*.tcl > $(ECO_BUILD)/logs/eco_$*.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/eco_$*.log; exit 1; }
 
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/final.odb ;
+
 # The scan chains are those of the start database.
 $(ECO_BUILD)/scan_chains.tsv: $(ECO_BASE)/scan_chains.tsv
 	@mkdir -p $(@D)
@@ -55,7 +57,7 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/copy.sum
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD) < $$patch || exit 1; done
 	python3 eco/design.py design.json $(ECO_BUILD) > $@
 
-.PHONY: eco eco-copy eco-views eco-signoff eco-flow-check eco-equiv
+.PHONY: eco eco-copy eco-views eco-signoff eco-flow-check eco-equiv eco-picture
 eco-copy: $(ECO_BUILD)/design.json
 
 # the patched RTL synthesized, for equivalence and sign-off, then the ECO to the stream and the extraction
@@ -90,3 +92,10 @@ eco-flow-check: eco
 
 eco-equiv: eco
 	$(ECO_MAKE) equiv CHECK_STAGE=final
+
+# picture of the ECO's cells (red) beside the counters' flip-flops (green), the other cells and the memories
+ECO_PICTURE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+eco-picture: $(ECO_BUILD)/final.def eco/picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) eco/picture.py $< $(ECO_BUILD)/eco.png $(ECO_PICTURE_LEFS)
+	convert $(ECO_BUILD)/eco.png -colors 16 PNG8:doc/eco.png

@@ -179,7 +179,8 @@ none, and the testbench run (``+test=NAME``) or layout run that covers it.
      - The interface and the specification now say that a write in flight during a cfg reset can take effect once, twice
        or not at all, and that a master which must not lose counts drops ``cfg_req`` during a cfg reset. No RTL change, as
        every write of 1.1 behaves alike.
-     - ``counter_clear_reset`` (a cfg reset with ``cfg_req`` held and with it dropped)
+     - ``counter_clear_reset`` runs seven cfg resets at points of a clear with the master dropping ``cfg_req``. The case
+       with ``cfg_req`` held through the reset is stated in the interface and not run.
    * - E-02
      - The ECO's sign-off configuration listed the removed fillers under ``[frozen]`` ``except``. The placement comparison
        does not count filler cells, so the entry matched no change and the frozen check would fail on it.

@@ -121,3 +121,14 @@ Before and after
      - 49,650 cells
 
 Nothing failed in the last runs. The memory figures are estimates from typical-only views, as in 1.1.
+
+Not checked
+-----------
+
+- The bench checks the clear's edge exactly against the six port-decided counters. ``OUTLIER_TONES`` and ``UPDATE_TONES``
+  count at an edge that the interface does not give, so a tone decided in the 1,000 cycles before a clear may fall on either
+  side of it in the bench, and the next quiet read fixes the count.
+- No run holds ``cfg_req`` through a cfg reset, the case of review finding E-01 in which a clear can act twice.
+- All twelve bench runs take 8 s together in the sign-off's simulator, and about 40 s in the project's simulator, whose runs
+  the gate check uses.
+- The review simulated the register block alone for its timing case and for E-01, outside the project.

@@ -30,3 +30,9 @@ ci_1,2026-12-21,e4d76c7,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 1
 signoff_8,2026-12-21,8eb5f45,signoff,49.0,0.0,6.8,0,0,16248,49506,record renewed: signoff run --record on a clean build of 8eb5f45 beside the lock (make signoff with --release --record was refused by the command): SIGNOFF PASS (28 passed; record written, not compared); figures equal to signoff_7; every own check passed in the same build
 signoff_9,2026-12-21,538aada,signoff,49.0,0.0,6.8,0,0,16248,49506,release 1.1: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock: SIGNOFF PASS (29 passed; record compared with signoff_8's); goals tone_cycles 103.94 and die area and power 97.3 of 115 mW met; final DEF and views the same as signoff_7's; every own check passed; 33 minutes
 signoff_10,2026-12-21,d9065bf,signoff,52.4,0.0,6.3,0,0,16105,48577,release 1.0 rebuilt: make signoff from a clean checkout of d9065bf beside today's lock: SIGNOFF PASS (29 passed; record compared with 1.0's); every own check passed; 42 minutes beside other runs
+eco_1,2026-12-21,a4d3c27,eco,32.7,0.0,7.0,0,0,,49650,first trial of the counter clear ECO on the routed 1.1 database (edit script not yet committed): RVT decode; 144 cells in filler sites; router 0 markers; clear path 32.7 ps at SS below 1.1's worst 42.7 ps (runs/eco.rst)
+eco_2,2026-12-21,a4d3c27,eco,42.7,0.0,7.0,6,,,49650,second trial with LVT cells and a BUFx6f driver and INVx3 for each counter: clear path 188.3 ps and worst path 42.7 ps at SS; the first make eco on it stopped in the edit stage with 6 gcell edges over capacity by the register block
+eco_3,2026-12-21,33bdd6a,eco,42.7,0.0,7.0,0,0,,49650,make eco: decode north of the edge strip; 144 cells; 441 fillers removed; 290 nets touched; no overflow or router marker; flow extraction 42.7/22.7 ps at SS and 175.3/7.0 ps at FF
+eco_frozen,2026-12-21,33bdd6a,signoff,,,,,,,,signoff --only frozen on eco_3 with the fillers under except: failed (except matches no change); entry removed; cells_added 144 and nets_rerouted 468
+eco_layout1,2026-12-21,bc8278f,signoff,48.9,0.0,6.8,0,0,,49650,signoff --only every logic layout and timing check on eco_3: all 22 passed (antenna not applicable); power 97.27 mW; IR 0.91/0.88%; setup 48.9/136.6/177.7 ps and hold 22.3/12.5/6.8 ps at SS/TT/FF
+eco_function1,2026-12-21,89b7fed,signoff,,,,,,,,signoff --only lock design bench coverage mutants gatesim on the patched copy: all passed; 12 bench runs; coverage 100/98.8%; mutants 30/30 and 20/20

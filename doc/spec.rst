@@ -549,7 +549,8 @@ largest value, and the planned size is 40,000 cells rather than 78,000. The desi
 estimate. The estimate of the plan by unit (51,000) was also high, mostly in the projection lanes. After the lanes were
 pipelined for the slow corner the netlist of 1.0 had 39,465 cells and 10,075 flip-flops (sign-off's size figures). The memory
 clock gates of 1.1, their enable registers and the weight store's second-beat register bring it to 40,455 cells and 10,231
-flip-flops (signoff_7).
+flip-flops (signoff_7). The counter clear of 1.2 adds 144 cells to the final netlist of 1.1 (49,650 cells) and no flip-flop.
+Synthesized alone for sign-off and equivalence, the patched RTL maps to 40,202 cells (eco_layout1).
 
 RTL freeze
 ----------

@@ -99,3 +99,8 @@ ECO_PICTURE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7
 eco-picture: $(ECO_BUILD)/final.def eco/picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) eco/picture.py $< $(ECO_BUILD)/eco.png $(ECO_PICTURE_LEFS)
 	convert $(ECO_BUILD)/eco.png -colors 16 PNG8:doc/eco.png
+
+# make views builds the hand-off views of both releases, 1.2's from the ECO's database
+ifneq ($(BUILD),$(ECO_BUILD))
+views: eco-views
+endif

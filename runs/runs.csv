@@ -36,3 +36,5 @@ eco_3,2026-12-21,33bdd6a,eco,42.7,0.0,7.0,0,0,,49650,make eco: decode north of t
 eco_frozen,2026-12-21,33bdd6a,signoff,,,,,,,,signoff --only frozen on eco_3 with the fillers under except: failed (except matches no change); entry removed; cells_added 144 and nets_rerouted 468
 eco_layout1,2026-12-21,bc8278f,signoff,48.9,0.0,6.8,0,0,,49650,signoff --only every logic layout and timing check on eco_3: all 22 passed (antenna not applicable); power 97.27 mW; IR 0.91/0.88%; setup 48.9/136.6/177.7 ps and hold 22.3/12.5/6.8 ps at SS/TT/FF
 eco_function1,2026-12-21,89b7fed,signoff,,,,,,,,signoff --only lock design bench coverage mutants gatesim on the patched copy: all passed; 12 bench runs; coverage 100/98.8%; mutants 30/30 and 20/20
+signoff_11,2026-12-21,bc8278f,signoff,48.9,0.0,6.8,0,0,,49650,record of the ECO configuration: signoff run signoff/nie_eco1.toml --record on eco_3's database beside the lock (later commits touch no input of the ECO's stages): SIGNOFF PASS (29 passed; record written); goals cells_added 144 of 288 and nets_rerouted 468 of 600 and power 97.27 of 115 mW met
+ci_2,2026-12-21,4113cef,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 21 passed and 0 failed (1.1's checks as ci_1; the ECO's patched copy with its function checks; the ECO through routing with its flow gate 42.7 ps setup and 7.0 ps hold; its equivalence proof) in 12 minutes 20 seconds

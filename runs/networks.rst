@@ -57,3 +57,20 @@ Pass-through bus over the memories
 repeaters to the second stage, and counts the distinct bus nets with an M6 wire over each memory against the memory's M6
 tracks (pitch 0.064 um). On the layout of 1.0 the bus took 24% to 30% of the tracks over each covariance memory and 20% over
 each weight memory, and on that of signoff_7 at most 29%, against the limit of half. The script was seen to fail with the limit set to 25%.
+
+Counter clear network of release 1.2
+------------------------------------
+
+The ECO's clear leaves the decode by the register block, crosses about 100 um to the counters on one BUFx6f, and reaches
+each counter's sixteen AND2 gates through an INVx3. ``make eco-signoff`` reports it on the ECO's routed database with its
+extracted parasitics at SS (``eco/clear_network.tcl``, run eco_3's database as signed off in signoff_11), and the other
+networks there keep their figures of 1.1 within 0.4 ps:
+
+.. code-block:: text
+
+   clear     from core_clk worst setup slack    210.0 ps (u_regs.u_req_sync.sync_q$_DFF_P_/QN to u_front.slot_count_q[1]$_DFF_P_/D)
+   clear     from cfg_clk  worst setup slack    175.6 ps (u_regs.held_addr_q[4]$_DFFE_PP_/QN to u_median.cnt_update[13]$_DFFE_PP_/D)
+   clear     128 counter bits, largest fanout 16 (counter_clear_n_noset)
+
+The cfg_clk figure is against the crossing's 678 ps bound without clock latency. The largest fanout is that of each
+counter's branch, and the trunk drives the eight inverters.

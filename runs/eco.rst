@@ -83,6 +83,14 @@ netlist with one AND2's first input moved to the clear ("read of NOSET_TONES aft
 The equivalence proof of the ECO's netlist against the unpatched RTL of 1.1 did not pass (undecided after its 600 s
 budget, exit 2).
 
+``doc/eco.png`` (``make eco-picture``) shows the ECO's cells in red: the decode and its driver north of the register
+block by the south edge, and the inverters and gates among the counters' flip-flops (green) east of the centre.
+
+The router redrew short pieces of three clock nets beside the new cells, which the frozen check, reading the tree's cells,
+places and sinks, does not count: a 20 um M6 segment of each of ``clknet_0_cfg_clk``, ``clknet_leaf_45_core_clk`` and
+``clknet_0__11897_`` now detours around a new via, and 1.35 um of the cfg_clk root lost its double spacing as a taper. The
+cfg_clk registers' skew rose from 2.1 to 2.6 ps at SS, and the register means moved by 0.2 ps at most (``make clock-tree``).
+
 Before and after
 ----------------
 

@@ -257,3 +257,24 @@ signoff_7, so the figures of signoff_7 stand for the release. It took 33 minutes
 
 Release 1.0 was rebuilt the same way (signoff_10): ``make signoff`` in a clean checkout of d9065bf, beside today's lock,
 ended in SIGNOFF PASS with 29 checks passed and the record compared with 1.0's, and every own check of that commit passed.
+
+Release 1.2
+-----------
+
+Release 1.2 is the counter clear ECO on the routed database of 1.1 (runs/eco.rst), signed off by ``signoff/nie_eco1.toml``.
+Its record was renewed first: signoff_11 ran ``signoff run signoff/nie_eco1.toml --record`` on the ECO's database beside the
+lock and ended in SIGNOFF PASS with the record written, committed as 0022f1e. signoff_12 then ran ``make signoff
+SIGNOFF_ARGS=--release`` in a clean checkout of 0022f1e beside the lock. It rebuilt 1.1's database from synthesis, ran the
+ECO on it, and signed off both. Both ended in SIGNOFF PASS under the release bars with every goal met and the records
+compared, and every own check passed on both databases. The final DEFs and every view of both are byte for byte those of
+the working builds on which signoff_7 and signoff_11 ran. It took 61 minutes.
+
+::
+
+    SIGNOFF PASS nie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 425 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nie_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    XPROP PASS: 539 cycles, no unknown control output
+    clear     128 counter bits, largest fanout 16 (counter_clear_n_noset)

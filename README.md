@@ -8,14 +8,14 @@ exponential forgetting, which the IRC weight solver reads out one subband at a t
 
 ![layout](doc/layout.png)
 
-**Status: released as 1.1.** Release 1.1 gates each memory's clock by its accesses, which takes the workload's power at TT
-from 234.8 to 97.3 mW with the outline, BEAMS = 16 and every target of 1.0 kept. `make signoff SIGNOFF_ARGS=--release` from
-a clean checkout of commit 538aada rebuilt every stage from synthesis to GDS and the hand-off views, read each view back, and
-ended in SIGNOFF PASS under the release bars (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable),
-with the goals on tone cycles, die area and power met. Every own check passed: floorplan, four-state reset, scan shift, flow
-gate, equivalence, bus tracks, network report, clock tree, the timing models against the block and the memory clock
-enables. It took 33 minutes. That run, signoff_9, built the same final DEF and views as signoff_7, whose reports give the
-figures below (runs/signoff.rst, runs/power.rst).
+**Status: released as 1.2.** Release 1.2 adds a counter clear (`COUNTER_CLEAR` at 0x000C) as a functional ECO on the
+routed database of 1.1: 144 cells in the sites of fillers, no other cell moved, resized or removed, and the ports, pins,
+outline and the clock tree's cells and sinks unchanged (runs/eco.rst). `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 0022f1e
+rebuilt 1.1's database from its RTL and scripts, ran the ECO on it, built both releases' hand-off views and read them back,
+and ended in SIGNOFF PASS under the release bars for both configurations (29 checks passed for `signoff/nie.toml`,
+30 for `signoff/nie_eco1.toml`), with every goal met and both records compared. Every own check passed on both
+databases. It took 61 minutes (run signoff_12). The figures below are those of the 1.2 database (signoff_11 and the
+ECO's runs), with 1.1's where they differ.
 
 ## Releases
 
@@ -23,11 +23,18 @@ figures below (runs/signoff.rst, runs/power.rst).
 |---|---|---|---|
 | 1.0 | d9065bf | signoff_6, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits; rebuilt as signoff_10 | check out d9065bf and run `make signoff` |
 | 1.1 | 538aada | signoff_9, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the record was renewed before it by signoff_8 | check out 538aada and run `make signoff` |
+| 1.2 | 0022f1e | signoff_12, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the ECO's record was renewed before it by signoff_11 | check out 0022f1e and run `make signoff`, which builds 1.1's database and then the ECO's |
 
-Release 1.1 signs off the routed block in both modes (func at 678 ps and 200 MHz, shift at 10 ns) at SS, TT and FF: timing,
+Releases 1.0 and 1.1 are each `signoff/nie.toml` on `build/nie/final.*`, built by the flow from `rtl/`. Release 1.2 is
+`signoff/nie_eco1.toml` on `build/nie_eco1/final.*`, which `make eco` builds from 1.1's `build/nie/final.odb` with the
+scripts in `eco/`, and its RTL and bench are the copies in `build/nie_eco1` that the patches in `eco/` make from `rtl/` and
+`tb/`. The RTL and flow of 1.1 are not edited, so the 1.1 database of a 1.2 checkout is that of 1.1.
+
+Each release signs off the routed block in both modes (func at 678 ps and 200 MHz, shift at 10 ns) at SS, TT and FF: timing,
 clocks, electrical limits, DRC, LVS, drop, power, equivalence, crossings, the bench with coverage and mutants, and the goals.
 Its hand-off is `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF at both corners, one SDC for each mode, each read
-back once) and `doc/integration.rst` for the chip team.
+back once), into `build/nie/handoff` for 1.1 and `build/nie_eco1/handoff` for 1.2, and `doc/integration.rst` for the chip
+team.
 
 | target | limit | measured | run |
 |---|---|---|---|

@@ -266,8 +266,9 @@ Its record was renewed first: signoff_11 ran ``signoff run signoff/nie_eco1.toml
 lock and ended in SIGNOFF PASS with the record written, committed as 0022f1e. signoff_12 then ran ``make signoff
 SIGNOFF_ARGS=--release`` in a clean checkout of 0022f1e beside the lock. It rebuilt 1.1's database from synthesis, ran the
 ECO on it, and signed off both. Both ended in SIGNOFF PASS under the release bars with every goal met and the records
-compared, and every own check passed on both databases. The final DEFs and every view of both are byte for byte those of
-the working builds on which signoff_7 and signoff_11 ran. It took 61 minutes.
+compared, and every own check passed on both databases. The final DEFs and the LEF, netlist, timing models, SPEF and SDC
+views of both are byte for byte those of the working builds on which signoff_7 and signoff_11 ran, and the GDS differs only
+in its time stamp. It took 61 minutes.
 
 ::
 

@@ -470,7 +470,7 @@ Logic. The register block decodes the clear from the access that it executes:
 front end (``NOSET_TONES``, ``FRAME_ERRORS``, ``STRAY_SAMPLES``, ``SLOT_ERRORS``), the weight store (``WGT_SHORT``,
 ``WGT_LONG``) and the median tracker (``OUTLIER_TONES``, ``UPDATE_TONES``). In each counter's register the clear ranks below
 the core reset and above the count, so the counter is 0 at the next edge whatever it counts in that cycle. No register is
-added, so the clock tree, the scan chains and the flip-flop count stay those of 1.1. The read mux already returns 0 for
+added, so the clock tree's cells and sinks, the scan chains and the flip-flop count stay those of 1.1. The read mux already returns 0 for
 0x000C, and a write there already executes and is acknowledged like any other.
 
 In the layout the counters stand together east of the die's centre (x 160 to 171 um, y 31 to 51 um on the 1.1 database), and
@@ -499,8 +499,9 @@ the register block's held registers and synchronizers along the south edge (x 10
      -
 
 The cells are LVT. A first trial with RVT cells left 32.7 ps of setup slack at SS on the clear's path, against 42.7 ps for
-the worst path of the 1.1 database (runs/eco.rst). The execute condition is rebuilt from its registers (the request synchronizer's output and the acknowledge level) rather
-than taken from a net of the 1.1 netlist, because synthesis names no such net. The core reset is left out of the gates'
+the worst path of the 1.1 database (runs/eco.rst). The execute condition is rebuilt from its registers (the request
+synchronizer's output and the acknowledge level) rather than taken from a net of the 1.1 netlist, because synthesis names
+no such net. The core reset is left out of the gates'
 decode. It already sets every counter to 0 ahead of the clear, so the counters' next state is that of the patched RTL in
 every cycle, and the equivalence check proves it. Every register is an SDFH flip-flop with an inverting output, so the
 decode reads each register's QN pin with the opposite polarity. Synthesis maps the D pin of each counter bit to the true
@@ -512,8 +513,9 @@ branches and the 128 gate outputs). The estimate is 144 cells added and about 30
 touches, and a few neighbours that the router moves). The ECO's sign-off configuration bounds each at twice the estimate.
 
 Placement. The new cells take sites that hold only filler cells, chosen by query as the nearest run of fillers whose width
-equals the cell's, so that no other cell moves and only those fillers are removed. The core is 62% used at the start, so
-free sites stand within a few microns of every counter bit.
+equals the cell's, so that no other cell moves and only those fillers are removed. The routed core is about 67% used, so
+free sites stand within a few microns of every counter bit. The router may still redraw the wires of neighbouring nets, and
+on the ECO's layout it redrew short pieces of three clock nets (runs/eco.rst).
 
 Timing. The clear's path starts at the request synchronizer's output and the acknowledge level, which are core_clk
 registers, and at the held registers, which are cfg_clk registers held stable while the access executes. The cfg_clk

@@ -503,8 +503,8 @@ before the core reset starts can still complete at the port during the reset, an
 data are not cleared by a core reset, so such a read returns what was read before the reset. After any core reset the
 configuration is written again.
 
-A cfg reset drops the request that crosses to the core and ``cfg_ack``, and leaves the core domain running with its registers as
-they were. An access in flight during a cfg reset may or may not take effect. A master that holds ``cfg_req`` through the cfg reset has
-its request taken again after it, so a write in flight can take effect twice, and a counter clear then clears the counters
-once, twice or not at all. A master that must not lose counts drops ``cfg_req`` during a cfg reset. After the cfg reset the port takes a new request
-once the core has dropped its acknowledge, a few cycles later.
+A cfg reset drops the request that crosses to the core and ``cfg_ack``, and leaves the core domain running with its registers
+as they were. An access in flight during a cfg reset may or may not take effect. A master that holds ``cfg_req`` through the
+cfg reset has its request taken again after it, so a write in flight can take effect twice, and a counter clear then clears the
+counters once, twice or not at all. A master that must not lose counts drops ``cfg_req`` during a cfg reset. After the cfg
+reset the port takes a new request once the core has dropped its acknowledge, a few cycles later.

@@ -39,3 +39,4 @@ eco_function1,2026-12-21,89b7fed,signoff,,,,,,,,signoff --only lock design bench
 signoff_11,2026-12-21,bc8278f,signoff,48.9,0.0,6.8,0,0,,49650,record of the ECO configuration: signoff run signoff/nie_eco1.toml --record on eco_3's database beside the lock (later commits touch no input of the ECO's stages): SIGNOFF PASS (29 passed; record written); goals cells_added 144 of 288 and nets_rerouted 468 of 600 and power 97.27 of 115 mW met
 ci_2,2026-12-21,4113cef,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 21 passed and 0 failed (1.1's checks as ci_1; the ECO's patched copy with its function checks; the ECO through routing with its flow gate 42.7 ps setup and 7.0 ps hold; its equivalence proof) in 12 minutes 20 seconds
 signoff_12,2026-12-21,0022f1e,signoff,48.9,0.0,6.8,0,0,,49650,release 1.2: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock: 1.1's database rebuilt and signed off (SIGNOFF PASS; 29 passed; record compared) then the ECO on it (SIGNOFF PASS nie_eco1; 30 passed; frozen 0 changes; goals cells_added 144 and nets_rerouted 468 and power 97.27 mW met; record compared); every own check passed on both; final DEFs and views but the GDS's time stamp the same as the working builds; 61 minutes
+ci_3,2026-12-22,f7e4f46,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME after release 1.2: 21 passed and 0 failed (as ci_2; the views step now builds and reads back 1.2's views too) in 13 minutes 55 seconds

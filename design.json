@@ -47,7 +47,9 @@
       "+test=framing",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=config"
+      "+test=config",
+      "+test=counter_clear",
+      "+test=counter_clear_reset"
     ]
   },
   "spec": "doc/spec.rst",

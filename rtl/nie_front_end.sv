@@ -1,6 +1,7 @@
 module nie_front_end (
   input  logic        clk,
   input  logic        rst,
+  input  logic        counter_clear,
 
   input  logic        smp_valid,
   output logic        smp_ready,
@@ -330,7 +331,7 @@ module nie_front_end (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || counter_clear) begin
       noset_count_q <= 16'd0;
       frame_count_q <= 16'd0;
       stray_count_q <= 16'd0;

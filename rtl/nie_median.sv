@@ -1,6 +1,7 @@
 module nie_median (
   input  logic          clk,
   input  logic          rst,
+  input  logic          counter_clear,
 
   input  logic          zout_valid,
   input  logic [3:0]    zout_subband,
@@ -93,7 +94,7 @@ module nie_median (
 
   // counters
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || counter_clear) begin
       cnt_outlier <= '0;
       cnt_update <= '0;
     end else if (valid_2_q) begin

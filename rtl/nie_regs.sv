@@ -17,6 +17,7 @@ module nie_regs #(
   output logic [2:0]   cfg_kcode,
   output logic [3:0]   cfg_p,
   output logic [3:0]   cfg_t,
+  output logic         counter_clear,
 
   input  logic         mem_ready,
   input  logic         set_active,
@@ -134,6 +135,8 @@ module nie_regs #(
       t_q     <= held_wdata_q[14:11];
     end
   end
+
+  assign counter_clear = execute && held_write_q && held_addr_q == 14'd3 && held_wdata_q[0];
 
   // read data
   always_comb begin

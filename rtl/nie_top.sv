@@ -53,6 +53,7 @@ module nie_top #(
   logic                  cfg_rst_seen;
   logic                  rst;
   logic                  cfg_rst;
+  logic                  counter_clear;
 
   logic                  mem_ready;
   logic [3:0]            cfg_s;
@@ -135,6 +136,7 @@ module nie_top #(
   nie_front_end u_front (
     .clk          (core_clk),
     .rst          (rst),
+    .counter_clear (counter_clear),
     .smp_valid    (smp_valid),
     .smp_ready    (smp_ready),
     .smp_i        (smp_i),
@@ -180,6 +182,7 @@ module nie_top #(
   nie_weight_store #(.BEAMS(BEAMS)) u_wgt (
     .clk         (core_clk),
     .rst         (rst),
+    .counter_clear (counter_clear),
     .scan_en     (scan_en),
     .wgt_valid   (wgt_valid),
     .wgt_ready   (wgt_ready),
@@ -234,6 +237,7 @@ module nie_top #(
     .cfg_kcode      (cfg_kcode),
     .cfg_p          (cfg_p),
     .cfg_t          (cfg_t),
+    .counter_clear  (counter_clear),
     .mem_ready      (mem_ready),
     .set_active     (set_active),
     .active_set     (active_set),
@@ -271,6 +275,7 @@ module nie_top #(
   nie_median u_median (
     .clk          (core_clk),
     .rst          (rst),
+    .counter_clear (counter_clear),
     .zout_valid   (zout_valid),
     .zout_subband (zout_subband),
     .zout_p       (zout_p),

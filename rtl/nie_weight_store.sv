@@ -3,6 +3,7 @@ module nie_weight_store #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  counter_clear,
   input  logic                  scan_en,
 
   input  logic                  wgt_valid,
@@ -222,7 +223,7 @@ module nie_weight_store #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || counter_clear) begin
       short_count_q <= 16'd0;
       long_count_q  <= 16'd0;
     end else begin

@@ -12,6 +12,7 @@ package nie_model_pkg;
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONFIG = 16'h0004;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_COUNTER_CLEAR = 16'h000C;
   localparam logic [15:0] ADDR_NOSET_TONES = 16'h0010;
   localparam logic [15:0] ADDR_FRAME_ERRORS = 16'h0014;
   localparam logic [15:0] ADDR_STRAY_SAMPLES = 16'h0018;
@@ -119,6 +120,10 @@ package nie_model_pkg;
           entry_q[m][n] = 0;
         end
       end
+      clear_counters();
+    endfunction
+
+    function void clear_counters();
       noset_tones = 0;
       frame_errors = 0;
       stray_samples = 0;
@@ -135,6 +140,7 @@ package nie_model_pkg;
 
     // registers
     function void reg_write(logic [15:0] addr, logic [31:0] data);
+      if ({addr[15:2], 2'b00} == ADDR_COUNTER_CLEAR && data[0]) clear_counters();
       if ({addr[15:2], 2'b00} != ADDR_CONFIG) return;
       cfg_s = int'(data[3:0]);
       cfg_k = int'(data[6:4]) + 1;
@@ -160,6 +166,7 @@ package nie_model_pkg;
         ADDR_ID: return ID_VALUE;
         ADDR_CONFIG: return config_value();
         ADDR_STATUS: return status_value();
+        ADDR_COUNTER_CLEAR: return 32'h0;
         ADDR_NOSET_TONES: return 32'(noset_tones);
         ADDR_FRAME_ERRORS: return 32'(frame_errors);
         ADDR_STRAY_SAMPLES: return 32'(stray_samples);

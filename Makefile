@@ -4,4 +4,3 @@ include scripts/views.mk
 include scripts/checks.mk
 include scripts/clock.mk
 include scripts/model.mk
-include eco/eco.mk

@@ -123,8 +123,7 @@ FORCE:
 
 # sign-off
 # Every stage is built as far as the stream and the views, then the whole sign-off run and the project's own checks
-# on the final layout run one after the other, then the same for the ECO of release 1.2 (eco/eco.mk); each runs even
-# when one before it fails, and the target fails if any did.
+# on the final layout run one after the other; each runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_ARGS takes the command's release bars (--release) or its recording (--record), each in a run of its own.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -142,5 +141,4 @@ signoff:
 	$(MAKE) clock-tree || status=1; \
 	$(MAKE) model-check || status=1; \
 	$(MAKE) gate-check || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status

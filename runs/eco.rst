@@ -7,6 +7,9 @@ eco`` into ``build/nie_eco1``. The specification's section Counter clear gives t
 added and about 300 nets rerouted before the first run. Every figure below rests on the memories' typical-only views where
 a path or a supply crosses them, as for 1.1.
 
+The scripts, patches and sign-off configuration named here stand at commit 0022f1e. Main no longer holds them: from
+release 2.0 on, the counter clear is part of the RTL and the flow builds it from there.
+
 First trial: RVT cells
 ----------------------
 

@@ -37,15 +37,6 @@ has_target() {
 signoff run signoff/nie.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function > build/ci/function.log 2>&1 &
 function_job=$!
 
-# the same on the patched copy of release 1.2's ECO
-if run eco-copy make eco-copy; then
-  signoff run signoff/nie_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function \
-    > build/ci/eco-function.log 2>&1 &
-  eco_function_job=$!
-else
-  eco_function_job=""
-fi
-
 run gate-check make gate-check
 
 # the flow at full size, as far as it goes
@@ -81,12 +72,6 @@ if [ "$stage" = route ]; then
   if has_target equiv; then
     run equivalence make equiv
   fi
-
-  # release 1.2's ECO on the routed database, its gate and its proof against the patched RTL
-  if run eco make eco; then
-    run eco-flow-gate make eco-flow-check
-    run eco-equivalence make eco-equiv
-  fi
 elif [ -n "$stage" ]; then
   run xprop make xprop
 fi
@@ -95,13 +80,6 @@ wait $function_job
 function_status=$?
 tail -25 build/ci/function.log
 record function $function_status build/ci/function.log
-
-if [ -n "$eco_function_job" ]; then
-  wait $eco_function_job
-  eco_function_status=$?
-  tail -25 build/ci/eco-function.log
-  record eco-function $eco_function_status build/ci/eco-function.log
-fi
 
 echo "flow reached: ${stage:-nothing}"
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"

@@ -8,14 +8,10 @@ exponential forgetting, which the IRC weight solver reads out one subband at a t
 
 ![layout](doc/layout.png)
 
-**Status: released as 1.2.** Release 1.2 adds a counter clear (`COUNTER_CLEAR` at 0x000C) as a functional ECO on the
-routed database of 1.1: 144 cells in the sites of fillers, no other cell moved, resized or removed, and the ports, pins,
-outline and the clock tree's cells and sinks unchanged (runs/eco.rst). `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 0022f1e
-rebuilt 1.1's database from its RTL and scripts, ran the ECO on it, built both releases' hand-off views and read them back,
-and ended in SIGNOFF PASS under the release bars for both configurations (29 checks passed for `signoff/nie.toml`,
-30 for `signoff/nie_eco1.toml`), with every goal met and both records compared. Every own check passed on both
-databases. It took 61 minutes (run signoff_12). The figures below are those of the 1.2 database (signoff_11 and the
-ECO's runs), with 1.1's where they differ.
+**Status: 2.0 in progress; the last release is 1.2.** Main builds release 2.0, the 1.6 GHz grade: core_clk at 625 ps,
+a full implementation from the RTL with the counter clear of 1.2 folded in, on the outline and pins of 1.x, with spare
+cells. 2.0 is not signed off yet. The figures below are those of release 1.2 (signoff_11 and signoff_12) until 2.0's runs
+replace them.
 
 ## Releases
 
@@ -25,10 +21,11 @@ ECO's runs), with 1.1's where they differ.
 | 1.1 | 538aada | signoff_9, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the record was renewed before it by signoff_8 | check out 538aada and run `make signoff` |
 | 1.2 | 0022f1e | signoff_12, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the ECO's record was renewed before it by signoff_11 | check out 0022f1e and run `make signoff`, which builds 1.1's database and then the ECO's |
 
-Releases 1.0 and 1.1 are each `signoff/nie.toml` on `build/nie/final.*`, built by the flow from `rtl/`. Release 1.2 is
-`signoff/nie_eco1.toml` on `build/nie_eco1/final.*`, which `make eco` builds from 1.1's `build/nie/final.odb` with the
-scripts in `eco/`, and its RTL and bench are the copies in `build/nie_eco1` that the patches in `eco/` make from `rtl/` and
-`tb/`. The RTL and flow of 1.1 are not edited, so the 1.1 database of a 1.2 checkout is that of 1.1.
+Each release was signed off beside the bench that was locked at its time: 1.0 beside the locked limits alone, 1.1 and
+1.2 beside the bench of 1.1, and main, from the counter clear's fold on, beside the bench of 1.2. Releases 1.0 and 1.1
+are `signoff/nie.toml` on `build/nie/final.*`, built by the flow from `rtl/`. Release 1.2 added `signoff/nie_eco1.toml`
+and the ECO's scripts in `eco/`, which ran on 1.1's routed database; both stand at 0022f1e, and main no longer holds them,
+since 2.0 is built from the RTL with the counter clear in it.
 
 Each release signs off the routed block in both modes (func at 678 ps and 200 MHz, shift at 10 ns) at SS, TT and FF: timing,
 clocks, electrical limits, DRC, LVS, drop, power, equivalence, crossings, the bench with coverage and mutants, and the goals.
@@ -96,19 +93,15 @@ The design's interface, registers and arithmetic are in `doc/interface.rst`, and
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, mutants) of 1.1 and of the ECO's patched copy, and the memory clock enable check beside the flow at full size as far as it reaches, the flow's gate, the early constraint run, the floorplan and scan checks, the four-state reset check, the views with their read-back, the timing models and clock figures, the proof that the last netlist equals the RTL, and the ECO through routing with its gate and its proof against the patched RTL |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) and the memory clock enable check beside the flow at full size as far as it reaches, the flow's gate, the early constraint run, the floorplan and scan checks, the four-state reset check, the views with their read-back, the timing models and clock figures, and the proof that the last netlist equals the RTL |
 | `make synth`, `make place`, `make cts`, `make route` | the flow's stages; each stage reruns only when the content of its inputs changes |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks, for 1.1's database and then the ECO's |
-| `make eco` | release 1.2: the patched copy of the RTL and benches, its synthesis, and the ECO on 1.1's routed database to the stream and extraction (`build/nie_eco1`) |
-| `make eco-signoff` | the ECO's sign-off (`signoff/nie_eco1.toml`) and the project's own checks on its database, with the counter clear network's report |
-| `make eco-picture` | `doc/eco.png`, the ECO's cells (red) beside the counters' flip-flops (green) |
-| `make views` | the hand-off views of 1.1 and of 1.2 (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC), each read back once before the target ends |
+| `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
+| `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC), each read back once before the target ends |
 | `make model-check` | the hand-off timing models' setup, hold and clock-to-output at 16 ports against the block's own timing, at SS and FF |
 | `make clock-tree` | clock insertion delay, skew and the memory branch's lead on the final database, one corner a session (SS, TT, FF) |
 | `make gate-check` | five bench runs under a checker that compares each memory's clock enable with its access in every cycle |
 | `make equiv`, `make xprop`, `make scan-sim`, `make networks`, `make check-floorplan`, `make flow-check` | the project's own checks on the stage that `CHECK_STAGE` names (default `final`) |
 
-Sign-off is the machine's `signoff` command (`signoff run signoff/nie.toml`, and `signoff run signoff/nie_eco1.toml` for
-the ECO); only SIGNOFF PASS is signed off. The tools
+Sign-off is the machine's `signoff` command (`signoff run signoff/nie.toml`); only SIGNOFF PASS is signed off. The tools
 that synthesize, place and route, simulate and prove equivalence, with their versions and the step each runs, are listed in
 `tools/README.rst`. Make `build/` a link to a folder outside the checkout if the disk of the checkout is small.

@@ -7,8 +7,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.678,
-      "target_ns": 0.678
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "cfg_clk",

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name core_clk -period 678 [get_ports core_clk]
+create_clock -name core_clk -period 625 [get_ports core_clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -75,7 +75,7 @@ set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # resets
 # core_rst_n is asynchronous and enters a two-flop synchronizer, so only its settling within one period is bounded
-set_max_delay 678 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 625 -ignore_clock_latency -from [get_ports core_rst_n]
 # the synchronizer's first stage may capture the reset edge in either cycle, so it has no hold check
 set_false_path -hold -from [get_ports core_rst_n]
 # cfg_rst_n likewise enters a synchronizer in the cfg_clk domain
@@ -86,9 +86,9 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # clock domain crossings
 # The register port holds address and data stable through a four-phase handshake whose levels pass two-flop synchronizers,
 # so a crossing from cfg_clk only needs to settle within one core_clk period.
-set_max_delay 678 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 625 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # the acknowledge level and the read data are bounded the same way towards cfg_clk
-set_max_delay 678 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 625 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # the clocks are asynchronous, so no hold relation exists between them
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # nor in the other direction

@@ -156,7 +156,7 @@ if {$check eq "model"} {
 
   # clocks and port delays
   # The register port and the last scan chain run on cfg_clk, every other port on core_clk.
-  create_clock -name core_clk -period 678 [get_ports core_clk]
+  create_clock -name core_clk -period 625 [get_ports core_clk]
   create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
   set_propagated_clock [all_clocks]
   set cfg_ports [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*] cfg_rst_n scan_in[16] scan_out[16]}]

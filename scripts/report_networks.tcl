@@ -1,4 +1,4 @@
-# stall network and broadcast operands: worst setup slack and largest fanout at the slow corner
+# stall network, broadcast operands, memory enables and counter clear: worst setup slack and fanout at the slow corner
 source flow/settings.tcl
 set_thread_count $threads
 set stage $::env(NETWORK_STAGE)
@@ -122,5 +122,24 @@ lassign [worst_path -through $gate_pins] slack path
 puts $report [format "%-9s worst setup slack at a gate's enable %8.1f ps on %d gate pins (%s)" gates $slack [llength $gate_pins] $path]
 report_checks -to $enables -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
 report_checks -through $gate_pins -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
+
+# counter clear
+# The write to COUNTER_CLEAR is decoded from the held registers and the core side's execute condition into the
+# synchronous clear of the eight event counters, so the held registers reach every counter bit.
+set counters [get_cells -hierarchical {*noset_count_q* *frame_count_q* *stray_count_q* *slot_count_q* *short_count_q*
+  *long_count_q* *cnt_outlier* *cnt_update*} -filter "is_sequential == 1"]
+if {[llength $counters] != 128} {
+  error "found [llength $counters] counter registers, expected 128"
+}
+set held [get_cells -hierarchical {*held_addr_q* *held_write_q* *held_wdata_q*} -filter "is_sequential == 1"]
+if {![llength $held]} {
+  error "no held register of the register port"
+}
+lassign [worst_path -from $held -to $counters] slack path
+puts $report [format "%-9s registers %5d  worst setup slack %8.1f ps from a held register (%s)" clear [llength $counters] \
+  $slack $path]
+lassign [worst_path -from [get_clocks core_clk] -to $counters] slack path
+puts $report [format "%-9s worst setup slack from core_clk into a counter %8.1f ps (%s)" clear $slack $path]
+report_checks -from $held -to $counters -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
 close $report
 puts [exec cat $build/reports/networks_$stage.txt]

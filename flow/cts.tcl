@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count $threads
-read_db $build/place_repair.odb
+read_db $build/spares.odb
 source flow/libraries.tcl
 source flow/constraints.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -7,7 +7,7 @@ LOGS := $(BUILD)/logs
 RTL_FILES := $(sort $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
 MEMORIES := fakeregfile_128x64 fakeram7_64x256
 
-LAYOUT_STAGES := floorplan grid scan_replace place_global scan_stitch place_detail place_repair cts route_global route_detail \
+LAYOUT_STAGES := floorplan grid scan_replace place_global scan_stitch place_detail place_repair spares cts route_global route_detail \
   eco final
 COMMON_INPUTS := flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
 TIMED_INPUTS := flow/constraints.tcl constraints/func.sdc
@@ -20,7 +20,8 @@ INPUTS_place_global := flow/place_global.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(
 INPUTS_scan_stitch := flow/scan_stitch.tcl $(COMMON_INPUTS) $(BUILD)/place_global.odb
 INPUTS_place_detail := flow/place_detail.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/scan_stitch.odb
 INPUTS_place_repair := flow/place_repair.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/place_detail.odb
-INPUTS_cts := flow/cts.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/place_repair.odb
+INPUTS_spares := flow/spares.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/place_repair.odb
+INPUTS_cts := flow/cts.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/spares.odb
 INPUTS_route_global := flow/route_global.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/cts.odb
 INPUTS_route_detail := flow/route_detail.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/route_global.odb
 INPUTS_eco := flow/eco.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/route_detail.odb

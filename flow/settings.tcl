@@ -65,3 +65,13 @@ set eco_hold_margin 3
 # finishing
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
   FILLERxp5_ASAP7_75t_SL}
+
+# spare cells
+# The kit has no 2:1 mux, so the spare mux is an AO22 with an inverter for its select. Buffers and OA21 come no smaller
+# than x2 outside the dont_use list.
+set spare_fraction 0.01
+set spare_cells {inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L
+  ao21 AO21x1_ASAP7_75t_L ao22 AO22x1_ASAP7_75t_L oa21 OA21x2_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L mux AO22x1_ASAP7_75t_L
+  mux_select INVx1_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_reach 4.0

@@ -24,6 +24,44 @@ proc slack_line {label} {
 set before [slack_line routed]
 puts $before
 
+# clock wires
+# The clock nets keep their routed wires through the repair, so that the tree's figures after routing stand. Each clock
+# net's wire is read as its sequence of shapes before and after, and the stage stops if one of them differs.
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shapes {}
+  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set shape $code
+    if {$code in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                    $::odb::dbWireDecoder_VWIRE]} {
+      lappend shape [[$decoder getLayer] getName]
+    } elseif {$code == $::odb::dbWireDecoder_POINT} {
+      lappend shape {*}[$decoder getPoint]
+    } elseif {$code == $::odb::dbWireDecoder_POINT_EXT} {
+      lappend shape {*}[$decoder getPoint_ext]
+    } elseif {$code == $::odb::dbWireDecoder_VIA} {
+      lappend shape [[$decoder getVia] getName]
+    } elseif {$code == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend shape [[$decoder getTechVia] getName]
+    } elseif {$code == $::odb::dbWireDecoder_RECT} {
+      lappend shape {*}[$decoder getRect]
+    }
+    lappend shapes $shape
+  }
+  return $shapes
+}
+proc clock_wires {} {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set wire [$net getWire]
+    dict set wires [$net getName] [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
+  }
+  return $wires
+}
+set clock_wires [clock_wires]
+
 # repair round
 # Only endpoints that miss on the extracted wires, or hold within the margin, are repaired. The cells that the repair
 # adds or resizes are placed among the routed ones, their nets are routed again from what is left of their wires, and
@@ -41,6 +79,15 @@ while {$rounds < $eco_rounds && ([worst_slack -max] < $eco_setup_margin || [wors
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   puts [slack_line "round $rounds"]
 }
+set changed {}
+dict for {name shapes} [clock_wires] {
+  if {![dict exists $clock_wires $name] || [dict get $clock_wires $name] ne $shapes} {
+    lappend changed $name
+  }
+}
+if {[llength $changed]} {
+  error "the repair changed the wires of [llength $changed] clock nets: [lrange $changed 0 9]"
+}
 set antennas [check_antennas]
 check_placement
 
@@ -55,6 +102,7 @@ if {$rounds} {
 }
 set summary [open $reports/eco_summary.txt w]
 puts $summary "rounds $rounds"
+puts $summary "clock nets with unchanged wires [dict size $clock_wires]"
 puts $summary "router_drc $markers"
 puts $summary "antenna $antennas"
 puts $summary $before

@@ -118,7 +118,7 @@ image: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/layout.png openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
 	convert $(BUILD)/layout.png -colors 16 PNG8:doc/layout.png
 
-check-floorplan: $(BUILD)/place_repair.def
+check-floorplan: $(BUILD)/spares.def
 	tclsh scripts/check_floorplan.tcl $< flow/settings.tcl $(BUILD)/synth.v
 FORCE:
 

@@ -41,6 +41,7 @@ proc area {master} {
 
 # placed design, read a record at a time
 set records {}
+set rows {}
 set channel [open $def_file]
 set current ""
 set record ""
@@ -49,6 +50,10 @@ while {[gets $channel line] >= 0} {
   if {$current eq ""} {
     if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> dbu]} continue
     if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> - - die_x die_y]} continue
+    if {[regexp {^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO (\d+) BY (\d+) STEP (\d+) } $line -> across up step]} {
+      lappend rows [expr {$across * $up * $step}]
+      continue
+    }
     if {[regexp {^(COMPONENTS|PINS|BLOCKAGES|NETS) \d+ ;} $line -> current]} { dict set records $current {} }
     continue
   }
@@ -366,12 +371,42 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   lappend lengths $length
   incr stitched $length
 }
-set flops [llength [dict keys [dict filter $instances script {name value} { string match SDFH* [lindex $value 0] }]]]
+set flops [llength [dict keys [dict filter $instances script {name value} {
+  expr {[string match SDFH* [lindex $value 0]] && ![string match spare_* $name]}
+}]]]
 set core_lengths [lrange $lengths 0 end-1]
 check {![llength $chain_faults]} "chains from scan_in to scan_out ([join $chain_faults {, }])"
 check {$stitched == $flops} "every scan flip-flop in a chain ($stitched of $flops)"
 check {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1 && [lindex $lengths end] > 0} \
   "$core_chains core_clk chains balanced within one flip-flop ([join $core_lengths /]), cfg_clk chain [lindex $lengths end]"
+
+# placed utilization
+# Standard-cell area, taps included, over the area of the placement rows, with and without the spare cells. The rows
+# are one site high, so a row's area is its site count times the step times the row height.
+set row_height [lindex $size(TAPCELL_ASAP7_75t_R) 1]
+set rows_area [expr {[tcl::mathop::+ {*}$rows] / double($dbu) * $row_height}]
+set cell_area 0.0
+set spare_area 0.0
+set spares 0
+set stray_spares {}
+set design_cells 0
+dict for {name value} $instances {
+  set master [lindex $value 0]
+  if {![string match *_ASAP7_75t_* $master]} continue
+  if {[string match spare_* $name]} {
+    set spare_area [expr {$spare_area + [area $master]}]
+    incr spares
+    if {![lindex $value 4] || ![regexp {^spare_[0-9]+_[a-z0-9_]+$} $name]} { lappend stray_spares $name }
+  } else {
+    set cell_area [expr {$cell_area + [area $master]}]
+    if {![string match TAPCELL* $master]} { incr design_cells }
+  }
+}
+check {$spares > 0 && abs(100.0 * $spares / $design_cells - 1) <= 0.5} \
+  [format "%d spare cells, %.2f%% of %d design cells (1%% within half a point)" $spares [expr {100.0 * $spares / $design_cells}] $design_cells]
+check {![llength $stray_spares]} "spare cells placed and named by cluster ([join [lrange $stray_spares 0 9] {, }])"
+puts [format "note  placed utilization %.2f%% without the spare cells, %.2f%% with them" \
+  [expr {100 * $cell_area / $rows_area}] [expr {100 * ($cell_area + $spare_area) / $rows_area}]]
 
 # routing layers and thresholds
 check {$signal_layers eq "M2-M7"} "signals route on $signal_layers"

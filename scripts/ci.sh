@@ -69,6 +69,7 @@ if [ "$stage" = route ]; then
   run views make views
   run model-check make model-check
   run clock-tree make clock-tree
+  run networks make networks
   if has_target equiv; then
     run equivalence make equiv
   fi

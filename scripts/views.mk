@@ -32,3 +32,10 @@ $(HANDOFF)/readback.ok: $(VIEWS) scripts/views_check.tcl scripts/views_gds.py sc
 	if [ $$status = 0 ]; then echo "readback: pass" >> $(READBACK_REPORT); else echo "readback: FAIL" >> $(READBACK_REPORT); fi; \
 	cat $(READBACK_REPORT); \
 	[ $$status = 0 ] && touch $@
+
+# footprint against an earlier release's abstract
+# FOOTPRINT_REFERENCE names that release's LEF, built from its own checkout.
+.PHONY: footprint
+footprint: $(HANDOFF)/$(TOP).lef scripts/lef_footprint.py
+	@test -n "$(FOOTPRINT_REFERENCE)" || { echo "footprint: FOOTPRINT_REFERENCE names no LEF"; exit 1; }
+	python3 scripts/lef_footprint.py $(FOOTPRINT_REFERENCE) $<

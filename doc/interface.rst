@@ -4,6 +4,9 @@ Alder-NIE interface
 This is what a user of the block sees at its ports and registers. All that verification needs is stated here once; the
 specification describes how the block produces it.
 
+Release 2.0 runs core_clk at 1.6 GHz. Its outline (197.694 x 123.660 um), its pins and their order equal those of releases
+1.1 and 1.2, so it takes their place in the chip's floorplan unchanged.
+
 Clocks and resets
 -----------------
 
@@ -15,7 +18,7 @@ Clocks and resets
      - description
    * - ``core_clk``
      - in
-     - 1.475 GHz (678 ps). All ports except the register port are timed on it.
+     - 1.6 GHz (625 ps). All ports except the register port are timed on it.
    * - ``core_rst_n``
      - in
      - Active low, asynchronous to the block. Synchronized by two flip-flops, then a synchronous reset of the core domain.
@@ -340,6 +343,7 @@ Throughput
 
 With samples offered in every cycle the block takes one every two cycles, and a tone every 128 cycles. A readout takes the read
 port of each update lane for 70 cycles, so the sustained rate is one tone per 128 cycles, less 70 cycles for each readout.
+At 1.6 GHz one tone per 128 cycles is 12.5 million tones a second.
 ``smp_ready`` falls for longer only when a finished tone would find the previous one still waiting for the update lanes.
 
 Registers
@@ -379,7 +383,7 @@ Addresses are byte addresses of 32-bit registers. Unlisted addresses read as 0 a
      - WO
      - 0 clear
      - 
-     - a write with bit 0 set clears the eight counters (release 1.2); reads as 0
+     - a write with bit 0 set clears the eight counters (from release 1.2); reads as 0
    * - 0x0010
      - ``NOSET_TONES``
      - RO
@@ -444,7 +448,8 @@ taken while the write is in flight may see either value. A tone's fields never c
 Counter clear
 -------------
 
-Release 1.2 adds ``COUNTER_CLEAR``. Release 1.1 ignores a write to 0x000C and reads it as 0, as any unlisted address.
+Release 1.2 adds ``COUNTER_CLEAR``, and release 2.0 keeps it. Release 1.1 ignores a write to 0x000C and reads it as 0, as
+any unlisted address.
 
 A write of ``COUNTER_CLEAR`` with bit 0 set sets all eight counters to 0 at the core_clk edge at which the core executes the
 write, whatever their values, saturated ones included. Bits 31 to 1 are ignored, and a write with bit 0 clear changes nothing.

@@ -5,7 +5,11 @@ Alder-NIE estimates the noise and interference covariance of one 100 MHz carrier
 each reserved null tone or guard tone it projects the 64 antenna samples onto 16 beams (z = W^H y), measures the tone's energy,
 tracks a median energy for each of 16 subbands, and folds z z^H into that subband's covariance record with exponential
 forgetting. The IRC weight solver reads one subband's record at a time. The radio unit holds two instances, one for each
-carrier. The block is hardened flat in ASAP7 at 1.475 GHz (678 ps) at the slow corner (SS, 0.63 V, 100 C).
+carrier. The block is hardened flat in ASAP7 at 1.6 GHz (625 ps) at the slow corner (SS, 0.63 V, 100 C).
+
+This document specifies release 2.0, the 1.6 GHz grade. It is built from the RTL on the outline, pins and pin order of
+releases 1.1 and 1.2, so the chip's floorplan takes it unchanged. The counter clear of 1.2 is part of its RTL, and its layout
+carries spare cells so that a later fix can be made in metal alone.
 
 What is visible at the ports and registers, with every arithmetic rule, is in the Alder-NIE interface document. This document
 describes how the block implements it.
@@ -23,7 +27,7 @@ Names
    * - top module
      - ``nie_top``
    * - clocks
-     - ``core_clk`` (678 ps), ``cfg_clk`` (5 ns, asynchronous)
+     - ``core_clk`` (625 ps), ``cfg_clk`` (5 ns, asynchronous)
    * - modes
      - ``func``, ``shift`` (scan shift, both clocks at 10 ns)
    * - resets
@@ -32,6 +36,8 @@ Names
      - ``BEAMS`` of ``nie_top``, default 16, even values 8 to 16
    * - throughput figure
      - ``FIGURE tone_cycles N`` from the workload run
+   * - spare cells
+     - ``spare_NN_KIND`` (cluster NN, such as ``spare_07_nand2``), tie net ``spare_NN_lo``
 
 Units
 -----
@@ -303,21 +309,29 @@ Clocks and timing
    * - item
      - value
    * - core_clk
-     - 678 ps, setup uncertainty 20 ps, hold uncertainty 8 ps, 5% OCV
+     - 625 ps (1.6 GHz), setup uncertainty 20 ps, hold uncertainty 8 ps, 5% OCV, 10% on the memories
    * - cfg_clk
-     - 5 ns, asynchronous; crossings bounded by set_max_delay -ignore_clock_latency and set_false_path -hold
+     - 5 ns, asynchronous. Crossings are bounded at the core period (625 ps) by set_max_delay -ignore_clock_latency and have
+       no hold check.
    * - sample inputs
-     - 270 ps after the clock, 388 ps left in the block
+     - 270 ps after the clock, 355 ps left in the block
    * - weight and readout request inputs
-     - 300 ps
+     - 300 ps after the clock, 325 ps left in the block
    * - readout outputs and readies
-     - 340 ps before the clock, 318 ps left in the block
+     - 340 ps before the clock, 285 ps left in the block
    * - pass-through
-     - 373 ps in and out, 285 ps left on each side
+     - 373 ps in and out, 252 ps left on each side
    * - register port
      - 2 ns in and out on cfg_clk
+   * - shift mode
+     - both clocks at 10 ns
    * - port model
      - driven by BUFx4_ASAP7_75t_L, loaded with 5 fF
+
+The outside delays are the chip's and keep the absolute figures of 1.x, so the time left in the block (the period less the
+outside delay, before the setup uncertainty) loses the whole 53 ps by which the period shrinks. The locked limits allow a
+core period of up to 678 ps, and 625 ps is the project's own goal in signoff/nie.toml. cfg_clk and the shift mode are
+unchanged.
 
 Every input port drives a register and every output port is driven by one, with no logic between. Port registers are never
 behind a clock gate, since sign-off holds their clock arrival within 30 ps of the mean.
@@ -325,6 +339,204 @@ behind a clock gate, since sign-off holds their clock arrival within 30 ps of th
 The core_clk tree is rooted at the die's centre and built with LVT buffers. The memories' clock pins hang on an earlier branch,
 by about 70 ps (the 50 ps hold, 8 ps of uncertainty and the derates), so their input hold is met by skew rather than by some
 thousands of delay buffers; the read side gains the same time.
+
+Timing at 625 ps
+~~~~~~~~~~~~~~~~
+
+A path keeps its delay when only the period changes, so every slack of the 1.2 layout falls by 53 ps at 625 ps. Synthesis at
+625 ps sizes the logic again, and the layout repairs what is left. The RTL changes only where placed timing at 625 ps shows a
+path that the flow cannot close, and only in a way that the locked testbench passes. Synthesis and repair may use SLVT cells
+up to the limit of 32% of the cells, against 7.1% in 1.2.
+
+The figures of 1.2 below come from its routed layout at SS: sign-off (signoff_11), the network report on it
+(runs/networks.rst) and, for the pass-through, the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at SS
+     - 1.2 at 678 ps
+     - same path at 625 ps
+     - measure
+   * - pass-through input, ``pt_in_data[115]`` to ``u_pass.west_data_q[115]``
+     - 42.7 ps
+     - -10.3 ps
+     - the first stage's hold fix and clock arrival (below)
+   * - update lane multiplier, ``u_upd0.operand_column_q`` to ``u_mul_ii.sum``
+     - 46.1 ps
+     - -6.9 ps
+     - synthesis and repair at 625 ps
+   * - broadcast, ``bcast_weight_q`` into a lane's partial-product tree
+     - 50.0 ps
+     - -3.0 ps
+     - synthesis and repair at 625 ps
+   * - stall network
+     - 149.7 ps
+     - 96.7 ps
+     -
+   * - into a memory clock enable register
+     - 113.4 ps
+     - 60.4 ps
+     -
+   * - at a memory clock gate's enable
+     - 158.8 ps
+     - 105.8 ps
+     -
+   * - worst setup slack in sign-off, SS / TT / FF
+     - 48.9 / 136.6 / 177.7 ps
+     - -4.1 / 83.6 / 124.7 ps
+     -
+
+Ports. The time that a port path has inside the block, after the 20 ps of setup uncertainty, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port path
+     - outside delay
+     - left in the block
+     - after uncertainty
+     - after uncertainty in 1.2
+   * - sample inputs
+     - 270 ps
+     - 355 ps
+     - 335 ps
+     - 388 ps
+   * - weight and readout request inputs
+     - 300 ps
+     - 325 ps
+     - 305 ps
+     - 358 ps
+   * - readout outputs and readies
+     - 340 ps
+     - 285 ps
+     - 265 ps
+     - 318 ps
+   * - pass-through input and output
+     - 373 ps
+     - 252 ps
+     - 232 ps
+     - 285 ps
+
+An input path is the pin's wire, the input buffer that the layout places at every input, any hold buffers, the wire to the
+register and its setup. Its register's clock counts against the registers' mean arrival, to which the outside delay refers,
+with the 5% derates of both clock paths. An output path is its register's late clock against the mean, the clock-to-output,
+the output buffer and the wire.
+
+Pass-through input. The bus's first half is the worst path of 1.2. After 373 ps outside, the input buffer and four hold
+buffers take 141 ps at SS, and the report puts the register's clock 41 ps before the mean, the derates included. The
+register's setup and the wires are the rest, 60.3 ps by difference:
+
+.. code-block:: text
+
+   1.2:      678 - 20 - 41 - 373 - 141 - 60.3 =  42.7 ps
+   625 ps:   625 - 20 - 41 - 373 - 141 - 60.3 = -10.3 ps
+
+At 625 ps the buffer chain may take 141 - 10.3 = 130.7 ps at SS. The input buffer (a BUFx4 from the pin) takes about 41 ps
+of it, so the hold buffers may take 89.7 ps, 90% of the 100 ps of 1.2's four. Three of the four fit, with 14.7 ps of setup
+slack left, and the fourth must go.
+
+Hold at FF sets how short the chain may be. The minimum outside delay is 0 (the SDC and the locked limits), so new data can
+reach the pin at the mean clock arrival, and the whole hold requirement falls inside the block. The data must arrive after
+the register's clock at FF, taken late, less the reference taken early, plus the 8 ps of hold uncertainty and the flip-flop's
+hold time (about 8 ps for SDFHx1 at FF). With the register's clock at the mean, the derates alone part the two clocks by 10%
+of 140.6 ps (1.2's register mean at FF), 14.1 ps. The need is then 14.1 + 8 + 8 = 30.1 ps, or 35.1 ps with the 5 ps that the
+layout's hold repair keeps in hand. Each picosecond by which the register's clock stands later than the mean at FF adds one.
+
+The kit's buffers are about 2.5 times slower at SS than at FF (a BUFx4 driving one buffer takes about 41 ps at SS and 17 ps at
+FF), so each picosecond of hold that a buffer buys at FF costs about 2.5 ps of setup at SS. The clock tree is only 1.74 times
+slower (245.0 against 140.6 ps). Moving the first stage's clock later as a whole therefore loses time. A move of d gains d
+at SS but moves the clock d / 1.74 later at FF, and the hold buffers that this calls for cost 2.5 d / 1.74 = 1.44 d at SS.
+The 1.2 chain is 141 / 2.5 = 56 ps at FF. If the repair added only what its 5 ps margin called for (one buffer is about 10 ps
+at FF), the hold need was 41 to 51 ps, so the first stage's clock stood some 10 to 20 ps later than the mean at FF, while it
+stood 41 - 24.5 = 16.5 ps early at SS (24.5 ps being 10% of 245.0 ps). That split between the corners costs time at both
+ends. The first stage is therefore built as follows:
+
+- Its clock is placed on the tree so that it stands within a few picoseconds of the mean at SS and at FF together, read from
+  the placed layout's timing report at both corners.
+- Its hold buffers are sized for the need at FF and no more, and the hold repair stops at the setup budget above.
+- With the clock at the mean, the need at FF is 35.1 ps. The input buffer (about 17 ps at FF) and two hold buffers of 1.2's
+  kind (about 20 ps at FF, 50 ps at SS) meet it, and the input half keeps 625 - 20 - 24.5 - 373 - 91 - 60.3 = 56.2 ps at SS.
+- Where the tree leaves the first stage early at SS as in 1.2, the input buffer and three hold buffers give 116 ps at SS
+  and about 46 ps at FF, and the input half keeps 14.7 ps at SS. This holds at FF only while the first stage's clock stands
+  no more than 11.3 ps later than the mean there (46.4 - 35.1).
+
+The first whole sign-off run at 625 ps (signoff_13, with the spare cells) closed the first half with 30.1 ps at SS, at
+``pt_in_data[286]`` to ``u_pass.west_data_q[286]``, its worst path at every corner.
+
+Pass-through output and crossing. The second stage has 232 ps after uncertainty for its clock against the mean with the
+derates (24.5 ps at the mean), its clock-to-output (63 to 106 ps for SDFHx1 at SS), the output buffer and the wire. That
+leaves about 100 ps for the buffer and the wire. Its hold at FF is met by the clock-to-output and the buffer. Between the
+stages each bit crosses the die once, on M4 or M6 at its own height, in a whole period less uncertainty (605 ps). Neither part
+was the worst path of 1.2 or of signoff_13.
+
+Other ports. With the same chain as the bus's first half, the sample inputs would keep 103 ps and the weight and request
+inputs 73 ps more than it, 92.7 and 62.7 ps at 625 ps. The readout outputs have 265 ps after uncertainty for the output
+register's clock, clock-to-output, buffer and wire, and had 63.2 ps of setup slack at SS in signoff_13 (``rdo_valid``). The register port keeps 2
+ns on each side of a 5 ns period.
+
+Broadcast and multipliers. The broadcast's worst path runs from a lane's operand register (``bcast_weight_q``, the weight
+already recoded to radix-4 digits) into the lane's partial-product tree, so it lies inside one lane, and the broadcast's
+fanout does not enter it. The update lane's worst path runs from the register of the selected column operand (z_j) into the
+carry-save sum of a 12x12 product. Both are logic between registers of one unit, short by 3.0 and 6.9 ps at 625 ps, a few
+percent of their delay, and synthesis at 625 ps sizes them with the rest. If placed timing at 625 ps still shows either one
+short after repair, its RTL change is planned from that report.
+
+Crossings. Every path between the clocks, and the core reset's settling, is bounded at one core period (625 ps) without clock
+latency, so neither tree's insertion enters. The register port's held registers stay stable for the whole access, and the
+core side reads them only after its synchronized request level has changed, so settling within one core period is enough.
+The longest such path of 1.2 was the counter clear's ECO path, 484 ps at SS from the held registers' clock pins. At 625 ps it
+would keep 141 ps less the counter's setup. The synthesized clear is given under Counter clear.
+
+Clock tree. The tree is kept as in 1.2. Its insertion (register mean 245.0, 178.6 and 140.6 ps at SS, TT and FF, skew 15.5,
+12.7 and 13.3 ps, on signoff_11's layout) enters neither the port budgets, which count from the mean, nor the crossings. It
+enters every other path through the derates. Two clock paths that part near the root differ by up to 10% of the insertion,
+24.5 ps at SS, less what they share. The skew is 2.5% of 625 ps (2.3% of 678 ps). The memory branch's lead (59.7 ps at SS) is
+set by the memories' 50 ps of hold, not by the period, so it stays, and the paths into the memories' inputs lose 53 ps like
+the rest.
+
+Hold at FF. Hold does not depend on the period, but sizing for 625 ps shortens short paths too. 1.2 ended with 6.8 ps at FF.
+The layout's hold repair keeps 5 ps in hand on placement and global-route wires and 3 ps on routed wires. signoff_13
+ended at FF with 7.0 ps, at the scan input of ``u_upd0.operand_row_q[16]`` from ``u_upd0.u_mul_qi.carry[13]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 at 678 ps (signoff_11)
+     - 2.0 at 625 ps (signoff_13)
+   * - setup slack, SS / TT / FF
+     - 48.9 / 136.6 / 177.7 ps
+     - 30.1 / 102.4 / 135.5 ps
+   * - hold slack, SS / TT / FF
+     - 22.3 / 12.5 / 6.8 ps
+     - 20.0 / 10.9 / 7.0 ps
+   * - readout output setup slack, SS
+     -
+     - 63.2 ps
+   * - power at TT, workload run
+     - 97.27 mW
+     - 101.68 mW
+   * - static IR drop, VDD / VSS
+     - 0.91% / 0.88%
+     - 1.14% / 0.97%
+
+Both columns are sign-off's. The flow's own extraction read 26.2 ps at SS and 7.0 ps at FF on the layout of
+signoff_13, and 42.7 ps at SS on 1.2's layout against sign-off's 48.9 ps.
+
+Testbench clocks
+~~~~~~~~~~~~~~~~
+
+The testbench runs core_clk at the design's period. At 625 ps the 5 ns of cfg_clk is exactly eight core periods, so the two
+clocks would keep one phase, and every register access would cross at the same point of the core cycle. The testbench
+therefore stretches cfg_clk by 0.7% whenever a whole number of core periods comes within 5% of it. At its 1 ps resolution the
+stretched half period (2.5175 ns) becomes 2.517 ns, so cfg_clk runs at 5.034 ns. The core half period (312.5 ps) becomes
+313 ps, so the testbench's core period is 0.626 ns. Against eight of those (5.008 ns) the cfg_clk edges slide 26 ps a cycle and
+pass every phase of the core period in about 24 cfg_clk cycles (626 / 26 = 24.1). The power check requires the workload run to
+clock core_clk at the SDC's period within 1%, and 0.626 ns is within 0.16% of 0.625 ns.
+
+The throughput figure counts cycles, so the goal of at most 128 cycles a tone does not move. At 1.6 GHz one tone per 128
+cycles is 12.5 M tones/s.
 
 Memory clocks
 ~~~~~~~~~~~~~
@@ -359,10 +571,11 @@ to be taken only once it is registered, which is why the weight memories write o
 
 Timing of the enable. The enable register is on the register tree and the gate's clock pin on the memory branch, which is
 early at SS by the lead and the gate's own delay, and the gate's setup is about 83 ps at SS (103 ps with a slow enable). The
-enable therefore loses about 250 ps of the 678 ps period and gains the early clock for hold. On the routed layout of run
-signoff_7 the worst enable has 158.8 ps of setup slack at its gate at SS, and the worst path into an enable register 113.8 ps
-(the run record Stall network and broadcast operands, Memory clock gates). The logic in front of the enable register is at most a 4-bit compare and a few gates, from registers of
-the lane, the readout or the front end.
+enable therefore loses about 250 ps of the period, which leaves about 375 ps at 625 ps, and gains the early clock for hold.
+On the routed layout of run signoff_7, at 678 ps, the worst enable has 158.8 ps of setup slack at its gate at SS, and the
+worst path into an enable register 113.8 ps (the run record Stall network and broadcast operands, Memory clock gates). The
+same paths keep 105.8 and 60.8 ps at 625 ps. The logic in front of the enable register is at most a 4-bit compare and a few
+gates, from registers of the lane, the readout or the front end.
 
 Each memory branch ends at its gate, placed beside the memory's clock pins, so the gate replaces the buffer that 1.0 had there.
 The gate is slower than that buffer and puts more load on the group's feed. In 1.0 the lane groups already needed no delay
@@ -383,16 +596,17 @@ after the reset is their first read or write.
 Test
 ----
 
-Full scan with synchronous reset: every flip-flop is a scan flip-flop. Sixteen core_clk chains are balanced within one flip-flop
-and one cfg_clk chain is stitched apart, all by placement, and no chain ends on a synchronizer's first stage. ``scan_en`` drives
-the clock gates' test enable and has its own buffer tree. In shift mode both clocks run at 10 ns and ``scan_en`` is 1 by case
-analysis.
+Full scan with synchronous reset: every flip-flop of the design is a scan flip-flop. Sixteen core_clk chains are balanced
+within one flip-flop and one cfg_clk chain is stitched apart, all by placement, and no chain ends on a synchronizer's first
+stage. ``scan_en`` drives the clock gates' test enable and has its own buffer tree. In shift mode both clocks run at 10 ns and
+``scan_en`` is 1 by case analysis. The spare flip-flops stand outside the chains (see Spare cells).
 
 Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle, long side east-west, sized from the first synthesized netlist with scan flip-flops: its
-standard-cell area plus the 8,168 um2 of macros, divided by 0.62. Channels and strips count as core.
+standard-cell area plus the 8,168 um2 of macros, divided by 0.62. Channels and strips count as core. Release 2.0 keeps the
+outline of 1.1 and 1.2 (197.694 x 123.660 um), with the same pin shapes in the same order.
 
 - Covariance memories in the south half, lane 0's nine west of the centre line and lane 1's nine east of it, as facing pairs
   with their pin edges toward a shared channel. No cell sits in a channel narrower than 14 um, because its rows get no tap.
@@ -414,14 +628,146 @@ Signals route on M2 to M7. Power is on M1 and M2 rails, M5 straps, and M8 and M9
 straps. At least two M5 straps cross every memory, to reach its M4 supply pins. The pitch of M5, M8 and M9 comes from the 2%
 IR-drop limit, with the memories drawing 1.5 mW (128x64) and 3 mW (64x256) each as estimates.
 
+Release 2.0 keeps the grid. Sign-off's static drop on 1.2 was 0.91% on VDD and 0.88% on VSS (signoff_11). In 1.1 it was
+set at the lane 0 memory clock feed buffer (signoff_7), a cell that switches in every cycle. Scaled by 678/625 for the faster
+clock, the drop becomes 0.99% and 0.95%, against the limit of 2% on each rail. The first whole sign-off run at 625 ps
+(signoff_13) measured 1.14% and 0.97%.
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a later fix to 2.0 can be made in the metal and via layers alone. They stand in
+clusters of twelve, one cluster at each point of a grid over the standard-cell area, and are placed after placement and its
+repair and before the clock tree. Every cluster holds the same cells, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - inputs on the tie cell
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 1
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - AO21
+     - ``AO21x1_ASAP7_75t_L``
+     - 3
+   * - AO22
+     - ``AO22x1_ASAP7_75t_L``
+     - 4
+   * - OA21
+     - ``OA21x2_ASAP7_75t_L``
+     - 3
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 2
+   * - mux
+     - ``AO22x1_ASAP7_75t_L`` and ``INVx1_ASAP7_75t_L`` for the select
+     - 4 and 1
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``, clock pin on ``core_clk``
+     - 3 (D, SI, SE)
+   * - tie-low
+     - ``TIELOx1_ASAP7_75t_L``
+     - drives the 26 inputs above
+
+The kit has no 2:1 mux outside the dont_use list, so the spare mux is an AO22 whose two AND terms take the select and its
+inverse. Buffers and OA21 come no smaller than x2 outside that list. The one tie-low cell of a cluster holds every input of
+the cluster, and the cluster's inverter gives a constant 1 where a fix needs one.
+
+Count and grid. The number of clusters wanted is 1% of the design cells after placement (taps and fillers aside), divided by
+twelve and rounded. Grids whose pitches in x and y differ by no more than a quarter are tried from the coarsest, and the first
+on which that many clusters find room is kept, so the count comes out at or just above the one wanted. A trial placement at
+625 ps gave these figures, which the release run will restate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial at 625 ps
+   * - design cells after placement
+     - 46,457
+   * - clusters wanted
+     - 39 (0.01 x 46,457 / 12 = 38.7)
+   * - grid over the area inside the edge strips (167.694 x 93.66 um)
+     - 13 x 6 points, pitch 12.90 x 15.61 um, 44 of them on rows
+   * - clusters and spare cells placed
+     - 44, 528 (44 of each kind, so 88 ``INVx1`` and 88 ``AO22x1``)
+   * - share of the design cells
+     - 1.14%
+   * - spare cell area
+     - 60.30 um2
+   * - utilization without and with the spare cells
+     - 52.50% and 52.91%
+
+Utilization here is the standard-cell area with taps over the area of the placement rows. It is not the starting
+utilization of the Floorplan section, which counts the memories over the core.
+
+Placement. The grid keeps 15 um from every edge of the die, because the edge strips hold the pass-through columns and the
+north and south port registers, and it skips the memories with their 1 um halos, the placement blockages and the pass-through
+fences. The free sites of the rows are found by query on the placed design. Each cell of a cluster takes the free site
+nearest its grid point, widest cell first, no farther than 4 um, and a point without room for its whole cluster stays empty.
+No design cell moves. The spare cells are fixed in place. Every spare but the flip-flop is dont_touch, and so is each
+cluster's tie net. The flip-flop is left free because the tree builder must reconnect its clock pin. That pin is on core_clk
+before the tree is built, so the tree builder hangs the flip-flop on a leaf and balances it like any register. The 44
+flip-flops add 0.43% to core_clk's 10,132 register sinks.
+
+Timing. A tie output is a constant, the spare gates' outputs drive nothing, and the flip-flop's D is tied, so the spares
+start and end no timed path.
+
+Structure. The tie cells' outputs are constant by design, and so are the outputs of the spare gates, whose inputs are all
+tied. Every input of a spare is connected, and no spare but the tie cell drives a net. Sign-off's structure check accepts
+spare cells tied this way, and the first whole run with them (signoff_13) passed it with no entry in the configuration.
+
+Equivalence. The spare cells are in neither the synthesized netlist nor the RTL. They are added after placement, and none of
+them reaches an output or any register that the RTL has, so neither the equivalence check against the synthesized netlist
+nor the rtl check against the RTL finds a spare in a cone that it compares. The spare flip-flops are registers that neither
+side has. Each has D and SE tied low, and its SE is the tie rather than ``scan_en``, so it takes D in every mode. It holds 0
+from its first clock edge on, whatever it held at power-up, and its output drives nothing, so it adds no state that a
+compared output or register can see.
+
+Gate-level simulation. The final netlist is simulated from random starts. Each spare flip-flop starts at a random value and
+takes 0 at its first core_clk edge, and nothing reads it, so no output changes. The four-state reset check sees the spare
+flip-flops unknown only until that edge, and they drive no control output.
+
+Scan. The spare flip-flops are not stitched into any chain. The chains are stitched after global placement, before the
+spares exist, and a spare in a chain would have its SI and SE on chain nets that a fix would first have to cut and rejoin.
+This is acceptable: a spare holds a constant and drives nothing, so its own faults cannot change the block's function, and
+the chains still reach every flip-flop of the design. The chains, their lengths and the scan shift check are those without
+spares, and the floorplan check leaves the spare flip-flops out of its rule that every scan flip-flop is in a chain. A fix
+that puts a spare flip-flop into the function also stitches it into the nearest chain in metal (SI from the QN before it,
+its QN to the next SI, SE to ``scan_en``), or records why that flip-flop stays without scan. The chain report then gives the
+new length and polarity.
+
+Density. The spares take only free sites. A cluster (1.37 um2 on average) adds 0.7% to the area of its grid cell
+(12.90 x 15.61 = 201 um2). Locally it adds at most 2.7%, its 1.37 um2 within the 50 um2 of its 4 um reach, and that holds
+beside the projection lanes, the densest logic of the block, too. Where the lanes leave no free site within reach, the point
+stays empty. Each cluster adds a tie net of 27 pins and one clock pin, all within that reach. The trial layout with the spares
+routed without overflow and without router markers.
+
+Use in a fix. A metal-only fix cuts a spare's inputs off the tie net and connects them, and its output, to the nets of the
+fix. The mux takes its data on the AO22's two AND terms, the select on one and its inverse from the cluster's inverter on the
+other. A spare flip-flop is already on a balanced leaf of core_clk, so a fix connects its D and its output (QN, inverted).
+Half the diagonal of a grid cell is 10.1 um, so most standard-cell sites have a cluster within about 10 um. The fix's netlist
+names the spares it uses as they are named in the layout, and the fix is signed off with the base layers unchanged.
+
 Power
 -----
 
 Release 1.0 drew 234.8 mW at TT on the workload run (signoff_6), 186.5 mW of it in the memories. The kit's views charge a
 memory 1.345 pJ on every edge of each clock pin, whatever its enables: 5.38 pJ a cycle for a register file (two pins) and
-2.69 pJ for a weight memory, or 7.94 mW and 3.97 mW at 1.475 GHz. The sign-off limits add a fixed 1.5 mW for each register
-file and 3 mW for each weight memory (33 mW in all). With the memory clocks gated, a memory takes its clock power only in the
-cycles in which it is read or written. Its access rate follows from the design:
+2.69 pJ for a weight memory, or 8.61 mW and 4.30 mW at 1.6 GHz (7.94 and 3.97 mW at 1.475 GHz). The sign-off limits add a
+fixed 1.5 mW for each register file and 3 mW for each weight memory (33 mW in all). With the memory clocks gated, a memory
+takes its clock power only in the cycles in which it is read or written. Its access rate follows from the design:
 
 .. list-table::
    :header-rows: 1
@@ -442,23 +788,53 @@ cycles in which it is read or written. Its access rate follows from the design:
      - one write for each two beats while a set loads, a beat every two cycles at most
      - at most 25% while loading, else none
 
-The workload run takes about 151 cycles a tone and a readout about every three tones. At these rates the memories' clock
-power is about 10 mW for the register files and 2 mW for the weight memories, against 150.9 mW ungated. With 48.3 mW outside
-the memories in 1.0, the 33 mW of fixed estimates, 2.6 mW of the memories' leakage, and about 1 mW for the gates and their
-enables, the workload run should draw about 97 mW. The project's own goal on the workload run is at most
-115 mW at TT, in signoff/nie.toml.
+The workload run takes about 151 cycles a tone and a readout about every three tones. At these rates, at 1.475 GHz, the
+memories' clock power is about 10 mW for the register files and 2 mW for the weight memories, against 150.9 mW ungated. With
+48.3 mW outside the memories in 1.0, the 33 mW of fixed estimates, 2.6 mW of the memories' leakage, and about 1 mW for the
+gates and their enables, the workload run of 1.1 should draw about 97 mW.
 
 The gate check's counts on the workload run (``make gate-check``) agree: each covariance memory is enabled in 4.0% to 9.7% of
 the cycles (7.7% on average, readouts included) and each weight memory in 22% to 23%. Sign-off measured 97.3 mW on signoff_7,
 48.5 mW of it in the memories (15.5 mW from their views and the 33 mW of fixed estimates), against 234.8 and 186.5 mW in 1.0.
+Release 1.2 drew 97.27 mW (signoff_11).
+
+At 625 ps every switching part of that power grows by 678/625 = 1.085. The 33 mW of fixed estimates and the memories' 2.6 mW
+of leakage do not. The logic's leakage is scaled with the rest, which errs high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, TT, workload run
+     - 1.2 at 678 ps (signoff_11)
+     - at 625 ps
+   * - fixed estimates of the memories
+     - 33.0 mW
+     - 33.0 mW
+   * - memories' leakage
+     - 2.6 mW
+     - 2.6 mW
+   * - memories' dynamic power from their views (15.5 - 2.6 mW)
+     - 12.9 mW
+     - 14.0 mW
+   * - outside the memories (97.27 - 48.5 mW)
+     - 48.8 mW
+     - 52.9 mW
+   * - total
+     - 97.3 mW
+     - 102.5 mW
+
+Release 2.0 adds to this. Its synthesis at 625 ps has 602 cells more than 1.2's RTL at 678 ps (1.5%), about 0.8 mW of the
+logic's 52.9 mW. The 44 spare flip-flops take a clock, 0.43% of core_clk's sinks, which is 0.2 mW at most even if all of the
+logic's power were clock. The other spare cells do not switch. The estimate is therefore about 103.5 mW against the project's
+own goal of at most 115 mW at TT on the workload run at 625 ps, in signoff/nie.toml. The first whole sign-off run at 625 ps
+(signoff_13) measured 101.68 mW.
 
 Counter clear
 -------------
 
-Release 1.2 adds the ``COUNTER_CLEAR`` register of the interface document as a functional ECO on the routed database of
-release 1.1. The RTL, testbench and scripts of 1.1 are not edited, so make still rebuilds the 1.1 database from them. The
-change is a patch in eco/ that make applies to a copy of the RTL and of the testbench, and a script on the routed database
-that adds the same logic as gates. The reasoning below is for the patched RTL and holds for the gates too.
+The ``COUNTER_CLEAR`` register of the interface document is part of the RTL of release 2.0, and synthesis maps it with the
+rest of the register block. Release 1.2 had added the same logic as a functional ECO on the routed database of 1.1
+(runs/eco.rst).
 
 Logic. The register block decodes the clear from the access that it executes:
 
@@ -468,72 +844,32 @@ Logic. The register block decodes the clear from the access that it executes:
 
 ``held_wdata_q`` already keeps bit 0 of the write data for ``CONFIG``, so no input register is added. The clear goes to the
 front end (``NOSET_TONES``, ``FRAME_ERRORS``, ``STRAY_SAMPLES``, ``SLOT_ERRORS``), the weight store (``WGT_SHORT``,
-``WGT_LONG``) and the median tracker (``OUTLIER_TONES``, ``UPDATE_TONES``). In each counter's register the clear ranks below
-the core reset and above the count, so the counter is 0 at the next edge whatever it counts in that cycle. No register is
-added, so the clock tree's cells and sinks, the scan chains and the flip-flop count stay those of 1.1. The read mux already returns 0 for
-0x000C, and a write there already executes and is acknowledged like any other.
-
-In the layout the counters stand together east of the die's centre (x 160 to 171 um, y 31 to 51 um on the 1.1 database), and
-the register block's held registers and synchronizers along the south edge (x 104 to 160 um, y 2 to 11 um). The ECO adds:
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - cells
-     - placed
-   * - decode of the held address, write flag, write data bit 0 and the execute condition
-     - 7 (AND4, AND4, AND4, NOR2, NOR3, AND3, AND4)
-     - above its inputs, just north of the south edge strip
-   * - driver of the long wire to the counters
-     - 1 (BUFx6f)
-     - beside the decode
-   * - one inverter for each counter, giving the active-low clear
-     - 8 (INVx3)
-     - at the centre of its 16 flip-flops
-   * - an AND2 in front of the D pin of each counter bit, with the active-low clear as its second input
-     - 128
-     - beside its flip-flop
-   * - total
-     - 144
-     -
-
-The cells are LVT. A first trial with RVT cells left 32.7 ps of setup slack at SS on the clear's path, against 42.7 ps for
-the worst path of the 1.1 database (runs/eco.rst). The execute condition is rebuilt from its registers (the request
-synchronizer's output and the acknowledge level) rather than taken from a net of the 1.1 netlist, because synthesis names
-no such net. The core reset is left out of the gates'
-decode. It already sets every counter to 0 ahead of the clear, so the counters' next state is that of the patched RTL in
-every cycle, and the equivalence check proves it. Every register is an SDFH flip-flop with an inverting output, so the
-decode reads each register's QN pin with the opposite polarity. Synthesis maps the D pin of each counter bit to the true
-next state, which the gate ANDs with the active-low clear.
-
-Nets. The 128 nets that fed the counters' D pins now end at the AND2 gates, the 18 register outputs that the decode reads
-gain one load each, and 144 nets are new (the decode's six inner nets, the clear, its buffer's output, the eight counter
-branches and the 128 gate outputs). The estimate is 144 cells added and about 300 nets rerouted (290 that the change
-touches, and a few neighbours that the router moves). The ECO's sign-off configuration bounds each at twice the estimate.
-
-Placement. The new cells take sites that hold only filler cells, chosen by query as the nearest run of fillers whose width
-equals the cell's, so that no other cell moves and only those fillers are removed. The routed core is about 67% used, so
-free sites stand within a few microns of every counter bit. The router may still redraw the wires of neighbouring nets, and
-on the ECO's layout it redrew short pieces of three clock nets (runs/eco.rst).
+``WGT_LONG``) and the median tracker (``OUTLIER_TONES``, ``UPDATE_TONES``). In each counter's register the clear acts with
+the core reset, ahead of the count, so the counter is 0 at the next edge whatever it counts in that cycle. The clear adds no
+register, so the flip-flop count, the clock tree's sinks and the scan chains are those of the design without it. The read mux
+returns 0 for 0x000C, and a write there executes and is acknowledged like any other.
 
 Timing. The clear's path starts at the request synchronizer's output and the acknowledge level, which are core_clk
-registers, and at the held registers, which are cfg_clk registers held stable while the access executes. The cfg_clk
-paths are bounded by the existing 678 ps maximum delay without clock latency. The path is three gate levels of decode,
-about 100 um of wire from the decode's inputs to the counters with one buffer, the counter's inverter and the AND2. The
-plan put it at about 250 ps, and on the ECO's layout it takes 484 ps at SS from the held registers' clock pins, against the
-678 ps bound. The counters' own paths lose the AND2's delay, about 20 to 30 ps at SS, and the worst of them
-had about 75 ps of setup slack at SS on the 1.1 database. The gate adds delay on every counter input, so hold at FF on the
-counters (about 35 ps at worst on 1.1) can only grow, and the decode starts from registers of the other domain or from
-core_clk registers several gates away. The figures of the ECO's layout are in runs/eco.rst.
+registers, and at the held registers, which are cfg_clk registers held stable while the access executes. From the held
+registers to the 128 counter bits the paths are bounded by the 625 ps maximum delay without clock latency that bounds every
+crossing from cfg_clk. The logic is about three gate levels of decode, the wire from the register block by the south edge to
+the counters with its buffers, and the clear's share of each counter bit's next state. In 1.2 the counters stood east of the
+die's centre, about 100 um from the decode, and the ECO's cells took 484 ps at SS from the held registers' clock pins. At
+625 ps that path would still keep 141 ps less the counter's setup, and synthesis and placement now size and place the clear
+with the rest of the netlist. The network report (``make networks``) lists the clear's worst path from a held register and
+its worst path from core_clk into a counter, beside the stall, broadcast and memory enable networks. On the layout of
+signoff_13 they keep 151.0 ps of setup slack at SS against the 625 ps bound (``u_regs.held_addr_q[12]`` to
+``u_median.cnt_update[12]``) and 71.9 ps from core_clk (``u_energy.total_q[3]`` to the same bit). The decode starts from
+registers of the other domain, which have no hold check, or from core_clk registers several gates away, so it adds no hold
+need at FF.
 
 Crossing. The held registers reach the counters through the decode, which the synchronized request level qualifies, as
 they reach ``CONFIG``. The request level is stable for the whole access and the held registers do not change while it is
-high, so the clear is a single cycle of execute. The existing qualified crossing entries name the held registers and cover
-the new destinations.
+high, so the clear is a single cycle of execute. The qualified crossing entries name the held registers and cover the
+counters as destinations.
 
-Scan. The new gates are combinational and stand in front of D pins, so the chains, their order and their length are
-unchanged. In shift mode ``scan_en`` selects the scan input of each counter bit and the gates have no effect. In capture
+Scan. The clear is combinational logic in front of the counters' D pins, so the chains, their order and their length do not
+depend on it. In shift mode ``scan_en`` selects the scan input of each counter bit and the clear has no effect. In capture
 the clear follows the scanned values of the held registers and the synchronizer, as any other logic.
 
 Reset. A clear that is pending when a core reset starts executes after the reset ends and before any port can take a
@@ -551,8 +887,12 @@ largest value, and the planned size is 40,000 cells rather than 78,000. The desi
 estimate. The estimate of the plan by unit (51,000) was also high, mostly in the projection lanes. After the lanes were
 pipelined for the slow corner the netlist of 1.0 had 39,465 cells and 10,075 flip-flops (sign-off's size figures). The memory
 clock gates of 1.1, their enable registers and the weight store's second-beat register bring it to 40,455 cells and 10,231
-flip-flops (signoff_7). The counter clear of 1.2 adds 144 cells to the final netlist of 1.1 (49,650 cells) and no flip-flop.
-Synthesized alone for sign-off and equivalence, the patched RTL maps to 40,202 cells (eco_layout1).
+flip-flops (signoff_7). The counter clear of 1.2 added 144 cells to the final netlist of 1.1 (49,650 cells) and no flip-flop,
+and the patched RTL synthesized alone mapped to 40,202 cells (eco_layout1).
+
+The first synthesis of release 2.0, of the RTL with the counter clear, at 625 ps, maps to 40,804 cells, 10,231 of them
+flip-flops, with 14,366.5 um2 of area including the memories. That is 602 cells (1.5%) more than the same logic at 678 ps.
+The placed and final figures of 2.0 are in its release record in runs/.
 
 RTL freeze
 ----------
@@ -565,5 +905,7 @@ For release 1.0, the RTL was frozen at commit fd3baea. The register file's simul
 refuse an access whose clock edge is not shared by both ports (see Memories), which changes no result of a correct design.
 The outline is frozen with it at 197.694 x 123.660 um (1.6:1, long side east-west), which puts the netlist with scan
 flip-flops (6,976 um2 of cells and 8,168 um2 of memories) at 61.95% of the core. The RTL of release 1.1 is that of commit
-167ba2a. Later RTL changes need a reason from a report, a review or a failing test. Release 1.2 leaves rtl/ as it is and
-adds the counter clear as a patch and an ECO (see Counter clear).
+167ba2a. Later RTL changes need a reason from a report, a review or a failing test. Release 1.2 left rtl/ as it was and
+added the counter clear as a patch and an ECO. Release 2.0 folds the counter clear into the RTL. Beyond that, its RTL changes
+only where a placed-timing report at 625 ps shows a path that the flow cannot close, and only in a way that the locked
+testbench passes, since the testbench fixes the cycle behaviour at the ports.

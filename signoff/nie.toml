@@ -60,3 +60,7 @@ workload = "test=workload"
 [[goal]]
 figure = "power_mw"
 max = 115
+
+[[goal]]
+figure = "period_core_clk_ns"
+max = 0.625

@@ -40,3 +40,5 @@ signoff_11,2026-12-21,bc8278f,signoff,48.9,0.0,6.8,0,0,,49650,record of the ECO 
 ci_2,2026-12-21,4113cef,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 21 passed and 0 failed (1.1's checks as ci_1; the ECO's patched copy with its function checks; the ECO through routing with its flow gate 42.7 ps setup and 7.0 ps hold; its equivalence proof) in 12 minutes 20 seconds
 signoff_12,2026-12-21,0022f1e,signoff,48.9,0.0,6.8,0,0,,49650,release 1.2: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock: 1.1's database rebuilt and signed off (SIGNOFF PASS; 29 passed; record compared) then the ECO on it (SIGNOFF PASS nie_eco1; 30 passed; frozen 0 changes; goals cells_added 144 and nets_rerouted 468 and power 97.27 mW met; record compared); every own check passed on both; final DEFs and views but the GDS's time stamp the same as the working builds; 61 minutes
 ci_3,2026-12-22,f7e4f46,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME after release 1.2: 21 passed and 0 failed (as ci_2; the views step now builds and reads back 1.2's views too) in 13 minutes 55 seconds
+layout_20a,2026-12-22,a932774,final,26.2,0.0,7.0,0,0,16274,50126,release 2.0 at 625 ps: first build with the spare cells (528 in 44 clusters); synthesis 40804 cells; placed core_clk setup 52.3 ps; flow extraction SS setup 26.2 and FF hold 7.0 ps; ECO stage 0 rounds with 445 clock nets' wires unchanged; 1 minute 39 seconds
+signoff_13,2026-12-22,a932774,signoff,30.1,0.0,7.0,0,0,16274,50126,first whole sign-off at 625 ps on layout_20a's database: SIGNOFF FAIL on record alone (period 0.625 against the recorded 0.678; setup 30.1 against 49.0 ps; power 101.68 against 97.26 mW; excepted endpoints 844 against 332); goals tone_cycles 103.95 and die area and power 101.68 of 115 mW met; every own check passed; footprint equal to 1.1's LEF built from 538aada

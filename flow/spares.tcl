@@ -240,6 +240,114 @@ foreach cluster $clusters {
   $low setDoNotTouch 1
   incr number
 }
+# spare flip-flops in the scan chains
+# Each spare flip-flop enters a core_clk chain just ahead of the nearest register of a chain that is short of its share,
+# so every flip-flop is in a chain and the chains stay balanced. It takes that register's scan input and feeds the
+# register's SI, and its SE joins the register's scan_en net. D stays on the tie, so a fix only connects D and a load.
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc scan_source {net} {
+  set inverters 0
+  while {1} {
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} { return [list port [$term getName] $inverters] }
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq ""} { error "scan net [$net getName] has no driver" }
+    set master [[$source getMaster] getName]
+    if {[string match SDFH* $master]} { return [list register $source $inverters] }
+    if {![regexp {^(BUF|INV|HB)} $master]} { error "scan net [$net getName] is driven by $master" }
+    if {[string match INV* $master]} { incr inverters }
+    set net [[$source findITerm A] getNet]
+  }
+}
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set registers {}
+  set inverters 0
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  while {1} {
+    lassign [scan_source $net] kind source count
+    incr inverters $count
+    if {$kind eq "port"} {
+      if {$source ne "scan_in\[$chain\]"} { error "chain $chain starts at $source" }
+      break
+    }
+    set registers [linsert $registers 0 $source]
+    set net [[$source findITerm SI] getNet]
+  }
+  list $registers $inverters
+}
+
+set lengths {}
+set targets {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set registers [lindex [trace_chain $chain] 0]
+  lappend lengths [llength $registers]
+  foreach inst $registers {
+    lappend targets [list $inst $chain {*}[center $inst]]
+  }
+}
+set spare_flops [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} { $inst getName } else continue
+}]]
+set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $spare_flops]}]
+set rank 0
+foreach chain [lsort -integer -decreasing -indices $lengths] {
+  set share [expr {$total / $core_chains + ($rank < $total % $core_chains ? 1 : 0)}]
+  dict set room $chain [expr {$share - [lindex $lengths $chain]}]
+  if {[dict get $room $chain] < 0} { error "chain $chain is longer than its share of $share" }
+  incr rank
+}
+set taken {}
+foreach name $spare_flops {
+  set spare [$block findInst $name]
+  lassign [center $spare] x y
+  set best ""
+  set best_distance inf
+  foreach target $targets {
+    lassign $target inst chain target_x target_y
+    if {[dict get $room $chain] <= 0 || [dict exists $taken $inst]} continue
+    set distance [expr {abs($target_x - $x) + abs($target_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $inst $chain]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "$name finds no chain with room" }
+  lassign $best inst chain
+  dict set taken $inst 1
+  dict incr room $chain -1
+  set next_input [$inst findITerm SI]
+  set scan_net [$next_input getNet]
+  set low [[$spare findITerm SI] getNet]
+  $low setDoNotTouch 0
+  foreach pin {SI SE} {
+    [$spare findITerm $pin] disconnect
+  }
+  $low setDoNotTouch 1
+  [$spare findITerm SI] connect $scan_net
+  [$spare findITerm SE] connect [[$inst findITerm SE] getNet]
+  set output [odb::dbNet_create $block ${name}_scan]
+  [$spare findITerm QN] connect $output
+  $next_input disconnect
+  $next_input connect $output
+}
+
+set report [open $build/scan_chains.tsv w]
+puts $report "chain\tclock\tlength\tinverting"
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+  lassign [trace_chain $chain] registers inverters
+  set clock [expr {$chain < $core_chains ? "core_clk" : "cfg_clk"}]
+  puts $report "$chain\t$clock\t[llength $registers]\t[expr {([llength $registers] + $inverters) % 2}]"
+}
+close $report
+
 global_connect
 check_placement -verbose
 
@@ -283,4 +391,32 @@ puts $report [format "spare area: %.2f um2" [expr {double($spare_area) / $micron
 puts $report "utilization is the standard-cell area, taps included, over the area of the placement rows"
 puts $report [format "utilization without spares: %.2f%%" [expr {100.0 * $cell_area / $rows_area}]]
 puts $report [format "utilization with spares: %.2f%%" [expr {100.0 * ($cell_area + $spare_area) / $rows_area}]]
+
+# reach from the design's cells to the nearest cluster
+set centers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+)_flop$} [$inst getName] -> prefix]} {
+    lappend centers [center $inst]
+  }
+}
+set farthest {inner 0 strips 0 pass 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match spare_* [$inst getName]]} continue
+  lassign [center $inst] x y
+  set nearest inf
+  foreach point $centers {
+    set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+  }
+  set region [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 ? "inner" : "strips"}]
+  dict set farthest $region [expr {max([dict get $farthest $region], $nearest)}]
+  if {[string match u_pass.* [$inst getName]]} {
+    dict set farthest pass [expr {max([dict get $farthest pass], $nearest)}]
+  }
+}
+puts $report ""
+puts $report "distance from a design cell to the nearest cluster's flip-flop, at most:"
+foreach {region label} {inner "inside the edge strips" strips "in the edge strips" pass "pass-through registers"} {
+  puts $report [format "  %-24s %6.1f um" $label [expr {[dict get $farthest $region] / $micron}]]
+}
 close $report

@@ -371,9 +371,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   lappend lengths $length
   incr stitched $length
 }
-set flops [llength [dict keys [dict filter $instances script {name value} {
-  expr {[string match SDFH* [lindex $value 0]] && ![string match spare_* $name]}
-}]]]
+set flops [llength [dict keys [dict filter $instances script {name value} { string match SDFH* [lindex $value 0] }]]]
 set core_lengths [lrange $lengths 0 end-1]
 check {![llength $chain_faults]} "chains from scan_in to scan_out ([join $chain_faults {, }])"
 check {$stitched == $flops} "every scan flip-flop in a chain ($stitched of $flops)"

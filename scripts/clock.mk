@@ -19,7 +19,8 @@ $(dir $(CLOCK_REPORT))clock_tree_%.txt: $(CLOCK_INPUTS) $(BUILD)/final.slow.spef
 $(CLOCK_REPORT): $(CLOCK_PARTS)
 	@{ echo "clock arrival in ps, rising edge, midway between early and late"; \
 	  echo "registers are flip-flops (memories and clock gates left out), memories the rclk, wclk and clk pins"; \
-	  echo "lead is the registers' mean less the memories' mean"; \
+	  echo "pass-in and pass-out are the pass-through bus's first and second stage, among the registers too"; \
+	  echo "lead is the registers' mean less the group's mean"; \
 	  head -qn 1 $^; \
 	  echo; \
 	  printf "%-6s %-9s %-10s %5s %8s %8s %8s %8s %8s\n" corner clock sinks pins min mean max max-min lead; \

@@ -89,6 +89,17 @@ dict for {clock pins} $sinks {
   lappend lines [format "%-6s %-9s %-10s %5d %8.1f %8.1f %8.1f %8.1f %8s" $tag $clock registers $count $low $mean $high \
     [expr {$high - $low}] -]
   if {$clock eq "core_clk"} {
+    foreach {group pattern} {pass-in u_pass.west_data_q* pass-out u_pass.east_data_q*} {
+      set group_pins [lmap pin $pins {
+        if {[string match $pattern [get_full_name [get_cells -of_objects $pin]]]} { set pin } else continue
+      }]
+      if {![llength $group_pins]} {
+        error "no $group registers ($pattern) on $clock"
+      }
+      lassign [summary [lmap pin $group_pins { arrival $pin $clock }]] count low group_mean high
+      lappend lines [format "%-6s %-9s %-10s %5d %8.1f %8.1f %8.1f %8.1f %8.1f" $tag $clock $group $count $low \
+        $group_mean $high [expr {$high - $low}] [expr {$mean - $group_mean}]]
+    }
     lassign [summary [lmap pin $memory_pins { arrival $pin $clock }]] count low memory_mean high
     lappend lines [format "%-6s %-9s %-10s %5d %8.1f %8.1f %8.1f %8.1f %8.1f" $tag $clock memories $count $low \
       $memory_mean $high [expr {$high - $low}] [expr {$mean - $memory_mean}]]

@@ -3,8 +3,10 @@ Alder-NIE design review
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. A
 second reading of the plan later added R-01 to R-04, and a review of the memory clock gates of release 1.1 added G-01 to
-G-04, and a review of the counter clear ECO of release 1.2 added E-01 to E-04. Each row gives the failing case, its severity, the fix or the reason for
-none, and the testbench run (``+test=NAME``) or layout run that covers it.
+G-04, a review of the counter clear ECO of release 1.2 added E-01 to E-04, and a review of the plan of release 2.0 (the
+1.6 GHz grade and its spare cells), from the requirements, the specification and the change alone, added S-01 to S-09. Each
+row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or layout
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,74 @@ none, and the testbench run (``+test=NAME``) or layout run that covers it.
      - minor
      - Table corrected to what the script builds.
      - ``make eco`` (``eco_edit.txt``), ``make eco-signoff`` (clear network report)
+   * - S-01
+     - The pass-through's first stage met 625 ps at SS and hold at FF only if its clock stood near the register mean at both
+       corners, but nothing set or measured that arrival. With the plan's own fallback (input buffer and three hold buffers,
+       46.4 ps at FF) the stage missed hold at FF by 3.7 ps once its clock stood 20 ps late there, and a fourth hold buffer
+       would have put setup at SS back to -10.3 ps.
+     - serious
+     - ``make clock-tree`` reports both stages' arrival against the register mean at SS, TT and FF. The flow repairs hold at
+       the slow and fast corners together, so the chain is sized for both, and sign-off holds every port register within
+       31.25 ps of the mean at each corner. On layout_20b the first stage is 3.9 ps early at SS and 1.9 ps late at FF.
+     - ``make clock-tree`` (pass-in rows), sign-off ``clocks`` (port skew) and ``slack`` on signoff_14
+   * - S-02
+     - The 44 spare flip-flops stood outside every chain, against full scan, and the floorplan check was changed to skip
+       them. A spare already in a chain needs only D and a load in a fix, so the plan's reason for leaving them out was the
+       wrong way round.
+     - serious
+     - The spares stage puts each spare flip-flop into a core_clk chain ahead of the nearest register of a chain short of
+       its share (636 flip-flops in each of the 16 chains), and rewrites the chain table. The exemption is gone.
+     - ``make check-floorplan`` (10,275 of 10,275 in chains), ``make scan-sim`` (11,485 bits), sign-off shift timing
+   * - S-03
+     - The exemptions matched the name ``spare_*``, so a spare that a fix uses as a register and leaves unstitched, or a
+       spare gate left with one input on its tie net, would still pass the checks that named it.
+     - serious
+     - No check exempts a spare by name any more: the chain rule counts every scan flip-flop, and the sign-off
+       configuration has no entry for spare cells. A spare gate with an input still tied in a fix changes the function,
+       which the equivalence check against the fix's RTL finds.
+     - ``make check-floorplan``, sign-off ``structure`` and ``equiv`` on signoff_14
+   * - S-04
+     - The plan took the kit's buffers as 2.5 times slower at SS than at FF (BUFx4, 41 against 17 ps). The Liberty gives
+       30.6 ps at SS and 19.0 ps at FF into 2.88 fF, and 1.44 to 2.23 across the tables of BUFx2, BUFx4 and HB1 to HB4, so
+       the plan's estimates of 1.2's chain at FF and of the first stage's lateness did not hold.
+     - minor
+     - The pass-through budget now rests on the measured path of the release layout and on the clock report, not on a
+       ratio.
+     - sign-off ``slack`` path report on signoff_14, ``make clock-tree``
+   * - S-05
+     - The plan said that the clock tree's insertion enters no port budget, while its own port arithmetic takes 10% of the
+       insertion (24.5 ps at SS) for the derates, and it called the memory lead set by the memories' 50 ps hold where 1.2
+       measured 28.7 ps at FF.
+     - minor
+     - The text gives the derates' share of the insertion in the port paths and the lead as measured (45.2 ps at SS on
+       layout_20b), with hold into the memories left to the repair after the tree.
+     - ``make clock-tree``, sign-off ``slack`` on signoff_14
+   * - S-06
+     - Scaling 1.2's drop by 678/625 gave 0.99% on VDD, but the first layout at 625 ps measured 1.14%, with no place or
+       cause given.
+     - minor
+     - The specification gives the measured drop and its place (the lane 1 memory clock feed buffer, a cell that switches
+       in every cycle) and keeps the grid on that figure, 0.86 points inside the 2% limit. The rise beyond the scaling was
+       not traced to a cell.
+     - sign-off ``ir`` on signoff_14
+   * - S-07
+     - The plan said that most sites have a spare cluster within about 10 um. 34 of the 78 grid points are empty, the edge
+       strips hold no cluster, and they hold every port register and all 1,026 pass-through registers.
+     - minor
+     - The strips stay clear of spares, as the change asks. The spares report measures the reach instead (16.7 um inside
+       the strips, 39.1 um in them, 36.1 um for the pass-through registers on layout_20b), and the text says so.
+     - spares report of layout_20b
+   * - S-08
+     - The interface gave the internal reset's delay as two to three cycles in one place and two cycles in the valid/ready
+       rule, so a transfer in the third cycle after the pin falls was allowed by one and not the other.
+     - minor
+     - Both places say two to three cycles. The locked testbench is unchanged.
+     - none (wording); the testbench's reset runs
+   * - S-09
+     - The interface gave the exact core_clk edge at which an access executes, which a two-flop synchronizer cannot promise
+       in silicon. Where the chip derives cfg_clk from core_clk (5 ns is eight periods of 625 ps) a fixed phase inside the
+       window would move every access by one edge.
+     - minor
+     - The interface says that the count holds in simulation, that in silicon the access can execute one edge later, and
+       that cfg_clk is asynchronous even where both come from one source.
+     - sign-off ``crossings`` (synchronizer entries); no simulation of metastability

@@ -244,8 +244,8 @@ The three valid/ready inputs take at most one transfer every two cycles. Every r
 without the current cycle's valid, so a ready that is high in one cycle is low in the next. While a port can take transfers its
 ready is high in every other cycle. A source may raise valid in any cycle, and must hold valid and its data until the transfer.
 No ready is high while the logic behind it is in reset or while the covariance memories are being cleared after a core reset.
-The internal reset follows the reset pin by two cycles, so a ready can still be high in the first two cycles after the pin
-falls, and a transfer taken then is lost in the reset.
+The internal reset follows the reset pin by two to three cycles, so a ready can still be high in the first two or three cycles
+after the pin falls, and a transfer taken then is lost in the reset.
 
 Sample stream
 -------------
@@ -456,7 +456,10 @@ write, whatever their values, saturated ones included. Bits 31 to 1 are ignored,
 ``CONFIG``, ``STATUS``, the medians, the covariance records and the weight sets are not changed. A read of 0x000C returns 0.
 
 The core executes an access at the third rising core_clk edge after the second rising cfg_clk edge at which ``cfg_req`` is
-high (an edge of core_clk at the same instant as that cfg_clk edge does not count). ``NOSET_TONES``, ``FRAME_ERRORS``,
+high (an edge of core_clk at the same instant as that cfg_clk edge does not count). That is the count in simulation. In
+silicon the request level can change within the setup and hold window of the synchronizer's first flip-flop, and the access
+then executes one core_clk edge later. cfg_clk is asynchronous to core_clk even where the chip derives both from one source,
+such as 5 ns as eight periods of 625 ps. ``NOSET_TONES``, ``FRAME_ERRORS``,
 ``STRAY_SAMPLES`` and ``SLOT_ERRORS`` count at the second core_clk edge after the handshake of the sample that decides the
 event, and ``WGT_SHORT`` and ``WGT_LONG`` at the second core_clk edge after the handshake of the beat with ``wgt_last``.
 

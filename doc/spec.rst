@@ -443,44 +443,59 @@ hold time (about 8 ps for SDFHx1 at FF). With the register's clock at the mean, 
 of 140.6 ps (1.2's register mean at FF), 14.1 ps. The need is then 14.1 + 8 + 8 = 30.1 ps, or 35.1 ps with the 5 ps that the
 layout's hold repair keeps in hand. Each picosecond by which the register's clock stands later than the mean at FF adds one.
 
-The kit's buffers are about 2.5 times slower at SS than at FF (a BUFx4 driving one buffer takes about 41 ps at SS and 17 ps at
-FF), so each picosecond of hold that a buffer buys at FF costs about 2.5 ps of setup at SS. The clock tree is only 1.74 times
-slower (245.0 against 140.6 ps). Moving the first stage's clock later as a whole therefore loses time. A move of d gains d
-at SS but moves the clock d / 1.74 later at FF, and the hold buffers that this calls for cost 2.5 d / 1.74 = 1.44 d at SS.
-The 1.2 chain is 141 / 2.5 = 56 ps at FF. If the repair added only what its 5 ps margin called for (one buffer is about 10 ps
-at FF), the hold need was 41 to 51 ps, so the first stage's clock stood some 10 to 20 ps later than the mean at FF, while it
-stood 41 - 24.5 = 16.5 ps early at SS (24.5 ps being 10% of 245.0 ps). That split between the corners costs time at both
-ends. The first stage is therefore built as follows:
+The kit's buffers are not much slower at SS than the clock tree is. A BUFx4 into 2.88 fF takes 30.6 ps at SS and 19.0 ps
+at FF, and across the tables of BUFx2, BUFx4 and HB1 to HB4 the ratio lies between 1.44 and 2.23, about 1.9 to 2.0 for a
+chain of them, against 1.74 for the tree (245.0 against 140.6 ps). Moving the first stage's clock later as a whole therefore
+gains little at SS, since the hold buffers that the later clock calls for at FF cost about as much as the move. What counts
+is that the first stage's clock stands near the register mean at both corners, and the tree builder does not set one group's
+arrival. The first stage is therefore built and checked as follows:
 
-- Its clock is placed on the tree so that it stands within a few picoseconds of the mean at SS and at FF together, read from
-  the placed layout's timing report at both corners.
-- Its hold buffers are sized for the need at FF and no more, and the hold repair stops at the setup budget above.
-- With the clock at the mean, the need at FF is 35.1 ps. The input buffer (about 17 ps at FF) and two hold buffers of 1.2's
-  kind (about 20 ps at FF, 50 ps at SS) meet it, and the input half keeps 625 - 20 - 24.5 - 373 - 91 - 60.3 = 56.2 ps at SS.
-- Where the tree leaves the first stage early at SS as in 1.2, the input buffer and three hold buffers give 116 ps at SS
-  and about 46 ps at FF, and the input half keeps 14.7 ps at SS. This holds at FF only while the first stage's clock stands
-  no more than 11.3 ps later than the mean there (46.4 - 35.1).
+- The tree builder balances the first stage with every other register, and sign-off holds each port register within
+  31.25 ps (5% of the period) of the mean at every corner. ``make clock-tree`` reports the stage's arrival against the mean
+  at SS, TT and FF (rows pass-in and pass-out).
+- The layout repairs hold at the slow and fast corners together, so the chain is sized for the need at FF with the clock
+  where it stands, and the setup repair at SS shortens it again where it can.
+- With the clock at the mean, the need at FF is 35.1 ps. The input buffer and two hold buffers meet it, and the input half
+  then keeps a few tens of picoseconds at SS. A clock that stands early at SS and late at FF, as 1.2's did, needs a third
+  hold buffer and leaves less.
 
-The first whole sign-off run at 625 ps (signoff_13, with the spare cells) closed the first half with 30.1 ps at SS, at
-``pt_in_data[286]`` to ``u_pass.west_data_q[286]``, its worst path at every corner.
+On layout_20b the first stage stands 3.9 ps before the register mean at SS, 0.2 ps at TT and 1.9 ps after it at FF, and
+the second stage within 0.7 ps of it at every corner. The whole sign-off run on it (signoff_14) closed the first half with
+35.7 ps at SS, at ``pt_in_data[256]`` to ``u_pass.west_data_q[256]``, its worst path at SS, TT and FF:
+
+.. code-block:: text
+
+   period                                     625.0 ps
+   setup uncertainty                          -20.0
+   capture clock before the launch reference  -40.1   (211.7 against 251.8 ps, derates included)
+   outside delay                             -373.0
+   pin wire                                    -2.3
+   input buffer (BUFx4)                       -41.1
+   two hold buffers (BUFx4)                   -81.6
+   setup (SDFHx4)                             -31.1
+   slack                                       35.7 ps
+
+The chain is 122.8 ps at SS, against 141 ps of an input buffer and four hold buffers in 1.2.
 
 Pass-through output and crossing. The second stage has 232 ps after uncertainty for its clock against the mean with the
 derates (24.5 ps at the mean), its clock-to-output (63 to 106 ps for SDFHx1 at SS), the output buffer and the wire. That
 leaves about 100 ps for the buffer and the wire. Its hold at FF is met by the clock-to-output and the buffer. Between the
 stages each bit crosses the die once, on M4 or M6 at its own height, in a whole period less uncertainty (605 ps). Neither part
-was the worst path of 1.2 or of signoff_13.
+was the worst path of 1.2 or of signoff_14.
 
 Other ports. With the same chain as the bus's first half, the sample inputs would keep 103 ps and the weight and request
 inputs 73 ps more than it, 92.7 and 62.7 ps at 625 ps. The readout outputs have 265 ps after uncertainty for the output
-register's clock, clock-to-output, buffer and wire, and had 63.2 ps of setup slack at SS in signoff_13 (``rdo_valid``). The register port keeps 2
-ns on each side of a 5 ns period.
+register's clock, clock-to-output, buffer and wire, and had 65.0 ps of setup slack at SS in signoff_14 (``rdo_valid``).
+The register port keeps 2 ns on each side of a 5 ns period.
 
 Broadcast and multipliers. The broadcast's worst path runs from a lane's operand register (``bcast_weight_q``, the weight
 already recoded to radix-4 digits) into the lane's partial-product tree, so it lies inside one lane, and the broadcast's
 fanout does not enter it. The update lane's worst path runs from the register of the selected column operand (z_j) into the
 carry-save sum of a 12x12 product. Both are logic between registers of one unit, short by 3.0 and 6.9 ps at 625 ps, a few
 percent of their delay, and synthesis at 625 ps sizes them with the rest. If placed timing at 625 ps still shows either one
-short after repair, its RTL change is planned from that report.
+short after repair, its RTL change is planned from that report. Placed timing met 625 ps (52.3 ps at SS on layout_20a,
+``u_upd0.u_mul_qi.sum[11]``), so the RTL is unchanged, and on layout_20b the broadcast keeps 39.2 ps at SS
+(``make networks``).
 
 Crossings. Every path between the clocks, and the core reset's settling, is bounded at one core period (625 ps) without clock
 latency, so neither tree's insertion enters. The register port's held registers stay stable for the whole access, and the
@@ -488,41 +503,46 @@ core side reads them only after its synchronized request level has changed, so s
 The longest such path of 1.2 was the counter clear's ECO path, 484 ps at SS from the held registers' clock pins. At 625 ps it
 would keep 141 ps less the counter's setup. The synthesized clear is given under Counter clear.
 
-Clock tree. The tree is kept as in 1.2. Its insertion (register mean 245.0, 178.6 and 140.6 ps at SS, TT and FF, skew 15.5,
-12.7 and 13.3 ps, on signoff_11's layout) enters neither the port budgets, which count from the mean, nor the crossings. It
-enters every other path through the derates. Two clock paths that part near the root differ by up to 10% of the insertion,
-24.5 ps at SS, less what they share. The skew is 2.5% of 625 ps (2.3% of 678 ps). The memory branch's lead (59.7 ps at SS) is
-set by the memories' 50 ps of hold, not by the period, so it stays, and the paths into the memories' inputs lose 53 ps like
-the rest.
+Clock tree. The tree is built as in 1.2. Its insertion (register mean 245.0, 178.6 and 140.6 ps at SS, TT and FF, skew
+15.5, 12.7 and 13.3 ps, on signoff_11's layout) enters no crossing, which is bounded without clock latency. The port budgets
+count from the register mean, but the derates enter them: two clock paths that part near the root differ by up to 10% of
+the insertion, less what they share, so a port register's clock at the mean is taken 10% early or late against the
+reference (24.5 ps at SS in 1.2, 23.3 ps on layout_20b's mean of 232.5 ps). A larger tree therefore costs the port paths as
+well as every other path, and the tree is held to 1.2's insertion or less. On layout_20b the register mean is 232.5, 168.7
+and 132.7 ps and the skew 24.1, 19.6 and 19.0 ps at SS, TT and FF (``make clock-tree``). The memory branch is aimed about
+70 ps ahead for the memories' 50 ps of input hold, and the hold repair after the tree covers whatever it falls short. Its
+lead is what the branch reaches: 59.7 ps at SS in 1.2, 45.2, 30.0 and 20.2 ps at SS, TT and FF on layout_20b. The paths
+into the memories' inputs lose 53 ps of setup like the rest.
 
 Hold at FF. Hold does not depend on the period, but sizing for 625 ps shortens short paths too. 1.2 ended with 6.8 ps at FF.
-The layout's hold repair keeps 5 ps in hand on placement and global-route wires and 3 ps on routed wires. signoff_13
-ended at FF with 7.0 ps, at the scan input of ``u_upd0.operand_row_q[16]`` from ``u_upd0.u_mul_qi.carry[13]``.
+The layout's hold repair keeps 5 ps in hand on placement and global-route wires and 3 ps on routed wires. signoff_14
+ended at FF with 6.2 ps, at the scan input of ``g_proj[3].u_proj.bcast_weight_q[13]`` from
+``g_proj[3].u_proj.bcast_sample_q[5]``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.2 at 678 ps (signoff_11)
-     - 2.0 at 625 ps (signoff_13)
+     - 2.0 at 625 ps (signoff_14)
    * - setup slack, SS / TT / FF
      - 48.9 / 136.6 / 177.7 ps
-     - 30.1 / 102.4 / 135.5 ps
+     - 35.7 / 105.7 / 137.8 ps
    * - hold slack, SS / TT / FF
      - 22.3 / 12.5 / 6.8 ps
-     - 20.0 / 10.9 / 7.0 ps
+     - 20.2 / 11.9 / 6.2 ps
    * - readout output setup slack, SS
      -
-     - 63.2 ps
+     - 65.0 ps
    * - power at TT, workload run
      - 97.27 mW
-     - 101.68 mW
+     - 101.62 mW
    * - static IR drop, VDD / VSS
      - 0.91% / 0.88%
-     - 1.14% / 0.97%
+     - 1.13% / 0.95%
 
-Both columns are sign-off's. The flow's own extraction read 26.2 ps at SS and 7.0 ps at FF on the layout of
-signoff_13, and 42.7 ps at SS on 1.2's layout against sign-off's 48.9 ps.
+Both columns are sign-off's. The flow's own extraction read 31.8 ps at SS and 6.0 ps at FF on layout_20b, and 42.7 ps
+at SS on 1.2's layout against sign-off's 48.9 ps.
 
 Testbench clocks
 ~~~~~~~~~~~~~~~~
@@ -599,7 +619,8 @@ Test
 Full scan with synchronous reset: every flip-flop of the design is a scan flip-flop. Sixteen core_clk chains are balanced
 within one flip-flop and one cfg_clk chain is stitched apart, all by placement, and no chain ends on a synchronizer's first
 stage. ``scan_en`` drives the clock gates' test enable and has its own buffer tree. In shift mode both clocks run at 10 ns and
-``scan_en`` is 1 by case analysis. The spare flip-flops stand outside the chains (see Spare cells).
+``scan_en`` is 1 by case analysis. The spare flip-flops are in the chains too (see Spare cells), so each core_clk chain
+holds 636 flip-flops.
 
 Floorplan
 ---------
@@ -630,8 +651,11 @@ IR-drop limit, with the memories drawing 1.5 mW (128x64) and 3 mW (64x256) each 
 
 Release 2.0 keeps the grid. Sign-off's static drop on 1.2 was 0.91% on VDD and 0.88% on VSS (signoff_11). In 1.1 it was
 set at the lane 0 memory clock feed buffer (signoff_7), a cell that switches in every cycle. Scaled by 678/625 for the faster
-clock, the drop becomes 0.99% and 0.95%, against the limit of 2% on each rail. The first whole sign-off run at 625 ps
-(signoff_13) measured 1.14% and 0.97%.
+clock, the drop becomes 0.99% and 0.95%, against the limit of 2% on each rail. That scaling is a lower bound rather than
+an estimate, because the drop is set locally by the cell at its worst point. On layout_20b sign-off measured 1.13% on VDD and
+0.95% on VSS (signoff_14), both at the lane 1 memory clock feed buffer (140.9, 47.5 um), a cell that switches in every cycle.
+The rise beyond the scaling was not traced to a cell. The grid is kept on the measured figure, 0.87 points inside the
+limit.
 
 Spare cells
 -----------
@@ -675,25 +699,25 @@ repair and before the clock tree. Every cluster holds the same cells, all LVT:
      - 4 and 1
    * - scan flip-flop
      - ``SDFHx1_ASAP7_75t_L``, clock pin on ``core_clk``
-     - 3 (D, SI, SE)
+     - 1 (D), with SI and SE in a scan chain
    * - tie-low
      - ``TIELOx1_ASAP7_75t_L``
-     - drives the 26 inputs above
+     - drives the 24 inputs above
 
 The kit has no 2:1 mux outside the dont_use list, so the spare mux is an AO22 whose two AND terms take the select and its
 inverse. Buffers and OA21 come no smaller than x2 outside that list. The one tie-low cell of a cluster holds every input of
-the cluster, and the cluster's inverter gives a constant 1 where a fix needs one.
+the cluster but the flip-flop's scan pins, and the cluster's inverter gives a constant 1 where a fix needs one.
 
 Count and grid. The number of clusters wanted is 1% of the design cells after placement (taps and fillers aside), divided by
 twelve and rounded. Grids whose pitches in x and y differ by no more than a quarter are tried from the coarsest, and the first
-on which that many clusters find room is kept, so the count comes out at or just above the one wanted. A trial placement at
-625 ps gave these figures, which the release run will restate:
+on which that many clusters find room is kept, so the count comes out at or just above the one wanted. The spares report of
+layout_20b gives these figures, the same as those of layout_20a:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - trial at 625 ps
+     - layout_20b
    * - design cells after placement
      - 46,457
    * - clusters wanted
@@ -726,38 +750,42 @@ start and end no timed path.
 
 Structure. The tie cells' outputs are constant by design, and so are the outputs of the spare gates, whose inputs are all
 tied. Every input of a spare is connected, and no spare but the tie cell drives a net. Sign-off's structure check accepts
-spare cells tied this way, and the first whole run with them (signoff_13) passed it with no entry in the configuration.
+spare cells tied this way, and the whole runs with them (signoff_13, signoff_14) passed it with no entry in the
+configuration.
 
 Equivalence. The spare cells are in neither the synthesized netlist nor the RTL. They are added after placement, and none of
 them reaches an output or any register that the RTL has, so neither the equivalence check against the synthesized netlist
 nor the rtl check against the RTL finds a spare in a cone that it compares. The spare flip-flops are registers that neither
-side has. Each has D and SE tied low, and its SE is the tie rather than ``scan_en``, so it takes D in every mode. It holds 0
-from its first clock edge on, whatever it held at power-up, and its output drives nothing, so it adds no state that a
-compared output or register can see.
+side has. Each has D tied low and its SE on ``scan_en``, which both checks hold at 0, so it takes D. It holds 0 from its
+first clock edge on, whatever it held at power-up, and its output drives only the next register's scan input, which
+``scan_en`` at 0 leaves unread, so it adds no state that a compared output or register can see.
 
 Gate-level simulation. The final netlist is simulated from random starts. Each spare flip-flop starts at a random value and
-takes 0 at its first core_clk edge, and nothing reads it, so no output changes. The four-state reset check sees the spare
+takes 0 at its first core_clk edge, and only a scan input that functional mode leaves unread takes its output, so no
+output changes. The four-state reset check sees the spare
 flip-flops unknown only until that edge, and they drive no control output.
 
-Scan. The spare flip-flops are not stitched into any chain. The chains are stitched after global placement, before the
-spares exist, and a spare in a chain would have its SI and SE on chain nets that a fix would first have to cut and rejoin.
-This is acceptable: a spare holds a constant and drives nothing, so its own faults cannot change the block's function, and
-the chains still reach every flip-flop of the design. The chains, their lengths and the scan shift check are those without
-spares, and the floorplan check leaves the spare flip-flops out of its rule that every scan flip-flop is in a chain. A fix
-that puts a spare flip-flop into the function also stitches it into the nearest chain in metal (SI from the QN before it,
-its QN to the next SI, SE to ``scan_en``), or records why that flip-flop stays without scan. The chain report then gives the
-new length and polarity.
+Scan. Every spare flip-flop is in a scan chain, so the block stays full scan and a fix that uses one connects only its D
+and a load on its QN. The chains are stitched after global placement, before the spares exist, so the spares stage inserts
+each spare flip-flop into a core_clk chain just ahead of the nearest register of a chain that is short of its share. The
+spare takes that register's scan input, feeds its SI, and joins its ``scan_en`` net. The 44 spares bring the 16 chains from
+633 or 634 flip-flops to 636 each (12 chains take three and 4 take two), and every chain then inverts an even number of
+times. The stage rewrites the chain table that the scan shift check reads, and the floorplan check counts the spares in its
+rule that every scan flip-flop is in a chain. The new scan hops are repaired for hold with the rest after the clock tree.
 
 Density. The spares take only free sites. A cluster (1.37 um2 on average) adds 0.7% to the area of its grid cell
 (12.90 x 15.61 = 201 um2). Locally it adds at most 2.7%, its 1.37 um2 within the 50 um2 of its 4 um reach, and that holds
 beside the projection lanes, the densest logic of the block, too. Where the lanes leave no free site within reach, the point
-stays empty. Each cluster adds a tie net of 27 pins and one clock pin, all within that reach. The trial layout with the spares
-routed without overflow and without router markers.
+stays empty. Each cluster adds a tie net of 25 pins, one clock pin and two scan hops, all within that reach but the
+hops to the chain's register. The layouts with the spares routed without overflow and without router markers.
 
 Use in a fix. A metal-only fix cuts a spare's inputs off the tie net and connects them, and its output, to the nets of the
 fix. The mux takes its data on the AO22's two AND terms, the select on one and its inverse from the cluster's inverter on the
-other. A spare flip-flop is already on a balanced leaf of core_clk, so a fix connects its D and its output (QN, inverted).
-Half the diagonal of a grid cell is 10.1 um, so most standard-cell sites have a cluster within about 10 um. The fix's netlist
+other. A spare flip-flop is already on a balanced leaf of core_clk and in a chain, so a fix connects its D and a load on its
+output (QN, inverted). Since grid points on the memories or without room stay empty (34 of 78), and the edge strips hold no
+cluster, the spares report measures the reach instead: on layout_20b every design cell inside the edge strips has a
+cluster within 16.7 um, every cell in the strips within 39.1 um, and every pass-through register within 36.1 um. A fix in
+the strips therefore pays for a longer wire. The fix's netlist
 names the spares it uses as they are named in the layout, and the fix is signed off with the base layers unchanged.
 
 Power
@@ -827,7 +855,7 @@ Release 2.0 adds to this. Its synthesis at 625 ps has 602 cells more than 1.2's 
 logic's 52.9 mW. The 44 spare flip-flops take a clock, 0.43% of core_clk's sinks, which is 0.2 mW at most even if all of the
 logic's power were clock. The other spare cells do not switch. The estimate is therefore about 103.5 mW against the project's
 own goal of at most 115 mW at TT on the workload run at 625 ps, in signoff/nie.toml. The first whole sign-off run at 625 ps
-(signoff_13) measured 101.68 mW.
+(signoff_13) measured 101.68 mW, and the layout with the spare flip-flops in the chains 101.62 mW (signoff_14).
 
 Counter clear
 -------------
@@ -857,9 +885,9 @@ the counters with its buffers, and the clear's share of each counter bit's next 
 die's centre, about 100 um from the decode, and the ECO's cells took 484 ps at SS from the held registers' clock pins. At
 625 ps that path would still keep 141 ps less the counter's setup, and synthesis and placement now size and place the clear
 with the rest of the netlist. The network report (``make networks``) lists the clear's worst path from a held register and
-its worst path from core_clk into a counter, beside the stall, broadcast and memory enable networks. On the layout of
-signoff_13 they keep 151.0 ps of setup slack at SS against the 625 ps bound (``u_regs.held_addr_q[12]`` to
-``u_median.cnt_update[12]``) and 71.9 ps from core_clk (``u_energy.total_q[3]`` to the same bit). The decode starts from
+its worst path from core_clk into a counter, beside the stall, broadcast and memory enable networks. On layout_20b
+they keep 140.9 ps of setup slack at SS against the 625 ps bound (``u_regs.held_wdata_q[0]`` to
+``u_wgt.long_count_q[0]``) and 63.9 ps from core_clk (``u_energy.total_q[5]`` to ``u_median.cnt_update[15]``). The decode starts from
 registers of the other domain, which have no hold check, or from core_clk registers several gates away, so it adds no hold
 need at FF.
 

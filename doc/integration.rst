@@ -2,12 +2,49 @@ Alder-NIE integration notes
 ===========================
 
 Alder-NIE is hardened as one flat ASAP7 block, ``nie_top``, and the radio unit places two instances of it, one for each
-carrier. These notes give the chip team what it needs to place, supply, clock, time and test the block. The behaviour at the
-ports is described in the Alder-NIE interface, which these notes refer to by section. Every figure names the run that made
-it (``runs/runs.csv``).
+carrier. Release 2.0 is the 1.6 GHz grade, with core_clk at 625 ps at the slow corner (SS, 0.63 V, 100 C). It is built in
+full from the RTL, which now holds the counter clear, on the outline and pins of releases 1.1 and 1.2, and its layout
+carries spare cells for a later fix in metal. These notes give the chip team what it needs to place, supply, clock, time
+and test the block. The behaviour at the ports is described in the Alder-NIE interface, which these notes cite by section.
+
+Every figure names the run that made it (``runs/runs.csv``). The figures of 2.0 come from layout_20b, the flow's build at
+625 ps with the spare flip-flops in the scan chains, and from signoff_14, the whole sign-off on layout_20b's database.
+signoff_14 passed every check but the record, which still held the figures of 1.2, so release 2.0 is not yet signed off.
+
+Release 2.0 against 1.x
+-----------------------
+
+Release 2.0 takes the place of a 1.1 or 1.2 instance with no change to the chip's floorplan. The LEF of layout_20b is the
+same file, byte for byte, as 1.1's LEF built from commit 538aada (the commit of signoff_9). The outline of
+197.694 x 123.660 um and all 1,378 LEF pins (1,376 signal pins, ``VDD`` and ``VSS``) therefore keep their layers, shapes
+and order along each edge. ``make footprint FOOTPRINT_REFERENCE=LEF`` compares the hand-off LEF with an earlier release's
+in size and origin, pin names, each pin's layers, shapes, direction and use, and the order of the pins along each edge. It
+passed on layout_20b against 1.1's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or figure
+     - 2.0 against 1.1 and 1.2
+   * - LEF (outline, pins, supply straps)
+     - unchanged
+   * - timing models
+     - new, written from the layout of 2.0 (Timing models)
+   * - constraints
+     - core_clk at 625 ps, with the crossings and the core reset bounded at 625 ps. The port budgets are those of 1.x.
+   * - netlist, parasitics, GDS
+     - new, from the full build, spare cells included
+   * - registers
+     - as in 1.2, with ``COUNTER_CLEAR`` in the RTL (Register port)
+   * - scan chains
+     - 17 chains as in 1.x, but the core_clk chains now hold the spare flip-flops, 636 each and none inverting (Scan)
+   * - power and static drop
+     - higher with the faster clock (Supply)
 
 Outline and placement
 ---------------------
+
+The outline, rows and pins below are those of 1.1 (signoff_9), which 2.0 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +122,8 @@ Supply
 ------
 
 The supply pins are ``VDD`` and ``VSS`` at 0.7 V, on M9 and M8. The top connects to the M9 straps from above or in line at
-the north and south edges, and may join the M8 straps by abutment at the west and east edges.
+the north and south edges, and may join the M8 straps by abutment at the west and east edges. The straps are those of 1.1
+(signoff_9).
 
 .. list-table::
    :header-rows: 1
@@ -107,27 +145,35 @@ the north and south edges, and may join the M8 straps by abutment at the west an
      - 23 horizontal straps, 1.6 um wide, lower edges at y = 2.17 + 5.4 k um, pin shapes at the west and east edges
 
 Below M8 the block has M5 straps at 2.7 um over the logic and 1.44 um over the memories, and M1 and M2 rails on every row
-(the layout document, Power grid). The static drop inside the block is 0.91% on VDD and 0.88% on VSS (signoff_7), measured
-with each rail fed along the whole length of its M9 straps. The level above adds its own drop from the bumps to those straps,
-and the sum must stay within the chip's budget.
+(the layout document, Power grid). The static drop inside the block is 1.13% on VDD and 0.95% on VSS (signoff_14), against
+a limit of 2% on each rail and 0.91% and 0.88% in 1.2 (signoff_11). The worst point on both rails is lane 1's memory clock
+feed buffer at (140.9, 47.5) um, which switches in every cycle. The drop is measured with each rail fed along the whole
+length of its M9 straps. The level above adds its own drop from the bumps to those straps, and the sum must stay within the
+chip's budget.
 
-Power at the typical corner with the sustained workload is 97.3 mW (signoff_7): 48.5 mW in the memories, 7.5 mW in the
-clock network, 2.6 mW leakage, the rest in the logic. Each memory's clock is gated by its accesses, so a memory's clock pins
-take power only in the cycles in which it is read or written (about 8% of the cycles for a covariance memory and 22% for a
-weight memory on the workload). The memory figure is an estimate: 15.5 mW from the kit's typical views and 33 mW of fixed
-estimates from the specification. Release 1.0, whose memory clocks ran in every cycle, drew 234.8 mW. Leakage at the slow
-corner is about seven times the typical figure.
+Power at the typical corner with the sustained workload is 101.62 mW (signoff_14), against 97.27 mW for 1.2 at 678 ps
+(signoff_11). Of that, 49.4 mW is in the memories and 7.5 mW in the clock network, and the rest is in the logic. The memory
+figure is an estimate, 16.4 mW from the kit's typical views and 33 mW of fixed estimates from the specification. Leakage is
+2.7 mW, 2.6 mW of it in the memories, and at the slow corner it is about seven times the typical figure. The spare cells
+draw 0.09 mW.
+
+The workload runs core_clk at 0.626 ns, the testbench's nearest period to 625 ps (the specification, section Testbench
+clocks). Each memory's clock is gated by its accesses, so a memory's clock pins take power only in the cycles in which it is
+read or written (about 8% of the cycles for a covariance memory and 22% for a weight memory on the workload, gate_1).
 
 Clocks
 ------
 
-``core_clk`` (678 ps) enters on the north edge and ``cfg_clk`` (5 ns) on the south edge. The two are asynchronous. The tree
-inside the block is built and balanced for each clock, and the memories of core_clk hang on a branch of their own that
-reaches them early, which gives their inputs hold margin. Each memory's clock passes a clock gate beside the memory, at the
-end of that branch.
+``core_clk`` (625 ps, 1.6 GHz) enters on the north edge and ``cfg_clk`` (5 ns) on the south edge. The two are asynchronous.
+The tree inside the block is built and balanced for each clock, and the memories of core_clk hang on a branch of their own
+that reaches them early, which gives their inputs hold margin. Each memory's clock passes a clock gate beside the memory, at
+the end of that branch.
 
-Insertion delays from the clock pin, rising edge, midway between early and late arrival, measured on the final database with
-its parasitics and one corner loaded in each session (the layout of signoff_7, ``make clock-tree``):
+Insertion delays from the clock pin, rising edge, midway between early and late arrival, were measured on the final database
+with its parasitics and one corner loaded in each session (``make clock-tree`` on layout_20b). The core_clk registers include
+the 44 spare flip-flops, which hang on leaves of the tree like any register (Spare cells). The two stages of the
+pass-through bus are counted among the registers and also shown on their own. A lead is the register mean less the
+group's mean, so a positive lead means the group is clocked early.
 
 .. list-table::
    :header-rows: 1
@@ -136,32 +182,54 @@ its parasitics and one corner loaded in each session (the layout of signoff_7, `
      - SS
      - TT
      - FF
-   * - core_clk, 10,132 registers, minimum / mean / maximum
-     - 239.1 / 244.9 / 254.5
-     - 173.1 / 178.6 / 185.8
-     - 134.7 / 140.6 / 148.0
+   * - core_clk, 10,176 registers, minimum / mean / maximum
+     - 223.6 / 231.9 / 246.1
+     - 160.5 / 168.7 / 180.1
+     - 123.7 / 132.7 / 142.7
+   * - pass-through first stage (``u_pass.west_data_q``), 512 registers, minimum / mean / maximum
+     - 224.5 / 228.1 / 230.8
+     - 165.7 / 168.5 / 171.0
+     - 132.1 / 134.6 / 136.8
+   * - first stage lead on the register mean
+     - 3.9
+     - 0.2
+     - -1.9
+   * - pass-through second stage (``u_pass.east_data_q``), 512 registers, minimum / mean / maximum
+     - 226.0 / 231.2 / 235.1
+     - 165.3 / 168.6 / 171.0
+     - 130.6 / 133.0 / 135.0
+   * - second stage lead on the register mean
+     - 0.7
+     - 0.1
+     - -0.4
    * - core_clk, 38 memory clock pins, minimum / mean / maximum
-     - 180.6 / 185.3 / 189.5
-     - 128.4 / 138.0 / 142.2
-     - 97.9 / 111.9 / 116.3
+     - 170.6 / 186.7 / 190.5
+     - 121.0 / 138.7 / 142.6
+     - 93.0 / 112.4 / 116.6
    * - memory branch lead on the register mean
-     - 59.6
-     - 40.6
-     - 28.7
+     - 45.2
+     - 30.0
+     - 20.2
    * - cfg_clk, 99 registers, minimum / mean / maximum
-     - 76.2 / 77.3 / 78.3
-     - 56.0 / 57.0 / 57.9
-     - 44.1 / 45.1 / 45.9
+     - 77.7 / 78.9 / 81.2
+     - 57.3 / 58.2 / 60.4
+     - 45.3 / 46.1 / 48.2
 
-For top-level balancing use the register mean: the port budgets below count from it, and the timing models carry the same
-latency in their arcs. The memory branch is internal, and no port path starts or ends at a memory.
+For top-level balancing use the register mean. The port budgets below count from it, and the timing models carry the same
+latency in their arcs. In the hand-off SDC each budget refers to the clock pin of the register nearest the mean at every
+corner (``g_proj[7].u_proj.acc0_q_q[16]$_DFFE_PP_/CLK`` on core_clk and ``u_regs.cfg_rdata_q[0]$_DFFE_PP_/CLK`` on
+cfg_clk), and sign-off puts core_clk's mean at 232.9 ps at SS (signoff_14). The pass-through stages stand within 4 ps of
+the mean at every corner. The first stage is clocked 3.9 ps before it at SS, which the ``pt_in_data`` paths give up in
+setup, and 1.9 ps after it at FF, which they give up in hold. The slack figures under Port budgets include both. The memory
+branch is internal, and no port path starts or ends at a memory.
 
 Port budgets
 ------------
 
 Each budget is the external delay that the block accepts at a port, counted from the mean clock arrival at the block's
 registers (above) at the same corner. The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L`` and every
-output loaded with 5 fF.
+output loaded with 5 fF. The outside delays are those of 1.x, so the block's share of each core_clk period is 53 ps shorter
+than at 678 ps (the specification, section Timing at 625 ps).
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +266,46 @@ output loaded with 5 fF.
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous, so each only has to settle within one period of its clock, with no hold
 check.
 
+With these budgets sign-off gave the following slack in ps (signoff_14). The worst setup path at every corner runs from a
+pass-through input into its first-stage register (``pt_in_data[256]`` at SS, ``pt_in_data[392]`` at TT and
+``pt_in_data[379]`` at FF). The worst hold lies inside the block, on a scan connection into a flip-flop's SI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, functional mode
+     - 35.7
+     - 105.7
+     - 137.8
+   * - hold, functional mode
+     - 20.2
+     - 11.9
+     - 6.2
+   * - setup at an output, functional mode
+     - 65.0 (``rdo_valid``)
+     - 129.2 (``rdo_valid``)
+     - 156.2 (``pt_out_data[418]``)
+   * - hold at an output, functional mode
+     - 84.1
+     - 57.1
+     - 43.2
+   * - setup, shift mode at 10 ns
+     - 6,663
+     - 6,772
+     - 6,836
+   * - hold, shift mode
+     - 20.2
+     - 11.9
+     - 6.2
+   * - largest offset of a core_clk port register from the mean (limit 31.25)
+     - 13.2
+     - 10.9
+     - 9.5
+
 Pass-through bus
 ----------------
 
@@ -220,17 +328,18 @@ The register port is a four-phase handshake on ``cfg_clk`` (the Alder-NIE interf
 core_clk and back inside the block and takes about six cfg_clk cycles. The crossings are constrained inside the block, so the
 top sees only ordinary cfg_clk budgets.
 
-Release 1.2 adds one register, ``COUNTER_CLEAR`` at 0x000C. A write with bit 0 set clears the eight event counters in the
-core cycle in which the write executes, and the register reads as 0 (the Alder-NIE interface, Counter clear). In 1.1 the
-address reads as 0 and ignores writes, so software that writes it works on both releases, and only 1.2 clears. A master
-that holds ``cfg_req`` through a cfg reset can have a write applied twice, a clear included. No port, pin or constraint
-changes.
+``COUNTER_CLEAR`` at 0x000C is part of the RTL of 2.0, with the address, bit and behaviour that release 1.2 gave it. A write
+with bit 0 set clears the eight event counters in the core cycle in which the write executes, and the register reads as 0
+(the Alder-NIE interface, Counter clear). In 1.1 the address reads as 0 and ignores writes, so software that writes it works
+on every release, and only 1.2 and 2.0 clear. A master that holds ``cfg_req`` through a cfg reset can have a write applied
+twice, a clear included. The clear adds no register, port or constraint.
 
 Scan
 ----
 
-The flip-flops form 17 chains, stitched after placement. The ASAP7 scan flip-flop has only an inverting output, so a chain of
-odd length inverts the data that pass through it.
+The flip-flops form 17 chains, stitched after placement, and the 44 spare flip-flops are added to the core_clk chains
+when the spare cells are placed (Spare cells). All 10,275 flip-flops of layout_20b are in a chain. The ASAP7 scan
+flip-flop has only an inverting output, so a chain of odd length inverts the data that pass through it.
 
 .. list-table::
    :header-rows: 1
@@ -239,29 +348,123 @@ odd length inverts the data that pass through it.
      - clock
      - length
      - inverts
-   * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
+   * - 0 to 15
      - core_clk
-     - 633
-     - yes
-   * - 3, 7, 11, 15
-     - core_clk
-     - 634
+     - 636
      - no
    * - 16
      - cfg_clk
      - 99
      - yes
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` at 1 selects the scan input of every flip-flop and opens every
-clock gate. The shift mode is signed off at 10 ns on both clocks, with budgets of 3 ns at the scan ports. In functional mode
-``scan_en`` must be held at 0. ``make scan-sim`` shifts a random pattern through every chain of the final netlist.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en`` at 1 selects the scan input of every flip-flop in the
+chains, the spare flip-flops included, and opens every clock gate. The shift mode is signed off at 10 ns on both clocks,
+with budgets of 3 ns at the scan ports. In functional mode ``scan_en`` must be held at 0. ``make scan-sim`` shifts a random
+pattern through every chain of the final netlist, and on layout_20b it compared 11,485 bits over the 17 chains.
+
+The core_clk chains differ from those of 1.x (signoff_7), which held no spare flip-flop and were either 633 long and
+inverting or 634 long and not inverting. Shift patterns and test programs written for 1.x must therefore be regenerated
+for 2.0. Chain 16 is unchanged.
+
+Spare cells
+-----------
+
+The layout of 2.0 carries 528 spare cells, so that a later fix can be made in the metal and via layers alone. They stand in
+44 clusters of twelve on a grid of 13 x 6 points with a pitch of 12.90 x 15.61 um. The grid covers the standard-cell area
+inside the 15 um edge strips, from (15, 15) to (182.694, 108.66) um. A cluster stands at each of the 44 points that fall on
+placement rows. The other 34 points, on memories, their halos, blockages or the pass-through fences, stay empty, and the
+edge strips hold no cluster (layout_20b, ``build/nie/reports/spares.txt``). Every cluster holds the same cells, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - inputs on the tie net
+   * - ``spare_NN_inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 1
+   * - ``spare_NN_buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - ``spare_NN_nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+   * - ``spare_NN_nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - ``spare_NN_ao21``
+     - ``AO21x1_ASAP7_75t_L``
+     - 3
+   * - ``spare_NN_ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 4
+   * - ``spare_NN_oa21``
+     - ``OA21x2_ASAP7_75t_L``
+     - 3
+   * - ``spare_NN_xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 2
+   * - ``spare_NN_mux``
+     - ``AO22x1_ASAP7_75t_L``, a 2:1 mux with the select and its inverse on the two AND terms
+     - 4
+   * - ``spare_NN_mux_select``
+     - ``INVx1_ASAP7_75t_L``, the inverse of the mux's select
+     - 1
+   * - ``spare_NN_flop``
+     - ``SDFHx1_ASAP7_75t_L``, clock pin on ``core_clk``, SI, SE and QN in a core_clk scan chain
+     - 1 (D)
+   * - ``spare_NN_tielo``
+     - ``TIELOx1_ASAP7_75t_L``, drives the tie net ``spare_NN_lo``
+     -
+
+NN runs from 00 to 43. The tie-low cell of a cluster drives 24 inputs, every input of the cluster but the flip-flop's SI
+and SE, and its tie net has 25 pins. Every spare output but the flip-flop's QN is constant and drives nothing. The spare
+cells are fixed in place. Every spare but the flip-flop is dont_touch, and so is each tie net. The flip-flop's clock pin is
+on core_clk, so the tree hangs it on a leaf and balances it like a register.
+
+Each spare flip-flop is stitched into a core_clk chain just ahead of the nearest register of a chain that is short of its
+share. Its SI takes that register's scan input, its QN drives the register's SI, and its SE joins the register's
+``scan_en`` net. D stays on the tie net. In functional mode (``scan_en`` at 0) the spare flip-flop therefore holds 0 from
+its first clock edge on, and in shift mode it passes the chain's data like any other flip-flop. No spare flip-flop is the
+first or the last of its chain (layout_20b).
+
+The spares take 60.30 um2, 1.14% of the 46,437 placed standard cells (taps aside), and raise the rows' utilization from
+52.50% to 52.91% (layout_20b). Sign-off's structure, equivalence and gate-level simulation checks passed with them in place
+and with no entry for them in the configuration (signoff_14).
+
+A metal-only fix to 2.0 cuts a spare's inputs off its cluster's tie net and connects them and the spare's output to the
+nets of the fix in the metal and via layers, with the base layers unchanged. The mux takes its data on the AO22's two AND
+terms, with the select on one and its inverse from ``spare_NN_mux_select`` on the other. A spare flip-flop is already
+balanced on core_clk and stitched into its chain, so a fix cuts only its D off the tie net and adds a load to its QN
+(inverted). QN keeps driving the next SI, so the chains keep the lengths and polarity given under Scan.
+
+The spares report gives the reach of the clusters as the largest distance, centre to centre, from a design cell to the
+nearest cluster's flip-flop (layout_20b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - design cells
+     - farthest from a cluster
+   * - inside the edge strips
+     - 16.7 um
+   * - in the edge strips
+     - 39.1 um
+   * - pass-through registers
+     - 36.1 um
+
+A fix to the port registers or the pass-through bus, which stand in the edge strips, will therefore need longer wires than
+one in the core. The fix's netlist names the spares as they are named in the layout. A fix changes no pin, and the LEF's
+obstructions cover the whole outline on every layer, so the LEF stays as it is. The netlist, parasitics, GDS, constraints
+and timing models are delivered again.
 
 Views
 -----
 
 ``make views`` builds every view from the final database into ``build/nie/handoff`` and reads each one back before it
-finishes (Read-back, below). A single view is built with ``make build/nie/handoff/FILE``. The figures in these notes come
-from signoff_7, a build of the RTL of release 1.1 (the README names the release's own run).
+finishes (Read-back, below). A single view is built with ``make build/nie/handoff/FILE``. The views of 2.0 are those of
+layout_20b. Release 1.2's views were built from an ECO on 1.1's routed database, which main no longer holds.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +480,7 @@ from signoff_7, a build of the RTL of release 1.1 (the README names the release'
      - the final database
    * - netlist
      - ``nie_top.v``
-     - the final database, without taps and fillers
+     - the final database, without taps and fillers, spare cells included
    * - parasitics
      - ``nie_top_slow.spef``, ``nie_top_fast.spef``
      - the extraction (one set of rules, so both hold the same values)
@@ -291,20 +494,13 @@ from signoff_7, a build of the RTL of release 1.1 (the README names the release'
 The kit has no layout for the memories, so their cells in the GDS are empty, and the chip's stream must take them from the
 memories' own views.
 
-Release 1.2 is built by the ECO on the routed database of 1.1 (``make eco``), and ``make eco-views`` builds its views into
-``build/nie_eco1/handoff`` by the same rules. Against the views of 1.1, the LEF and both SDCs are unchanged byte for byte.
-The GDS, the netlist (144 cells more) and both SPEFs change, and so do both timing models, whose figures move by fractions
-of a picosecond (the largest input slew of their tables, for one, from 316.426 to 316.421 ps). The model check gives 0.42 ps
-at most on the views of either release. The figures in these notes are those of 1.1 and hold for 1.2 except where this
-section says otherwise.
-
 Timing models
 -------------
 
 Each model was written in a session that loaded its corner alone (SS for ``nie_top_slow.lib``, FF for ``nie_top_fast.lib``)
 with the final database, its extracted parasitics and the functional constraints without ``set_driving_cell``. No input
 transition was set, so the models were characterized at 0 ps on every input, the clocks included, and at the 5 fF output
-load of the constraints. Their tables reach beyond that point, as follows:
+load of the constraints. Their tables reach beyond that point, as follows (layout_20b):
 
 .. list-table::
    :header-rows: 1
@@ -314,25 +510,25 @@ load of the constraints. Their tables reach beyond that point, as follows:
      - points
    * - setup and hold
      - clock transition
-     - 0, 5, 10, 20, 40, 80, 160 and about 316 ps
+     - 0, 5, 10, 20, 40, 80, 160 and about 314 to 316 ps
    * - setup and hold
      - data transition
-     - 0, 5, 10, 20, 40, 80, 160 and about 320 ps (the port's maximum transition)
+     - 0, 5, 10, 20, 40, 80, 160 and about 319 to 320 ps (the port's maximum transition)
    * - clock to output
      - clock transition
-     - 0, 40, 80, 160 and about 315 ps (SS); 0, 20, 40, 80, 160 and about 315 ps (FF)
+     - 0, 40, 80, 160 and about 314 to 316 ps (SS), 0, 20, 40, 80, 160 and about 314 to 316 ps (FF)
    * - clock to output
      - load
-     - the pin's own wire capacitance (0.06 to 1.54 fF), then points from 2.88 to 184.32 fF
+     - the pin's own wire capacitance (0.06 to 1.34 fF), then points from 2.88, 5.76 or 11.52 fF up to 92.16 or 184.32 fF
 
 Read the load axis at the top's load plus the pin's own capacitance, which the timing tools add by themselves. The models
 must be used with propagated clocks at the top, because their clock-to-output arcs contain the block's clock tree.
 
 The setup and hold values contain the block's on-chip-variation derates (0.95 and 1.05, and 0.90 and 1.10 on the memories)
-but no clock uncertainty, which the top adds in its own constraints. The clock-to-output arcs contain no derate: the top must
-derate the instance's cell delays as it does its own cells (``set_timing_derate -early 0.95 -late 1.05 -cell_delay``), which
-brings them to the block's own derated times within 1 ps. Without it the late outputs read about 5% early and the early
-outputs about 5% late, which is optimistic for both setup and hold.
+but no clock uncertainty, which the top adds in its own constraints. The clock-to-output arcs contain no derate. The top
+must therefore derate the instance's cell delays as it does its own cells (``set_timing_derate -early 0.95 -late 1.05
+-cell_delay``), which brings them to the block's own derated times within 1 ps. Without it the late outputs read about 5%
+early and the early outputs about 5% late, which is optimistic for both setup and hold.
 
 ``make model-check`` compares the models with the block's own timing at SS and FF, in a session set up as the one that wrote
 each model. At an input, the requirement of each path at the clock pin (data delay plus setup, less the capture clock's
@@ -340,11 +536,13 @@ arrival, and the hold counterpart) is taken from the routed block and compared w
 the block's clock-to-output time is compared with the model's arc at the same load. The ports are ``smp_valid``,
 ``smp_i[7]``, ``smp_subband[2]``, ``wgt_valid``, ``wgt_data[100]``, ``rdo_req_valid``, ``rdo_valid``, ``rdo_i[13]``,
 ``pt_in_valid``, ``pt_in_data[300]``, ``pt_out_valid``, ``pt_out_data[300]``, ``cfg_req``, ``cfg_wdata[9]``, ``cfg_ack`` and
-``cfg_rdata[9]``, each at the writing point and again at 40 ps on every input. The tolerance is 1 ps. The two sides agree
-exactly where both lie on points of the tables (the inputs), and reading the load axis between its points leaves up to
-0.5 ps at the outputs. The smallest real fault seen, the pin's own wire left out of the load, moves an arc by 1.8 ps. All 256
-comparisons were within 0.42 ps on the layout of signoff_7 (1.0: 0.51 ps, model_1 and signoff_6). The table gives, for each
-port at 0 ps, the larger of the rise and fall values of setup, hold and the late arc, and the smaller of the early arc.
+``cfg_rdata[9]``, each at the writing point and again at 40 ps on every input. The tolerance is 1 ps, and the smallest real
+fault seen, the pin's own wire left out of the load, moves an arc by 1.8 ps. All 256 comparisons on layout_20b were within
+0.52 ps (1.1: 0.42 ps, signoff_7). At 0 ps the inputs agree exactly, since both sides lie on points of the tables. At 40 ps
+they differ by up to 0.04 ps, and reading the load axis between its points leaves up to 0.52 ps at the outputs.
+
+The table gives, for each port at 0 ps, the larger of the rise and fall values of setup, hold and the late arc, and the
+smaller of the early arc (layout_20b).
 
 .. list-table::
    :header-rows: 1
@@ -357,64 +555,67 @@ port at 0 ps, the larger of the rise and fall values of setup, hold and the late
      - block at FF
    * - ``smp_valid``
      - setup / hold
-     - -64.73 / 136.79
-     - -64.73 / 136.79
-     - -53.61 / 98.20
-     - -53.61 / 98.20
+     - -56.05 / 121.85
+     - -56.05 / 121.85
+     - -47.10 / 83.07
+     - -47.10 / 83.07
    * - ``rdo_req_valid``
      - setup / hold
-     - -89.23 / 154.49
-     - -89.23 / 154.49
-     - -59.01 / 97.32
-     - -59.01 / 97.32
+     - -21.24 / 94.91
+     - -21.24 / 94.91
+     - -35.53 / 73.75
+     - -35.53 / 73.75
    * - ``pt_in_data[300]``
      - setup / hold
-     - -30.21 / 112.54
-     - -30.21 / 112.54
-     - -42.90 / 87.84
-     - -42.90 / 87.84
+     - -54.09 / 123.17
+     - -54.09 / 123.17
+     - -50.01 / 92.62
+     - -50.01 / 92.62
    * - ``cfg_req``
      - setup / hold
-     - 38.21 / 8.58
-     - 38.21 / 8.58
-     - 12.49 / 14.73
-     - 12.49 / 14.73
+     - 37.97 / 9.22
+     - 37.97 / 9.22
+     - 12.02 / 15.41
+     - 12.02 / 15.41
    * - ``rdo_valid``
      - clock to output, max / min
-     - 440.77 / 408.64
-     - 440.45 / 408.69
-     - 233.41 / 223.09
-     - 233.23 / 223.09
+     - 411.35 / 379.80
+     - 410.97 / 379.84
+     - 222.45 / 210.90
+     - 222.20 / 210.90
    * - ``pt_out_data[300]``
      - clock to output, max / min
-     - 359.93 / 341.04
-     - 359.78 / 341.07
-     - 198.49 / 190.09
-     - 198.32 / 190.10
+     - 345.44 / 327.16
+     - 345.19 / 327.18
+     - 190.00 / 182.09
+     - 189.76 / 182.09
    * - ``cfg_ack``
      - clock to output, max / min
-     - 277.27 / 250.27
-     - 276.98 / 250.33
-     - 136.42 / 127.69
-     - 136.23 / 127.70
+     - 332.04 / 315.52
+     - 331.66 / 315.58
+     - 161.39 / 153.33
+     - 161.18 / 153.33
 
-Setup and hold count from the edge at the block's clock pin, so the core_clk inputs need 79 to 155 ps of hold at the pin,
+Setup and hold count from the edge at the block's clock pin, so the core_clk inputs need 67 to 135 ps of hold at the pin,
 which the block's own clock insertion supplies when the top balances its registers to the block's register mean. The
-full table is in ``build/nie/reports/model_check.txt``. The models leave out the constraints that name ``-through`` or
-``-to`` (the two clocks' crossings and the resets' settling bounds), and no port has an arc from one clock to the other.
+full table is in ``build/nie/reports/model_check.txt``, with the block's derated clock-to-output times beside each arc at
+0 ps. The models leave out the constraints that name ``-through`` or ``-to`` (the two clocks' crossings and the resets'
+settling bounds), and no port has an arc from one clock to the other. The spare cells add no arc. Every spare flip-flop
+sits between two registers of its chain, and the other spare cells start and end no timed path.
 
 Read-back
 ---------
 
 Before ``make views`` ends, each view is read back once, and a broken view stops the target
-(``build/nie/reports/views_readback.txt``):
+(``build/nie/reports/views_readback.txt``). On layout_20b the read-back found:
 
 - the LEF and each timing model on a trial top that instantiates ``nie_top`` once, with the kit's LEFs and one corner's
   Liberty. LEF, model and netlist agree on 1,376 pins, and the setup check at ``smp_valid`` and the clock-to-output arc at
   ``rdo_valid`` are timed.
-- the netlist linked against the kit's cells and the memories: 49,526 instances of 222 cells, all with LEF and Liberty.
-- each SPEF on the linked netlist, with every driver that has a load annotated (431 drivers have no load and no wire: unused
-  memory outputs and adder carries, two of them on no net).
+- the netlist linked against the kit's cells and the memories, with 49,953 instances of 220 cells, all with LEF and Liberty.
+- each SPEF on the linked netlist, with every driver that has a load annotated. 791 drivers have no load. 441 of them are
+  on no net, among them the 440 outputs of the spare cells other than the flip-flops, and the rest are unused outputs such
+  as memory data bits and adder carries.
 - each SDC on the linked netlist with no object that matches nothing.
 - the GDS in KLayout, whose only top cell is ``nie_top`` and whose die area equals the LEF's size within 1 nm.
 

@@ -29,10 +29,12 @@ the area is divided by the starting utilization of 62%:
      - 61.95%
 
 The first netlist (39,957 cells, 8,706 flip-flops) gave 194.832 x 121.770 um. The netlist with the pipelined projection lane
-put 63.8% on that outline, so it was sized again. ``make outline`` repeats the computation. The core fills the outline but for one row at the south and north edges, which
-keeps the outer supply rails inside the outline, so the channels and strips between the memories count as core. The count of synthesized cells lies well under the requirement's estimate of 78,000, so BEAMS stays at 16. The netlist of
-1.1 (40,455 cells, 10,231 flip-flops, 7,109.8 um2 with scan flip-flops) puts 62.5% on the frozen outline, within the point
-that the rule allows, so the outline is kept.
+put 63.8% on that outline, so it was sized again. ``make outline`` repeats the computation. The core fills the outline but
+for one row at the south and north edges, which keeps the outer supply rails inside the outline, so the channels and strips
+between the memories count as core. The count of synthesized cells lies well under the requirement's estimate of 78,000, so
+BEAMS stays at 16. The netlist of 2.0, synthesized at 625 ps with the counter clear (40,804 cells, 10,231 flip-flops), puts
+62.55% on the frozen outline (``make check-floorplan`` on layout_20b). That is within the point that the rule allows, so the
+outline is kept.
 
 Memories
 --------
@@ -139,13 +141,13 @@ Power grid
      - vertical straps, the block's supply pins
      - 1.6 um, 10.8 um
 
-M3, M4, M6 and M7 carry no straps. The pitches follow from the limit of 2% static drop on each rail, 14 mV of 0.7 V, at the
-power that sign-off measured with the workload in 1.0: 235 mW at the typical corner, 186 mW of it in the memories. The
-memories' Liberty charges their clock pins on every edge, which were then never gated, so each register file drew about 8 mW
-from its view and 1.5 mW more from the specification's estimate, 13.6 mA on each rail over 8.36 x 33.6 um, eight times the
-density of the logic. The drop was therefore set over the memories, where the current climbs from the M9 straps along M8 and down stacks of vias to the M5
-straps over the memory. With the kit's resistances (V5 11.8 ohm a cut, V6 and V7 8.2; M5 at 0.12 um 3.9 ohm per um; M8 and M9
-at 1.6 um 0.25 ohm per um):
+M3, M4, M6 and M7 carry no straps. The pitches follow from the limit of 2% static drop on each rail, 14 mV of 0.7 V, at
+the power that sign-off measured with the workload in 1.0: 235 mW at the typical corner, 186 mW of it in the memories. The
+memories' Liberty charges their clock pins on every edge, which were then never gated, so each register file drew about 8
+mW from its view and 1.5 mW more from the specification's estimate, 13.6 mA on each rail over 8.36 x 33.6 um, eight times
+the density of the logic. The drop was therefore set over the memories, where the current climbs from the M9 straps along
+M8 and down stacks of vias to the M5 straps over the memory. With the kit's resistances (V5 11.8 ohm a cut, V6 and V7 8.2;
+M5 at 0.12 um 3.9 ohm per um; M8 and M9 at 1.6 um 0.25 ohm per um):
 
 .. list-table::
    :header-rows: 1
@@ -162,18 +164,18 @@ at 1.6 um 0.25 ohm per um):
    * - M8 from the nearest M9 strap
      - about 10 mV
      - under 2 mV
-   * - sign-off's drop (VDD, VSS)
-     - 4.08%, 3.07%
-     - 0.87%, 0.86%
+   * - sign-off's drop in 1.0 (VDD, VSS)
+     - 4.08%, 3.07% (signoff_2)
+     - 0.87%, 0.86% (signoff_3)
 
-Release 1.1 gates the memory clocks, and the workload then draws 97.3 mW, 48.5 mW of it in the memories (signoff_7). A
-register file draws about 0.75 mW from its view and 1.5 mW from the estimate, 3.2 mA on each rail, a quarter of 1.0's. The
-grid is kept. Scaled by that quarter, the present grid's stack carries 0.07 mA and drops 0.5 mV, and the first grid's would
-carry 0.54 mA and drop about 6 mV with its M8, under 1% of the rail, so either grid meets the limit. Sign-off's drop on the
-present grid is 0.91% on VDD and 0.88% on VSS, and it is no longer set over the memories but at the lane 0 memory clock feed
-buffer (56.8, 47.5 um), a cell that switches in every cycle in the core's grid, which the memory straps do not touch.
-Relaxing the straps over the memories would therefore not lower the worst drop, and it would give back M5 tracks that the
-routing, which ends without overflow, does not need.
+The memory clocks have been gated since release 1.1. At 625 ps the workload draws 101.62 mW, 49.4 mW of it in the memories
+(signoff_14). A register file draws 0.52 to 0.95 mW from its view and 1.5 mW from the estimate, about 3.3 mA on each rail,
+a quarter of 1.0's. Scaled by that quarter, the present grid's stack carries 0.07 mA and drops 0.5 mV, and the first grid's
+would carry 0.56 mA and drop about 6 mV with its M8, under 1% of the rail, so either grid meets the limit and the grid is
+kept. Sign-off's drop on the present grid is 1.13% on VDD and 0.95% on VSS (signoff_14). It is set not over the memories
+but on both rails at lane 1's memory clock feed buffer (140.9, 47.5 um). This ``BUFx16f`` switches in every cycle in the
+core's grid, which the memory straps do not touch. Relaxing the straps over the memories would therefore not lower the
+worst drop, and it would give back M5 tracks that the routing, which ends without overflow, does not need.
 
 Each stack of vias from M5 to M8 holds four cuts rather than a column under the whole M8 strap: a full column leaves M6 pads
 1.6 um tall that close every M6 track under the strap, over the memories too, where M6 is the only horizontal layer. The
@@ -206,17 +208,76 @@ by location:
 - The scan input reaches the first flip-flop's SI; each QN drives the next SI; the last QN drives the scan output, whose tie
   cell is removed. The ASAP7 scan flip-flop has only QN, so a chain of odd length inverts.
 
-``build/nie/scan_chains.tsv`` lists each chain's clock, length and inversion.
+Stitching leaves the 16 core_clk chains at 633 or 634 flip-flops and chain 16 at 99, as in 1.1 (signoff_7). The spares
+stage then adds the 44 spare flip-flops to the core_clk chains (Spare cells) and writes ``build/nie/scan_chains.tsv``,
+which lists each chain's clock, length and inversion. In layout_20b the 16 core_clk chains hold 636 flip-flops each and
+none inverts, and chain 16 holds 99 and inverts. All 10,275 flip-flops are in a chain.
+
+Spare cells
+-----------
+
+The spares stage (``flow/spares.tcl``) adds the spare cells of the specification, section Spare cells, to the placed and
+repaired design before the clock tree. It reads ``spare_fraction`` (0.01), ``spare_cells`` and ``spare_tie`` (the cells of a
+cluster), ``spare_reach`` (4 um) and ``edge_strip`` (15 um) from the settings, and stops if a cluster's cell is missing from
+the LEF or the Liberty or is on the dont_use list.
+
+- The number of clusters wanted is 1% of the design cells, taps and fillers aside, divided by the twelve cells of a cluster
+  and rounded.
+- The grid covers the standard-cell area inside the edge strips on all four edges, because the strips hold the pass-through
+  columns and the north and south port registers. A grid point counts only where it falls on a row, outside the memories
+  with their 1 um halos, the placement blockages and the pass-through fences.
+- Grids whose pitches in x and y differ by no more than a quarter are tried, fewest points on the rows first, and the first
+  on which enough clusters find room is kept. The count of clusters therefore comes out at or just above the one wanted.
+- The free sites of each row are found from the placed cells and the keep-outs, trimmed to whole sites. Each cell of a
+  cluster takes the free site nearest its grid point, widest cell first, no farther than 4 um, and a point without room for
+  its whole cluster stays empty. No design cell moves.
+- The cells are named ``spare_NN_KIND`` and fixed (FIRM). Every input goes to the cluster's tie net ``spare_NN_lo`` and the
+  flip-flop's clock pin to core_clk. Every cell but the flip-flop is dont_touch, as is each tie net. The flip-flop is left
+  free because the tree builder must reconnect its clock pin.
+- Each spare flip-flop then enters a core_clk chain just ahead of the nearest register (Manhattan distance between centres)
+  of a chain that is still short of its share of the 10,176 core_clk flip-flops. The spare's SI takes that register's scan
+  input, its QN drives the register's SI, and its SE joins the register's ``scan_en`` net. D stays on the tie net, so the
+  tie cell drives 24 inputs (25 pins on the net) and a fix needs to connect only D and a load.
+- The stage traces every chain from its scan output back to its scan input and writes the chain table again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout_20b
+   * - design cells after placement, memories included
+     - 46,457
+   * - clusters wanted
+     - 39 (0.01 x 46,457 / 12)
+   * - grid
+     - 13 x 6 points, pitch 12.90 x 15.61 um, over (15, 15) to (182.694, 108.66) um
+   * - points on the rows, clusters placed
+     - 44, 44
+   * - spare cells
+     - 528 (1.14% of the design cells), 60.30 um2
+   * - utilization of the rows without and with the spare cells
+     - 52.50%, 52.91%
+   * - spare flip-flops stitched, core_clk chain length after
+     - 44, 636 in each of the 16 chains
+   * - farthest design cell from a cluster's flip-flop, inside the edge strips, in them, pass-through registers
+     - 16.7 um, 39.1 um, 36.1 um
+
+Utilization here is the standard-cell area with taps over the area of the rows (``build/nie/reports/spares.txt``). The
+distances run from cell centre to cell centre. 34 of the 78 grid points fall on memories, halos, blockages or fences and
+stay empty, and no point lies in the edge strips, so the reach is longest there. The tree builder finds the 44 spare
+flip-flops on core_clk and hangs them on leaves (Clock tree). The later repairs leave the tie nets alone, because they are
+dont_touch, so each tie cell keeps its 24 loads. With the spares in place layout_20b routed without overflow and without
+router markers.
 
 Timing in the flow
 ------------------
 
-The layout reads ``constraints/func.sdc`` and then frees ``scan_en`` from its case analysis, so that scan paths are timed at
-core_clk speed and get their hold repair; sign-off holds ``scan_en`` by each mode's case analysis. The freed enable itself is
-bounded at 1 ns, since shifting runs at 10 ns. Both corners are loaded:
-the slow (SS) Liberty for setup and the fast (FF) for hold, with the memories' typical view in both. Before the clock tree the
-clocks are ideal, and from the tree on every stage sets ``clock_tree_built`` before it reads the constraints, so that port
-budgets count from the registers' mean arrival.
+The layout reads ``constraints/func.sdc`` (core_clk at 625 ps) and then frees ``scan_en`` from its case analysis, so that
+scan paths are timed at core_clk speed and get their hold repair; sign-off holds ``scan_en`` by each mode's case analysis.
+The freed enable itself is bounded at 1 ns, since shifting runs at 10 ns. Both corners are loaded: the slow (SS) Liberty
+for setup and the fast (FF) for hold, with the memories' typical view in both. Before the clock tree the clocks are ideal,
+and from the tree on every stage sets ``clock_tree_built`` before it reads the constraints, so that port budgets count
+from the registers' mean arrival.
 
 Clock tree
 ----------
@@ -234,10 +295,11 @@ taken off the clock before the tree is built and hung on a trunk of its own afte
   before the registers' mean arrival (the memories' 50 ps of input hold, the 8 ps of hold uncertainty and the derates), and
   the feed is then sized, from ``BUFx16f`` down to ``BUFx4f``, to come nearest.
 
-The lanes' trunks take about 200 ps from the port and need no delay stage; the weight sets, near the port, get two. In 1.0 a
-``BUFx16f`` stood where each gate now stands. The gate is slower and loads the feed more, and the lane groups have no delay
-stage to give up, so they end 12.8 and 10.2 ps short of the aim with ``BUFx16f`` feeds. The groups are measured at the slow
-corner on placement wires, and the lead moves little once the trunks are routed:
+The lanes' trunks are long enough to need no delay stage, and the weight sets, near the port, get two. Each memory's gate is
+slower than a buffer and loads the feed more, and the lane groups have no delay stage to give up, so they fall short of the
+aim even with ``BUFx16f`` feeds. In layout_20b lane 0 ends 30.1 ps short and lane 1 25.7 ps, and the weight sets 3.9 ps
+(``build/nie/logs/cts.log``). The groups are measured at the slow corner on placement wires, and the lead moves little once
+the trunks are routed:
 
 .. list-table::
    :header-rows: 1
@@ -246,32 +308,36 @@ corner on placement wires, and the lead moves little once the trunks are routed:
      - registers' mean arrival (SS)
      - memory clock pins before it (SS)
      - the same at FF
-   * - placement estimate, after the tree (1.0)
-     - 251.8 ps
-     - 66.4 to 79.6 ps
+   * - placement estimate, after the tree (layout_20b)
+     - 239.8 ps
+     - 41.4 to 66.9 ps
      -
-   * - routed and extracted (1.0)
-     - 245.4 ps
-     - 65.9 to 77.4 ps
-     - 31.3 to 45.8 ps
-   * - placement estimate, after the tree (1.1)
-     - 252.7 ps
-     - 57.6 to 71.3 ps
-     -
-   * - routed and extracted (1.1)
+   * - routed and extracted (layout_20b)
+     - 231.9 ps
+     - 41.4 to 61.3 ps
+     - 16.1 to 39.7 ps
+   * - routed and extracted (1.1, signoff_7)
      - 244.9 ps
      - 55.4 to 64.3 ps
      - 24.3 to 42.7 ps
 
 The early branch meets the memories' input hold by skew rather than by delay cells, and gives their read paths the same
-time. Hold repair after the tree covers any memory input that the smaller lead of 1.1 leaves short. After the tree the constraints are read again, so that port budgets count from the registers' mean clock arrival,
-and setup and hold are repaired on placement wires.
+time. The register tree of layout_20b arrives 13.0 ps earlier at SS than 1.1's, while the memory branch arrives 1.4 ps
+later, so the lead at SS falls from 59.6 to 45.2 ps. Hold repair after the tree covers any memory input that the smaller
+lead leaves short, and in layout_20b the stage added 1,721 hold buffers. After the tree the constraints are read again, so
+that port budgets count from the registers' mean clock arrival, and setup and hold are repaired on placement wires.
+
+The 44 spare flip-flops are on core_clk when the tree is built, so the tree builder hangs them on leaves and balances them
+like the other registers. In layout_20b core_clk has 10,176 register sinks, 0.43% more than the 10,132 of 1.1.
 
 On the final database, with its extracted parasitics and one corner loaded in each session, ``make clock-tree`` gives the
-figures below for 1.1 (on the layout of signoff_7), with 1.0's (run clock_1, on the layout of signoff_4) beside them.
-Arrivals are rising-edge insertion delays from the clock port, midway between early and late. Registers are the flip-flops
-(10,132 on core_clk and 99 on cfg_clk in 1.1, 9,976 and 99 in 1.0), without clock gates and memories. Memories are the 38 clock pins of the 20 macros (read and write clock of each register file, clock of each RAM).
-The lead is the registers' mean less the memories' mean, and skew is the spread of arrivals over all register clock pins.
+figures below for layout_20b, with 1.1's (on the layout of signoff_7) beside them. Arrivals are rising-edge insertion delays
+from the clock port, midway between early and late. Registers are the flip-flops (10,176 on core_clk, the spares included,
+and 99 on cfg_clk), without clock gates and memories. The pass-through stages are the 512 data registers of the bus's first
+stage (``u_pass.west_data_q``) and of its second (``u_pass.east_data_q``), which are counted among the registers too.
+Memories are the 38 clock pins of the 20 macros (read and write clock of each register file, clock of each RAM). A lead is
+the registers' mean less the group's mean, and skew is the spread of arrivals over all register clock pins. 1.1 was
+measured before the report gave the pass-through stages, so its columns are empty there.
 
 .. list-table::
    :header-rows: 1
@@ -280,57 +346,88 @@ The lead is the registers' mean less the memories' mean, and skew is the spread 
      - SS
      - TT
      - FF
-     - SS, 1.0
-     - TT, 1.0
-     - FF, 1.0
+     - SS, 1.1
+     - TT, 1.1
+     - FF, 1.1
    * - core_clk registers, minimum / mean / maximum
+     - 223.6 / 231.9 / 246.1
+     - 160.5 / 168.7 / 180.1
+     - 123.7 / 132.7 / 142.7
      - 239.1 / 244.9 / 254.5
      - 173.1 / 178.6 / 185.8
      - 134.7 / 140.6 / 148.0
-     - 238.2 / 245.5 / 255.5
-     - 171.7 / 179.0 / 187.0
-     - 133.7 / 141.1 / 148.4
    * - core_clk global skew at the registers
+     - 22.5
+     - 19.6
+     - 19.0
      - 15.5
      - 12.7
      - 13.3
-     - 17.3
-     - 15.3
-     - 14.8
+   * - pass-through first stage, minimum / mean / maximum
+     - 224.5 / 228.1 / 230.8
+     - 165.7 / 168.5 / 171.0
+     - 132.1 / 134.6 / 136.8
+     -
+     -
+     -
+   * - first stage lead on the register mean
+     - 3.9
+     - 0.2
+     - -1.9
+     -
+     -
+     -
+   * - pass-through second stage, minimum / mean / maximum
+     - 226.0 / 231.2 / 235.1
+     - 165.3 / 168.6 / 171.0
+     - 130.6 / 133.0 / 135.0
+     -
+     -
+     -
+   * - second stage lead on the register mean
+     - 0.7
+     - 0.1
+     - -0.4
+     -
+     -
+     -
    * - memory clock pins, minimum / mean / maximum
+     - 170.6 / 186.7 / 190.5
+     - 121.0 / 138.7 / 142.6
+     - 93.0 / 112.4 / 116.6
      - 180.6 / 185.3 / 189.5
      - 128.4 / 138.0 / 142.2
      - 97.9 / 111.9 / 116.3
-     - 168.0 / 173.9 / 179.5
-     - 124.1 / 130.8 / 135.0
-     - 95.2 / 106.3 / 109.7
    * - memory branch lead on the register mean
+     - 45.2
+     - 30.0
+     - 20.2
      - 59.6
      - 40.6
      - 28.7
-     - 71.6
-     - 48.1
-     - 34.7
    * - cfg_clk registers, minimum / mean / maximum
+     - 77.7 / 78.9 / 81.2
+     - 57.3 / 58.2 / 60.4
+     - 45.3 / 46.1 / 48.2
      - 76.2 / 77.3 / 78.3
      - 56.0 / 57.0 / 57.9
      - 44.1 / 45.1 / 45.9
-     - 63.2 / 63.8 / 64.4
-     - 46.6 / 47.2 / 47.8
-     - 37.1 / 37.6 / 38.2
    * - cfg_clk global skew at the registers
+     - 3.4
+     - 3.0
+     - 2.9
      - 2.1
      - 1.9
      - 1.8
-     - 1.2
-     - 1.1
-     - 1.1
 
-TT is read with the same extraction as the other corners, since the kit has one set of rules. The sign-off's own mean
-arrival for the port budgets does not count the same pins as this table. In 1.0, run in the router, its procedure also
-counted one clock pin of each memory as a register, which put its mean 0.1 ps below the registers' own (245.4 against
-245.5 ps at SS). In 1.1 sign-off reports 245.4 ps at SS (signoff_7), 0.5 ps above the registers' mean here; which pins make
-the difference was not traced.
+TT is read with the same extraction as the other corners, since the kit has one set of rules. The skew of 22.5 ps at SS is
+3.6% of the 625 ps period. The two pass-through stages spread less than the whole tree, and the mean of each stays
+within 4 ps of the register mean at every corner. The port registers, which sign-off holds within 31.25 ps of the mean,
+stand at most 13.2 ps from it, and the largest clock slew at a register is 33.3 ps at TT against a limit of 60 ps
+(signoff_14). Sign-off's own mean arrival for the port budgets does not count the same pins as this table. It reports
+232.9, 169.7 and 133.7 ps at SS, TT and FF (signoff_14), about 1.0 ps above the registers' mean here at each corner, and
+which pins make the difference was not traced. The port budgets in the constraints refer to the clock pin of the register
+nearest sign-off's mean at every corner.
 
 Routing
 -------
@@ -346,7 +443,17 @@ M6 pads under the M8 straps, and pins under memories.
 
 The routed repair (``flow/eco.tcl``) extracts the routed wires and, where setup misses by less than 5 ps or hold by less than
 3 ps, repairs those endpoints, places the new cells among the routed ones, routes the touched nets again and extracts once
-more, for at most two rounds. On the present layout no endpoint misses and the stage passes the database on unchanged.
+more, for at most two rounds.
+
+The clock nets keep their routed wires through the repair, so that the tree's figures after routing stand. The stage reads
+each clock net's wire as a sequence of shapes before its rounds and again after them, and stops if any of them differs.
+The wires are checked rather than held, because the router moves neighbouring wires, clock trunks included, whatever their
+wire type or dont_touch. A round that changes a clock wire therefore stops the build.
+
+On layout_20b no endpoint was within the margins, so the stage ran no round and passed the database on unchanged, with the
+wires of all 445 clock nets as routed. The routed and extracted block has 31.8 ps of setup slack and 20.3 ps of hold slack
+at SS, and 138.9 ps of setup slack and 6.0 ps of hold slack at FF, with no overflow, router marker or antenna
+(``build/nie/reports/eco_summary.txt``).
 
 Fillers of each threshold close every row, ``check_power_grid`` checks both supplies, and ``final.odb`` and ``final.def`` are
 written. The figures for the flow's gate (overflow, router markers, antennas) go to ``build/nie/reports/route_metrics.txt``.
@@ -412,6 +519,11 @@ message identifier fails too.
 
 ``build/nie/reports/views_readback.txt`` keeps the lines of the last read-back.
 
+``make footprint FOOTPRINT_REFERENCE=LEF`` compares the hand-off LEF with the LEF of an earlier release, built from that
+release's own checkout (``scripts/lef_footprint.py``). It compares the macro, its size and origin, the pin names, each pin's
+layers, shapes, direction and use, and the order of the pins along each edge, and it fails on any difference. On layout_20b
+it found all 1,378 pins equal to those of 1.1's LEF built from commit 538aada, and the two files are equal byte for byte.
+
 Stages
 ------
 
@@ -445,6 +557,9 @@ Stages
    * - setup repair at both corners, on placement wires and then on global routes
      - ``flow/place_repair.tcl``
      - ``place_repair.odb``
+   * - spare cells, placed in free sites and fixed, spare flip-flops stitched into the chains
+     - ``flow/spares.tcl``
+     - ``spares.odb``
    * - clock tree with the memories' early branch, setup and hold repair
      - ``flow/cts.tcl``
      - ``cts.odb``
@@ -454,7 +569,7 @@ Stages
    * - detailed route with antenna repair
      - ``flow/route_detail.tcl``
      - ``route_detail.odb``
-   * - routed repair on extracted wires
+   * - routed repair on extracted wires, with the clock wire check
      - ``flow/eco.tcl``
      - ``eco.odb``
    * - fillers, supply check, figures for the flow's gate
@@ -470,20 +585,24 @@ Stages
      - ``flow/views.tcl``
      - ``handoff/``
 
-Each stage writes a database of the layout tool and a DEF in ``build/nie``. A stage runs again only when the content of one
-of its inputs changes (``build/nie/stamps``). ``make place`` runs the stages up to the placed design, ``make cts`` the
-tree, ``make route`` the routed, filled and extracted layout, ``make gds`` the stream and ``make views`` the hand-off views.
-The final netlist ``build/nie/final.v`` comes from ``make build/nie/final.v``. From a clean build the flow reaches the views
-in about six minutes on 8 threads (Stage times, in First routed layouts). ``make signoff`` builds
-the views, then runs the whole sign-off and the project's own checks on the final layout (floorplan, four-state reset,
-scan shift, network report, the flow's gate, equivalence, bus tracks, clock tree and the timing models against the block),
-and fails if any of them fails. ``make signoff SIGNOFF_ARGS=--release`` applies the command's release bars. ``make image`` draws ``doc/layout.png`` from the placed DEF, and ``make check-floorplan`` runs
-``scripts/check_floorplan.tcl`` on it.
+Each stage writes a database of the layout tool and a DEF in ``build/nie``. A stage runs again only when the content of
+one of its inputs changes (``build/nie/stamps``). ``make place`` runs the stages up to the placed design, ``make cts`` the
+spare cells and the tree, ``make route`` the routed, filled and extracted layout, ``make gds`` the stream and
+``make views`` the hand-off views. The final netlist ``build/nie/final.v`` comes from ``make build/nie/final.v``. From a
+clean build folder layout_20a went from the RTL to the stream and the extraction in 1 minute 39 seconds on eight threads.
+The build of layout_20b kept layout_20a's placed design, since no input of the earlier stages had changed, and ran the
+stages from the spare cells to the stream in 1 minute 2 seconds. ``make signoff`` builds the views, then runs the whole
+sign-off and the project's own checks on the final layout (floorplan, four-state reset, scan shift, network report, the
+flow's gate, equivalence, bus tracks, clock tree, the timing models against the block and the memory clock enables), and
+fails if any of them fails. ``make signoff SIGNOFF_ARGS=--release`` applies the command's release bars. ``make image``
+draws ``doc/layout.png`` from the final DEF, and ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the DEF
+of the spares stage.
 
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.tcl`` reads the placed DEF, the settings and the synthesized netlist, and fails on any of these:
+``scripts/check_floorplan.tcl`` reads the DEF of the spares stage, the settings and the synthesized netlist, and fails on
+any of these:
 
 - starting utilization outside 61 to 63%, or an aspect ratio off 1.6;
 - memory count other than 18 and 2, an unplaced, turned or misplaced memory, a covariance memory whose pins do not face
@@ -491,6 +610,14 @@ Floorplan check
 - an open gap under 14 um beside a memory, or a cell inside a memory's halo;
 - a pin off its edge or layer, an interface split over two spans, a bus out of bit order, a pass-through bit that leaves at
   another height, or pass-through pins spread over less than 80% of the edge;
-- a chain that does not run from its scan input to its scan output, a scan flip-flop outside the chains, core chains that
-  differ by more than one flip-flop, or no cfg_clk chain;
+- a chain that does not run from its scan input to its scan output, a scan flip-flop outside the chains (the spare
+  flip-flops included), core chains that differ by more than one flip-flop, or no cfg_clk chain;
+- spare cells off 1% of the design cells by more than half a point, or a spare cell that is unplaced or not named by its
+  cluster;
 - signal layers other than M2 to M7, or more than 32% SLVT cells.
+
+It also states the placed utilization of the rows with and without the spare cells. Given the placed DEF without spares,
+it fails on the spare cell count. It counts the standard cells alone, without memories and taps, so its design cell count
+is 20 below the spares report's. On layout_20b every item passed: 10,275 of 10,275 flip-flops in the chains, 528 spare
+cells (1.14% of 46,437 standard cells), placed utilization 52.50% without and 52.91% with the spares, and 10.2% SLVT of
+52,234 cells.

@@ -87,6 +87,47 @@ reset check, equivalence of the final netlist with the RTL (9 s), the network re
 SS, TT and FF, the views with their read-back, the model check (largest difference 0.55 ps) and the memory clock gate check
 on five bench runs.
 
+Spare flip-flops in the chains
+------------------------------
+
+The review of the plan (the design review, S-01 to S-09) found that the spare flip-flops stood outside the chains, against
+full scan, and that the floorplan check exempted them by name. The spares stage now inserts each spare flip-flop into a
+core_clk chain ahead of the nearest register of a chain that is short of its share, and the check's exemption is gone.
+layout_20b is that build (the flow of commit eb687fa, 1 minute 2 seconds from the spares stage on):
+
+::
+
+    pass  every scan flip-flop in a chain (10275 of 10275)
+    pass  16 core_clk chains balanced within one flip-flop (636/636/.../636), cfg_clk chain 99
+    SCAN PASS: 17 chains, longest 636, 11485 bits compared
+    routed, slow setup 31.8 ps (TNS 0.0), hold 20.3 ps (TNS 0.0), fast setup 138.9 ps (TNS 0.0), hold 6.0 ps (TNS 0.0)
+
+    distance from a design cell to the nearest cluster's flip-flop, at most:
+      inside the edge strips     16.7 um
+      in the edge strips         39.1 um
+      pass-through registers     36.1 um
+
+The new clock report rows answer S-01: the pass-through's first stage stands 3.9 ps before the register mean at SS and
+1.9 ps after it at FF.
+
+::
+
+    SS     core_clk  pass-in      512    224.5    228.1    230.8      6.3      3.9
+    FF     core_clk  pass-in      512    132.1    134.6    136.8      4.7     -1.9
+
+signoff_14 ran the whole sign-off on layout_20b's database at commit d459510, with the period goal. Every check passed but
+the record, as in signoff_13:
+
+::
+
+    pass setup/func/SS: 0.035703 ns (at least 0), pt_in_data[256] to u_pass.west_data_q[256]$_DFF_P_/D
+    pass hold/func/FF: 0.006152 ns (at least 0), g_proj[3].u_proj.bcast_sample_q[5]$_DFFE_PP_/QN to g_proj[3].u_proj.bcast_weight_q[13]$_DFF_P_/SI
+    pass period_core_clk_ns: 0.625 (at most 0.625)
+    pass drop/VDD: 1.1303 % (at most 2), 7.91 mV at memory_clock_lane1 (140.886, 47.52)
+    SIGNOFF FAIL nie (not signed off): 28 passed; failed: record
+
+The own checks passed again on layout_20b, the footprint among them.
+
 Footprint
 ---------
 
@@ -107,6 +148,18 @@ layout_20a's by ``make footprint``:
 The two LEF files are equal byte for byte. With one south pin moved onto its neighbour's place, the check failed on that pin
 and on the south edge's order.
 
+Record
+------
+
+signoff_15 renewed the record on layout_20b's database at commit d459510 (``signoff run signoff/nie.toml --record``):
+
+::
+
+    SIGNOFF PASS nie: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal signoff_14's (setup 35.7 ps, hold 6.2 ps, 101.62 mW, 844 excepted endpoints, period 0.625 ns). The rows of
+1.2's ECO configuration were taken out of runs/signoff.csv, since main no longer has that configuration.
+
 Against 1.2
 -----------
 
@@ -115,25 +168,25 @@ Against 1.2
 
    * - figure
      - 1.2 (signoff_11)
-     - 2.0 (signoff_13)
+     - 2.0 (signoff_14, layout_20b)
    * - core_clk period
      - 678 ps
      - 625 ps
    * - setup slack, func, SS / TT / FF
      - 48.9 / 136.6 / 177.7 ps
-     - 30.1 / 102.4 / 135.5 ps
+     - 35.7 / 105.7 / 137.8 ps
    * - hold slack, func, SS / TT / FF
      - 22.3 / 12.5 / 6.8 ps
-     - 20.0 / 10.9 / 7.0 ps
+     - 20.2 / 11.9 / 6.2 ps
    * - setup and hold slack, shift at 10 ns
      - 6,663 and 6.8 ps
-     - 6,652 and 7.0 ps
+     - 6,663 and 6.2 ps
    * - power at TT, workload run
      - 97.27 mW
-     - 101.68 mW (49.4 mW in the memories)
+     - 101.62 mW (49.4 mW in the memories)
    * - static IR drop, VDD / VSS
      - 0.91% / 0.88%
-     - 1.14% / 0.97%
+     - 1.13% / 0.95%
    * - SLVT share
      - 7.1% of 49,650 final cells
      - 10.2% of 52,234 placed cells
@@ -142,34 +195,36 @@ Against 1.2
      - 40,784 (sign-off's count; 40,804 in the flow's report)
    * - final cells, spares and taps included
      - 49,650
-     - 50,126 placed cells in sign-off's count
+     - 49,933 placed cells in sign-off's count
    * - utilization
      - 67% (the flow's design area, 16,248 um2)
-     - 67% (16,274 um2); 52.50% / 52.91% of the rows without and with the spares
+     - 67% (16,290 um2); 52.50% / 52.91% of the rows without and with the spares
    * - router markers, overflow
      - 0, 0
      - 0, 0
    * - DRC markers in rules that stock blocks break
      - 36,874
-     - 37,047
+     - 36,960
    * - core_clk register mean at SS, skew
      - 245.0 ps, 15.5 ps
-     - 232.5 ps, 24.1 ps
+     - 231.9 ps, 22.5 ps
    * - memory clock lead at SS
      - 59.7 ps
-     - 45.3 ps
+     - 45.2 ps
    * - port register skew at SS
      - 9.5 ps
-     - 15.9 ps (limit 31.25 ps)
+     - 13.2 ps (limit 31.25 ps)
 
-Setup is 18.8 ps closer at SS and hold at FF 0.2 ps wider. The worst setup path is the pass-through input as in 1.2, with
-30.1 ps where the plan's arithmetic on 1.2's chain gave -10.3 ps: synthesis and repair at 625 ps shortened the chain. The
-clock tree's skew at SS rose from 15.5 to 24.1 ps and the memory lead fell from 59.7 to 45.3 ps, with hold into the memories
-met by the repair after the tree.
+Setup is 13.2 ps closer at SS and hold at FF 0.6 ps narrower. The worst setup path is the pass-through input as in 1.2,
+with 35.7 ps where the plan's arithmetic on 1.2's chain gave -10.3 ps: the repair at 625 ps built the chain from an input
+buffer and two BUFx4 hold buffers (122.8 ps at SS, against 141 ps and four buffers in 1.2), with the register's clock near
+the mean at both corners. The clock tree's skew at SS rose from 15.5 to 22.5 ps and the memory lead fell from 59.7 to
+45.2 ps, with hold into the memories met by the repair after the tree.
 
 Not checked
 -----------
 
 The memories have typical views only, so every figure that crosses them, power and drop included, is an estimate. The
-spare cells were not exercised by a metal-only fix, and the spare flip-flops are in no scan chain (the specification,
-section Spare cells). The ECO stage's guard was seen to fail only on a destroyed clock wire, not on one redrawn by the router.
+spare cells were not exercised by a metal-only fix. The ECO stage's guard was seen to fail only on a destroyed clock wire,
+not on one redrawn by the router. The rise of the drop beyond the frequency's share (1.13% against 0.99% scaled from 1.2)
+was not traced to a cell.

@@ -42,3 +42,7 @@ signoff_12,2026-12-21,0022f1e,signoff,48.9,0.0,6.8,0,0,,49650,release 1.2: make 
 ci_3,2026-12-22,f7e4f46,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME after release 1.2: 21 passed and 0 failed (as ci_2; the views step now builds and reads back 1.2's views too) in 13 minutes 55 seconds
 layout_20a,2026-12-22,a932774,final,26.2,0.0,7.0,0,0,16274,50126,release 2.0 at 625 ps: first build with the spare cells (528 in 44 clusters); synthesis 40804 cells; placed core_clk setup 52.3 ps; flow extraction SS setup 26.2 and FF hold 7.0 ps; ECO stage 0 rounds with 445 clock nets' wires unchanged; 1 minute 39 seconds
 signoff_13,2026-12-22,a932774,signoff,30.1,0.0,7.0,0,0,16274,50126,first whole sign-off at 625 ps on layout_20a's database: SIGNOFF FAIL on record alone (period 0.625 against the recorded 0.678; setup 30.1 against 49.0 ps; power 101.68 against 97.26 mW; excepted endpoints 844 against 332); goals tone_cycles 103.95 and die area and power 101.68 of 115 mW met; every own check passed; footprint equal to 1.1's LEF built from 538aada
+ci_4,2026-12-22,34bfdef,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME on release 2.0's first layout: 17 passed and 0 failed (function checks; memory clock enable check; the flow through routing with its gate 26.2 ps setup and 7.0 ps hold; floorplan check; early run; scan shift; four-state check; bus tracks; views; model check; clock tree; network report; equivalence) in 4 minutes 51 seconds
+layout_20b,2026-12-22,eb687fa,final,31.8,0.0,6.0,0,0,16290,49933,spare flip-flops stitched into the core_clk chains (16 x 636); scan shift 11485 bits; pass-through first stage 3.9 ps early at SS and 1.9 ps late at FF; ECO stage 0 rounds
+signoff_14,2026-12-22,d459510,signoff,35.7,0.0,6.2,0,0,16290,49933,whole sign-off on layout_20b: SIGNOFF FAIL on record alone (1.2's figures); goals period_core_clk_ns 0.625 and power 101.62 of 115 mW and tone_cycles and die area met; IR 1.13% VDD 0.95% VSS; every own check passed
+signoff_15,2026-12-22,d459510,signoff,35.7,0.0,6.2,0,0,16290,49933,record renewed for release 2.0: signoff run signoff/nie.toml --record on layout_20b's database (later commits touch no input of the layout): SIGNOFF PASS (28 passed; record written, not compared); figures equal to signoff_14; the rows of the ECO configuration of 1.2 dropped from runs/signoff.csv (they stand at 0022f1e)

@@ -34,38 +34,39 @@ back once) into `build/nie/handoff`, with `doc/integration.rst` for the chip tea
 
 | target | limit | measured on 2.0 | run |
 |---|---|---|---|
-| core_clk period (the project's goal; the locked limits allow up to 678 ps) | at most 625 ps | 625 ps | signoff_13 |
-| setup slack, func, SS / TT / FF | at least 0 | 30.1 / 102.4 / 135.5 ps (1.2 at 678 ps: 48.9 / 136.6 / 177.7) | signoff_13 |
-| hold slack, func, SS / TT / FF | at least 0 | 20.0 / 10.9 / 7.0 ps (1.2: 22.3 / 12.5 / 6.8) | signoff_13 |
-| setup and hold slack, shift at 10 ns | at least 0 | 6,652 and 7.0 ps | signoff_13 |
-| setup / hold uncertainty, OCV | 20 / 8 ps, 5% (10% on the memories) | as the limits | signoff_13 sdc |
-| port budgets (samples 270, weights and requests 300, readout 340, pass-through 373 ps, register port 2 ns) | met | met | signoff_13 sdc, slack |
-| port register skew | within 31.25 ps of the mean | at most 15.9 ps | signoff_13 clocks |
-| static IR drop per rail | 2% | 1.14% VDD, 0.97% VSS (1.2: 0.91%, 0.88%) | signoff_13 ir |
-| power at TT, workload at 625 ps (the project's goal) | at most 115 mW | 101.68 mW (49.4 mW in the memories, an estimate from typical views and fixed estimates; 1.2: 97.27) | signoff_13 power |
-| spare cells | about 1% of the cells, fixed, inputs tied | 528 in 44 clusters, 1.14% of 46,457 placed design cells | `make check-floorplan` on layout_20a |
-| footprint against 1.1 | outline, pins and pin order equal | equal in all 1,378 pins; the LEF files equal byte for byte | `make footprint` against 1.1's LEF built from 538aada |
+| core_clk period (the project's goal; the locked limits allow up to 678 ps) | at most 625 ps | 625 ps | signoff_14 goals |
+| setup slack, func, SS / TT / FF | at least 0 | 35.7 / 105.7 / 137.8 ps (1.2 at 678 ps: 48.9 / 136.6 / 177.7) | signoff_14 |
+| hold slack, func, SS / TT / FF | at least 0 | 20.2 / 11.9 / 6.2 ps (1.2: 22.3 / 12.5 / 6.8) | signoff_14 |
+| setup and hold slack, shift at 10 ns | at least 0 | 6,663 and 6.2 ps | signoff_14 |
+| setup / hold uncertainty, OCV | 20 / 8 ps, 5% (10% on the memories) | as the limits | signoff_14 sdc |
+| port budgets (samples 270, weights and requests 300, readout 340, pass-through 373 ps, register port 2 ns) | met | met | signoff_14 sdc, slack |
+| port register skew | within 31.25 ps of the mean | at most 13.2 ps | signoff_14 clocks |
+| static IR drop per rail | 2% | 1.13% VDD, 0.95% VSS (1.2: 0.91%, 0.88%) | signoff_14 ir |
+| power at TT, workload at 625 ps (the project's goal) | at most 115 mW | 101.62 mW (49.4 mW in the memories, an estimate from typical views and fixed estimates; 1.2: 97.27) | signoff_14 power |
+| spare cells | about 1% of the cells, fixed, inputs tied | 528 in 44 clusters, 1.14% of 46,457 placed design cells; the 44 flip-flops in the scan chains | spares report and `make check-floorplan` on layout_20b |
+| footprint against 1.1 | outline, pins and pin order equal | equal in all 1,378 pins; the LEF files equal byte for byte | `make footprint` on layout_20b against 1.1's LEF built from 538aada |
 | memory clock enables | equal to each memory's access in every cycle | equal in five bench runs | `make footprint FOOTPRINT_REFERENCE=LEF` | the hand-off LEF against an earlier release's: outline, pin names, shapes, layers and order on each edge |
 | `make gate-check` |
-| DRC, LVS, router markers, overflow | none | none (37,047 markers only in rules that stock blocks break; 1.2: 36,874) | signoff_13 drc, lvs, routing |
+| DRC, LVS, router markers, overflow | none | none (36,960 markers only in rules that stock blocks break; 1.2: 36,874) | signoff_14 drc, lvs, routing |
 | throughput, FIGURE tone_cycles | at most 128 | 103.95; the burst run measures exactly 128 cycles a tone, 12.5 M tones/s at 1.6 GHz | bench `+test=workload`, `+test=burst` |
 | readout, request to first entry | at most 6 cycles | 5 after the handshake, 6 from a request in a low-ready cycle | bench `+test=burst` |
-| synthesized cells at BEAMS = 16 | 80,000 planned in the limits (the requirement's estimate is 78,000) | 40,784 (1.2: 40,202) | signoff_13 size |
-| die area | at most 24,447 um2 (the frozen outline) | 24,446.8 um2 | signoff_13 goals |
-| starting utilization | 62% | 62.55% on the frozen outline | `make check-floorplan` on layout_20a |
-| placed utilization, without / with the spare cells | for the record | 52.50% / 52.91% of the rows | `make check-floorplan` on layout_20a |
-| SLVT share | at most 32% | 10.2% of 52,234 placed cells | `make check-floorplan` on layout_20a |
-| pass-through bus over a memory | at most half of the M6 tracks | 29% | `make bus-tracks` on layout_20a |
-| timing models against the block, 16 ports at SS and FF | within 1 ps | 0.55 ps at most | `make model-check` on layout_20a |
-| stall network, routed, SS | report | 93.3 ps worst setup slack, fanout 20 | `make networks` on layout_20a |
-| broadcast operands, routed, SS | report | 55.8 ps worst setup slack, fanout 343 | `make networks` on layout_20a |
-| memory clock enables, routed, SS | report | 71.1 ps into an enable register, 156.1 ps at a gate's enable | `make networks` on layout_20a |
-| counter clear, routed, SS | report | 151.0 ps from a held register against the 625 ps bound, 71.9 ps from core_clk into a counter | `make networks` on layout_20a |
-| core_clk insertion, register mean SS / TT / FF | for the level above | 232.5 / 169.1 / 133.1 ps, skew 24.1 / 20.9 / 19.8 ps | `make clock-tree` on layout_20a |
-| memory clock lead on the register mean, SS / TT / FF | for the level above | 45.3 / 30.3 / 20.6 ps | `make clock-tree` on layout_20a |
-| cfg_clk insertion, register mean SS / TT / FF | for the level above | 79.5 / 58.6 / 46.3 ps, skew 3.3 / 3.0 / 2.9 ps | `make clock-tree` on layout_20a |
-| coverage, lines / branches | 90% | 100% / 98.8% | signoff_13 coverage |
-| mutants, all / control | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | signoff_13 mutants |
+| synthesized cells at BEAMS = 16 | 80,000 planned in the limits (the requirement's estimate is 78,000) | 40,784 (1.2: 40,202) | signoff_14 size |
+| die area | at most 24,447 um2 (the frozen outline) | 24,446.8 um2 | signoff_14 goals |
+| starting utilization | 62% | 62.55% on the frozen outline | `make check-floorplan` on layout_20b |
+| placed utilization, without / with the spare cells | for the record | 52.50% / 52.91% of the rows | `make check-floorplan` on layout_20b |
+| SLVT share | at most 32% | 10.2% of 52,234 placed cells | `make check-floorplan` on layout_20b |
+| pass-through bus over a memory | at most half of the M6 tracks | 29% | `make bus-tracks` on layout_20b |
+| timing models against the block, 16 ports at SS and FF | within 1 ps | 0.52 ps at most | `make model-check` on layout_20b |
+| stall network, routed, SS | report | 108.0 ps worst setup slack, fanout 18 | `make networks` on layout_20b |
+| broadcast operands, routed, SS | report | 39.2 ps worst setup slack, fanout 343 | `make networks` on layout_20b |
+| memory clock enables, routed, SS | report | 85.0 ps into an enable register, 142.7 ps at a gate's enable | `make networks` on layout_20b |
+| counter clear, routed, SS | report | 140.9 ps from a held register against the 625 ps bound, 63.9 ps from core_clk into a counter | `make networks` on layout_20b |
+| core_clk insertion, register mean SS / TT / FF | for the level above | 231.9 / 168.7 / 132.7 ps, skew 22.5 / 19.6 / 19.0 ps (1.2: 245.0 at SS, skew 15.5) | `make clock-tree` on layout_20b |
+| pass-through first stage's lead on the register mean, SS / TT / FF | near 0 (port register skew within 31.25 ps) | 3.9 / 0.2 / -1.9 ps | `make clock-tree` on layout_20b |
+| memory clock lead on the register mean, SS / TT / FF | for the level above | 45.2 / 30.0 / 20.2 ps (1.2: 59.7 at SS) | `make clock-tree` on layout_20b |
+| cfg_clk insertion, register mean SS / TT / FF | for the level above | 78.9 / 58.2 / 46.1 ps, skew 3.4 / 3.0 / 2.9 ps | `make clock-tree` on layout_20b |
+| coverage, lines / branches | 90% | 100% / 98.8% | signoff_14 coverage |
+| mutants, all / control | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | signoff_14 mutants |
 
 BEAMS stays at 16, its largest value: the design synthesizes to about half of the requirement's estimate of 78,000 cells,
 and it is neither padded nor cut to reach it.
@@ -74,12 +75,13 @@ and it is neither padded nor cut to reach it.
 
 - The memories have typical timing and power views only, so every figure that crosses them is an estimate, and timing derates
   them by 10%. The memory power also carries the specification's fixed estimates (33 mW of the 49.4 mW).
-- The hold margin at FF (7.0 ps) is thin, and the IR figure is the block's own share of the drop.
-- The memory branch leads the registers by 45.3 ps at SS, less than 1.2's 59.7 ps; the hold repair after the tree covers the
+- The hold margin at FF (6.2 ps) is thin, and the IR figure is the block's own share of the drop.
+- The memory branch leads the registers by 45.2 ps at SS, less than 1.2's 59.7 ps; the hold repair after the tree covers the
   memory inputs.
 - The ECO stage keeps the clock nets' wires by stopping when a repair round changes one; it cannot route a round with them
   held. At 625 ps it ran no round. Its guard was seen to fail on a destroyed clock wire, not on one that the router redrew.
-- The spare flip-flops are in no scan chain, and no metal-only fix has been made with the spares.
+- No metal-only fix has been made with the spares. The edge strips hold no spare cluster, so a fix there reaches up to
+  39.1 um for one (the pass-through registers 36.1 um).
 - The bench does not check the counter clear's edge exactly against `OUTLIER_TONES` and `UPDATE_TONES`, whose count edge the
   interface does not give, and no run holds `cfg_req` through a cfg reset (review finding E-01).
 

@@ -164,7 +164,10 @@ read or written (about 8% of the cycles for a covariance memory and 22% for a we
 Clocks
 ------
 
-``core_clk`` (625 ps, 1.6 GHz) enters on the north edge and ``cfg_clk`` (5 ns) on the south edge. The two are asynchronous.
+``core_clk`` (625 ps, 1.6 GHz) enters on the north edge and ``cfg_clk`` (5 ns) on the south edge. The two are asynchronous,
+and the block treats them so even where the chip derives both from one source (5 ns is eight periods of 625 ps). Every path
+between them passes a two-flop synchronizer or is qualified by one, so a fixed phase between the clocks is allowed, and an
+access can then execute one core_clk edge later than the count in the Alder-NIE interface, Counter clear.
 The tree inside the block is built and balanced for each clock, and the memories of core_clk hang on a branch of their own
 that reaches them early, which gives their inputs hold margin. Each memory's clock passes a clock gate beside the memory, at
 the end of that branch.

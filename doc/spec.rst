@@ -507,9 +507,9 @@ Clock tree. The tree is built as in 1.2. Its insertion (register mean 245.0, 178
 15.5, 12.7 and 13.3 ps, on signoff_11's layout) enters no crossing, which is bounded without clock latency. The port budgets
 count from the register mean, but the derates enter them: two clock paths that part near the root differ by up to 10% of
 the insertion, less what they share, so a port register's clock at the mean is taken 10% early or late against the
-reference (24.5 ps at SS in 1.2, 23.3 ps on layout_20b's mean of 232.5 ps). A larger tree therefore costs the port paths as
-well as every other path, and the tree is held to 1.2's insertion or less. On layout_20b the register mean is 232.5, 168.7
-and 132.7 ps and the skew 24.1, 19.6 and 19.0 ps at SS, TT and FF (``make clock-tree``). The memory branch is aimed about
+reference (24.5 ps at SS in 1.2, 23.2 ps on layout_20b's mean of 231.9 ps). A larger tree therefore costs the port paths as
+well as every other path, and the tree is held to 1.2's insertion or less. On layout_20b the register mean is 231.9, 168.7
+and 132.7 ps and the skew 22.5, 19.6 and 19.0 ps at SS, TT and FF (``make clock-tree``). The memory branch is aimed about
 70 ps ahead for the memories' 50 ps of input hold, and the hold repair after the tree covers whatever it falls short. Its
 lead is what the branch reaches: 59.7 ps at SS in 1.2, 45.2, 30.0 and 20.2 ps at SS, TT and FF on layout_20b. The paths
 into the memories' inputs lose 53 ps of setup like the rest.

@@ -160,6 +160,28 @@ signoff_15 renewed the record on layout_20b's database at commit d459510 (``sign
 Its figures equal signoff_14's (setup 35.7 ps, hold 6.2 ps, 101.62 mW, 844 excepted endpoints, period 0.625 ns). The rows of
 1.2's ECO configuration were taken out of runs/signoff.csv, since main no longer has that configuration.
 
+Release
+-------
+
+signoff_16 is the release run: ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 9e77492 with an empty
+build folder, beside the lock, in 14 minutes 44 seconds. It rebuilt the design from the RTL, signed it off with the release
+bars and the record compared, and ran every own check:
+
+::
+
+    PASS  goals        4 of 4 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS nie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    floorplan check: all passed
+    XPROP PASS: 539 cycles, no unknown control output
+    SCAN PASS: 17 chains, longest 636, 11485 bits compared
+    Verdict: EQUIVALENT (exit 0)
+    largest share of one memory's M6 tracks taken by the pass-through bus: 29% (at most 50%)
+    MODEL CHECK PASS
+    core_reset: GATE PASS 50787 cycles of 20 memories, clock enable equal to the access in each
+
+Its final DEF, LEF and slow timing model are the same files as layout_20b's, and its figures equal signoff_14's.
+
 Against 1.2
 -----------
 

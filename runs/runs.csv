@@ -46,3 +46,4 @@ ci_4,2026-12-22,34bfdef,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME on
 layout_20b,2026-12-22,eb687fa,final,31.8,0.0,6.0,0,0,16290,49933,spare flip-flops stitched into the core_clk chains (16 x 636); scan shift 11485 bits; pass-through first stage 3.9 ps early at SS and 1.9 ps late at FF; ECO stage 0 rounds
 signoff_14,2026-12-22,d459510,signoff,35.7,0.0,6.2,0,0,16290,49933,whole sign-off on layout_20b: SIGNOFF FAIL on record alone (1.2's figures); goals period_core_clk_ns 0.625 and power 101.62 of 115 mW and tone_cycles and die area met; IR 1.13% VDD 0.95% VSS; every own check passed
 signoff_15,2026-12-22,d459510,signoff,35.7,0.0,6.2,0,0,16290,49933,record renewed for release 2.0: signoff run signoff/nie.toml --record on layout_20b's database (later commits touch no input of the layout): SIGNOFF PASS (28 passed; record written, not compared); figures equal to signoff_14; the rows of the ECO configuration of 1.2 dropped from runs/signoff.csv (they stand at 0022f1e)
+signoff_16,2026-12-22,9e77492,signoff,35.7,0.0,6.2,0,0,16290,49933,release 2.0: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock: SIGNOFF PASS (29 passed; record compared with signoff_15's); goals period 0.625 ns and power 101.62 of 115 mW and tone_cycles 103.95 and die area met; every own check passed; final DEF and LEF and slow Liberty equal to layout_20b's; 14 minutes 44 seconds

@@ -54,6 +54,18 @@ router moves neighbouring wires, clock trunks included, whatever their wire type
 them would stop the build, and would then need the clock nets held as special wires in a scratch session from the DEF.
 No round was needed at 625 ps, so that was not built.
 
+A probe on layout_20b's routed database forced one round with a 40 ps setup margin, in a copy of the stage outside the
+project. The repair closed to 34.8 ps at SS, and the router redrew the wires of four clock leaf nets beside the touched
+cells, so the guard stopped it:
+
+::
+
+    round 1, slow setup 34.8 ps (TNS 0.0), hold 20.8 ps (TNS 0.0), fast setup 140.2 ps (TNS 0.0), hold 7.1 ps (TNS 0.0)
+    Error: eco_probe.tcl, 92 the repair changed the wires of 4 clock nets: clknet_leaf_16_core_clk clknet_leaf_25_core_clk clknet_leaf_26_core_clk clknet_leaf_27_core_clk
+
+A real repair round therefore cannot pass the stage as it stands. It would need the clock nets held as special wires in a
+session from the DEF, with their cells and sinks locked and unsized, and the routed changes spliced back.
+
 First whole sign-off
 --------------------
 
@@ -247,6 +259,6 @@ Not checked
 -----------
 
 The memories have typical views only, so every figure that crosses them, power and drop included, is an estimate. The
-spare cells were not exercised by a metal-only fix. The ECO stage's guard was seen to fail only on a destroyed clock wire,
-not on one redrawn by the router. The rise of the drop beyond the frequency's share (1.13% against 0.99% scaled from 1.2)
+spare cells were not exercised by a metal-only fix. The ECO stage keeps the clock wires only by stopping: a forced
+repair round had four clock leaf nets redrawn by the router and stopped. The rise of the drop beyond the frequency's share (1.13% against 0.99% scaled from 1.2)
 was not traced to a cell.

@@ -47,7 +47,7 @@ should:
 ::
 
     bad input: the wire of _11901_ is destroyed
-    Error: eco_bad.tcl, 93 the repair changed the wires of 1 clock nets: _11901_
+    the repair changed the wires of 1 clock nets: _11901_
 
 The stage keeps the clock wires by refusing a result that changed them. It does not hold them during routing, because the
 router moves neighbouring wires, clock trunks included, whatever their wire type or dont_touch. A round that needs to change
@@ -61,7 +61,7 @@ cells, so the guard stopped it:
 ::
 
     round 1, slow setup 34.8 ps (TNS 0.0), hold 20.8 ps (TNS 0.0), fast setup 140.2 ps (TNS 0.0), hold 7.1 ps (TNS 0.0)
-    Error: eco_probe.tcl, 92 the repair changed the wires of 4 clock nets: clknet_leaf_16_core_clk clknet_leaf_25_core_clk clknet_leaf_26_core_clk clknet_leaf_27_core_clk
+    the repair changed the wires of 4 clock nets: clknet_leaf_16_core_clk clknet_leaf_25_core_clk clknet_leaf_26_core_clk clknet_leaf_27_core_clk
 
 A real repair round therefore cannot pass the stage as it stands. It would need the clock nets held as special wires in a
 session from the DEF, with their cells and sinks locked and unsized, and the routed changes spliced back.

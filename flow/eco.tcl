@@ -62,6 +62,107 @@ proc clock_wires {} {
 }
 set clock_wires [clock_wires]
 
+# clock nets held in place
+# The router redraws wires near a change, clock trunks included, whatever their wire type. During a round each clock net
+# is taken off the router: its wire is detached and kept, its shapes stand as routing obstructions (wider by the extra
+# spacing of its non-default rule), the net is marked special so that the router leaves it alone, and its cells are fixed
+# and dont_touch so that no clock pin moves. The wires are attached again after the round. Shapes within 0.2 um of a
+# clock port's own pin on its layer get no obstruction, and shapes within a micron of it are not widened, because the
+# pin stands fixed anyway and the rule's spacing is tapered off at the pin.
+proc near_pin {pins layer box reach} {
+  lassign $box x0 y0 x1 y1
+  foreach pin $pins {
+    lassign $pin pin_layer px0 py0 px1 py1
+    if {$layer ne "" && $pin_layer ne $layer} continue
+    if {$x0 <= $px1 + $reach && $x1 >= $px0 - $reach && $y0 <= $py1 + $reach && $y1 >= $py0 - $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+proc hold_clocks {} {
+  set block [ord::get_db_block]
+  set near [ord::microns_to_dbu 0.2]
+  set taper [ord::microns_to_dbu 1.0]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend cells [list $inst [$inst getPlacementStatus] [$inst isDoNotTouch]]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+      }
+      $inst setDoNotTouch 1
+    }
+    set wire [$net getWire]
+    set obstructions {}
+    set pins {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend pins [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {$wire ne "NULL"} {
+      set rule [$net getNonDefaultRule]
+      set shape [odb::dbShape]
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        set layer [$shape getTechLayer]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[near_pin $pins $layer $box $near]} continue
+        set grow 0
+        if {$rule ne "NULL" && ![near_pin $pins {} $box $taper] && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+          set grow [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+        }
+        lappend obstructions [odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $grow}] \
+          [expr {[$shape yMin] - $grow}] [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}]]
+      }
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$code == $::odb::dbWireDecoder_POINT || $code == $::odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint] x y
+        } elseif {$code == $::odb::dbWireDecoder_TECH_VIA || $code == $::odb::dbWireDecoder_VIA} {
+          set via [expr {$code == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+          foreach box [$via getBoxes] {
+            set via_box [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            if {[near_pin $pins [$box getTechLayer] $via_box $near]} continue
+            lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] [expr {$x + [$box xMin]}] \
+              [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      }
+      $wire detach
+    }
+    $net setSpecial
+    lappend held [list $net $wire $obstructions $cells]
+  }
+  return $held
+}
+proc release_clocks {held} {
+  foreach entry $held {
+    lassign $entry net wire obstructions cells
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+    foreach cell $cells {
+      lassign $cell inst status touch
+      $inst setPlacementStatus $status
+      $inst setDoNotTouch $touch
+    }
+  }
+}
+
 # repair round
 # Only endpoints that miss on the extracted wires, or hold within the margin, are repaired. The cells that the repair
 # adds or resizes are placed among the routed ones, their nets are routed again from what is left of their wires, and
@@ -69,6 +170,7 @@ set clock_wires [clock_wires]
 set rounds 0
 while {$rounds < $eco_rounds && ([worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin)} {
   incr rounds
+  set held [hold_clocks]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
@@ -76,6 +178,7 @@ while {$rounds < $eco_rounds && ([worst_slack -max] < $eco_setup_margin || [wors
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/eco_drc.rpt -verbose 1
+  release_clocks $held
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   puts [slack_line "round $rounds"]
 }

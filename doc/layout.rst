@@ -445,10 +445,15 @@ The routed repair (``flow/eco.tcl``) extracts the routed wires and, where setup 
 3 ps, repairs those endpoints, places the new cells among the routed ones, routes the touched nets again and extracts once
 more, for at most two rounds.
 
-The clock nets keep their routed wires through the repair, so that the tree's figures after routing stand. The stage reads
-each clock net's wire as a sequence of shapes before its rounds and again after them, and stops if any of them differs.
-The wires are checked rather than held, because the router moves neighbouring wires, clock trunks included, whatever their
-wire type or dont_touch. A round that changes a clock wire therefore stops the build.
+The clock nets keep their routed wires through the repair, so that the tree's figures after routing stand. The router
+moves wires near a change, clock trunks included, whatever their wire type or dont_touch, so during a round each clock
+net is held: its wire is detached and kept, its shapes stand as routing obstructions (wider by the extra spacing of its
+non-default rule, except within a micron of a clock port's pin), the net is marked special so that the router leaves it
+alone, and its cells are fixed and dont_touch. Shapes within 0.2 um of a clock port's own pin get no obstruction, since
+the pin stands fixed anyway. After the round the wires are attached again. The stage also reads each clock net's wire as a
+sequence of shapes before its rounds and again after them, and stops if any of them differs. Two rounds forced with a
+40 ps setup margin (eco_probe_2) kept all 445 clock wires and ended without router markers, and the layout's part of
+sign-off passed on the result.
 
 On layout_20b no endpoint was within the margins, so the stage ran no round and passed the database on unchanged, with the
 wires of all 445 clock nets as routed. The routed and extracted block has 31.8 ps of setup slack and 20.3 ps of hold slack

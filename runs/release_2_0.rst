@@ -3,7 +3,7 @@ Release 2.0 at 625 ps
 
 Release 2.0 is the 1.6 GHz grade, built in full from the RTL of 1.2 (the counter clear folded in) with core_clk at 625 ps, on
 1.1's outline and pins, with spare cells placed before the clock tree. The flow's scripts and settings are those of 1.1
-except for the period, the spares stage and the ECO stage's guard on the clock wires. It closed at 625 ps at the first
+except for the period, the spares stage and the ECO stage's hold and check of the clock wires. It closed at 625 ps at the first
 attempt, without an RTL change and without a repair round in the ECO stage.
 
 First layout at 625 ps
@@ -49,22 +49,42 @@ should:
     bad input: the wire of _11901_ is destroyed
     the repair changed the wires of 1 clock nets: _11901_
 
-The stage keeps the clock wires by refusing a result that changed them. It does not hold them during routing, because the
-router moves neighbouring wires, clock trunks included, whatever their wire type or dont_touch. A round that needs to change
-them would stop the build, and would then need the clock nets held as special wires in a scratch session from the DEF.
-No round was needed at 625 ps, so that was not built.
-
-A probe on layout_20b's routed database forced one round with a 40 ps setup margin, in a copy of the stage outside the
-project. The repair closed to 34.8 ps at SS, and the router redrew the wires of four clock leaf nets beside the touched
-cells, so the guard stopped it:
+A probe on layout_20b's routed database then forced one round with a 40 ps setup margin, in a copy of the stage outside the
+project (eco_probe_1). The repair closed to 34.8 ps at SS, and the router redrew the wires of four clock leaf nets beside
+the touched cells, so the guard stopped it:
 
 ::
 
     round 1, slow setup 34.8 ps (TNS 0.0), hold 20.8 ps (TNS 0.0), fast setup 140.2 ps (TNS 0.0), hold 7.1 ps (TNS 0.0)
     the repair changed the wires of 4 clock nets: clknet_leaf_16_core_clk clknet_leaf_25_core_clk clknet_leaf_26_core_clk clknet_leaf_27_core_clk
 
-A real repair round therefore cannot pass the stage as it stands. It would need the clock nets held as special wires in a
-session from the DEF, with their cells and sinks locked and unsized, and the routed changes spliced back.
+The router moves wires near a change whatever their wire type or dont_touch, so the stage now holds the clock nets during a
+round. Each clock net's wire is detached and kept, its shapes stand as routing obstructions (wider by the extra spacing of
+its non-default rule), the net is marked special so that the router leaves it alone, and its cells are fixed and
+dont_touch. After the round the obstructions go and the wires are attached again. The first try left 14 router markers at
+the two clock ports, where the obstructions met the ports' own pins and the root rule's widening reached a neighbouring
+pin. Shapes within 0.2 um of a clock port's own pin on its layer now get no obstruction, and shapes within a micron of it
+are not widened:
+
+::
+
+    first try:   router markers 14 (Short 4, Lef58EolKeepOut 6, Lef58SpacingEndOfLine 1, Metal Spacing 3), all at core_clk and cfg_clk pins
+    pins spared: router markers 4, all at the core_clk pin
+    0.2 um:      router markers 0
+
+eco_probe_2 built the whole flow in a scratch clone with the setup margin at 40 ps, so that the stage ran both of its
+rounds, and ran the layout's part of sign-off on the result:
+
+::
+
+    rounds 2
+    clock nets with unchanged wires 445
+    router_drc 0
+    final, slow setup 35.9 ps (TNS 0.0), hold 20.8 ps (TNS 0.0), fast setup 139.0 ps (TNS 0.0), hold 7.1 ps (TNS 0.0)
+    SIGNOFF PARTIAL nie (not signed off): 11 passed; not run: lock, design, bench, ...
+    (placement, routing, drc, lvs, slack, electrical, parasitics, clocks, grid, equiv, structure)
+
+On the release layout no round was needed, so the stage passes the routed database on unchanged.
 
 First whole sign-off
 --------------------
@@ -259,6 +279,6 @@ Not checked
 -----------
 
 The memories have typical views only, so every figure that crosses them, power and drop included, is an estimate. The
-spare cells were not exercised by a metal-only fix. The ECO stage keeps the clock wires only by stopping: a forced
-repair round had four clock leaf nets redrawn by the router and stopped. The rise of the drop beyond the frequency's share (1.13% against 0.99% scaled from 1.2)
+spare cells were not exercised by a metal-only fix. The ECO stage's holding of the clock nets was tried only in the
+two forced rounds of eco_probe_2, whose bench, power and drop were not run. The rise of the drop beyond the frequency's share (1.13% against 0.99% scaled from 1.2)
 was not traced to a cell.

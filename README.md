@@ -79,9 +79,9 @@ and it is neither padded nor cut to reach it.
 - The hold margin at FF (6.2 ps) is thin, and the IR figure is the block's own share of the drop.
 - The memory branch leads the registers by 45.2 ps at SS, less than 1.2's 59.7 ps; the hold repair after the tree covers the
   memory inputs.
-- The ECO stage keeps the clock nets' wires by stopping when a repair round changes one; it cannot route a round with them
-  held. At 625 ps it ran no round. A probe that forced one round with a 40 ps margin had the router redraw four clock leaf
-  nets, and the stage stopped (runs/release_2_0.rst).
+- The ECO stage holds the clock nets during a repair round and checks their wires after it. At 625 ps it ran no round, so
+  the holding was tried only on two rounds forced with a 40 ps margin (eco_probe_2), where the layout's part of sign-off
+  passed and the bench, power and drop were not run (runs/release_2_0.rst).
 - No metal-only fix has been made with the spares. The edge strips hold no spare cluster, so a fix there reaches up to
   39.1 um for one (the pass-through registers 36.1 um).
 - The bench does not check the counter clear's edge exactly against `OUTLIER_TONES` and `UPDATE_TONES`, whose count edge the

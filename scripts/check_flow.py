@@ -74,6 +74,8 @@ for key, ok, figure in items:
     else:
         print(f"FAIL     {key}: {figure}")
         failed += 1
+print(f"note     utilization {number('utilization_pct')}% of the rows with the spare cells, "
+      f"{number('utilization_without_spares_pct')}% without them")
 for key in pending:
     if key.startswith("flow_") and all(key != item[0] or item[1] for item in items):
         print(f"note     {key} is listed in {pending_path} but nothing fails under it")

@@ -46,6 +46,30 @@ foreach net [expr {[regexp {^(place_detail|place_repair|cts|route|final|eco)} $s
   if {$open} { puts "CHECK supply $net $message" }
 }
 
+# utilization
+# Standard-cell area, taps included and fillers left out, over the area of the placement rows, with and without the
+# spare cells.
+set block [ord::get_db_block]
+set rows_area 0
+foreach row [$block getRows] {
+  set site [$row getSite]
+  set rows_area [expr {$rows_area + double([$row getSiteCount]) * [$site getWidth] * [$site getHeight]}]
+}
+set cell_area 0
+set spare_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "METRIC utilization_pct %.2f" [expr {100 * ($cell_area + $spare_area) / $rows_area}]]
+puts [format "METRIC utilization_without_spares_pct %.2f" [expr {100 * $cell_area / $rows_area}]]
+
 # routing
 set unrouted 0
 set routed_stage [regexp {^(route|final|eco)} $stage]

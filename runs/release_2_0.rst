@@ -252,7 +252,7 @@ Against 1.2
      - 49,933 placed cells in sign-off's count
    * - utilization
      - 67% (the flow's design area, 16,248 um2)
-     - 67% (16,290 um2); 52.50% / 52.91% of the rows without and with the spares
+     - 67% (16,290 um2); 52.50% / 52.91% of the rows placed and 54.84% / 55.25% routed, without and with the spares
    * - router markers, overflow
      - 0, 0
      - 0, 0

@@ -54,7 +54,7 @@ back once) into `build/nie/handoff`, with `doc/integration.rst` for the chip tea
 | synthesized cells at BEAMS = 16 | 80,000 planned in the limits (the requirement's estimate is 78,000) | 40,784 (1.2: 40,202) | signoff_14 size |
 | die area | at most 24,447 um2 (the frozen outline) | 24,446.8 um2 | signoff_14 goals |
 | starting utilization | 62% | 62.55% on the frozen outline | `make check-floorplan` on layout_20b |
-| placed utilization, without / with the spare cells | for the record | 52.50% / 52.91% of the rows | `make check-floorplan` on layout_20b |
+| utilization of the rows, without / with the spare cells | for the record | 52.50% / 52.91% placed, 54.84% / 55.25% routed | `make check-floorplan`, `make flow-check` on layout_20b |
 | SLVT share | at most 32% | 10.2% of 52,234 placed cells | `make check-floorplan` on layout_20b |
 | pass-through bus over a memory | at most half of the M6 tracks | 29% | `make bus-tracks` on layout_20b |
 | timing models against the block, 16 ports at SS and FF | within 1 ps | 0.52 ps at most | `make model-check` on layout_20b |

@@ -10,8 +10,8 @@ and test the block. The behaviour at the ports is described in the Alder-NIE int
 Every figure names the run that made it (``runs/runs.csv``). The figures of 2.0 come from layout_20b, the flow's build at
 625 ps with the spare flip-flops in the scan chains, and from signoff_14, the whole sign-off on layout_20b's database.
 signoff_14 passed every check but the record, which still held the figures of 1.2. Release 2.0 was signed off by
-signoff_16, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit 9e77492 after the record was renewed
-(signoff_15), whose database, LEF and timing models equal layout_20b's.
+signoff_17, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit 4bc3e85 after the record was renewed
+(signoff_15). Its final database and LEF equal layout_20b's.
 
 Release 2.0 against 1.x
 -----------------------

@@ -214,6 +214,19 @@ bars and the record compared, and ran every own check:
 
 Its final DEF, LEF and slow timing model are the same files as layout_20b's, and its figures equal signoff_14's.
 
+The ECO stage then learned to hold the clock nets (above), and the flow check to state the utilization with and without
+the spare cells, so the release run was made again at commit 4bc3e85 as signoff_17, in 15 minutes 36 seconds:
+
+::
+
+    SIGNOFF PASS nie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    floorplan check: all passed
+    SCAN PASS: 17 chains, longest 636, 11485 bits compared
+    note     utilization 55.25% of the rows with the spare cells, 54.84% without them
+    MODEL CHECK PASS
+
+Its final DEF is again the same file as layout_20b's, since the ECO stage ran no round, and its LEF the same as 1.1's.
+
 Against 1.2
 -----------
 

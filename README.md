@@ -8,7 +8,7 @@ with 20 SRAM macros. Release 2.0, which main builds, runs core_clk at 1.6 GHz (6
 
 ![layout](doc/layout.png)
 
-**Status: release 2.0 is signed off (signoff_16).** Release 2.0 is the 1.6 GHz grade: a full implementation from the RTL
+**Status: release 2.0 is signed off (signoff_17).** Release 2.0 is the 1.6 GHz grade: a full implementation from the RTL
 at 625 ps with the counter clear of 1.2 in the RTL, on 1.1's outline, pins and pin order (the LEF equal to 1.1's byte for
 byte), with 528 spare cells for later fixes in metal, their flip-flops in the scan chains. `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS with every own check passing. The figures below are 2.0's
@@ -21,7 +21,7 @@ unless marked, and `runs/release_2_0.rst` compares them with 1.2's.
 | 1.0 | d9065bf | signoff_6, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits; rebuilt as signoff_10 | check out d9065bf and run `make signoff` |
 | 1.1 | 538aada | signoff_9, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the record was renewed before it by signoff_8 | check out 538aada and run `make signoff` |
 | 1.2 | 0022f1e | signoff_12, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the ECO's record was renewed before it by signoff_11 | check out 0022f1e and run `make signoff`, which builds 1.1's database and then the ECO's |
-| 2.0 | 9e77492 | signoff_16, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the record was renewed before it by signoff_15 | check out 9e77492 and run `make signoff` |
+| 2.0 | 4bc3e85 | signoff_17, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the record was renewed before it by signoff_15, and signoff_16 passed on 9e77492 before the ECO stage learned to hold the clock nets | check out 4bc3e85 and run `make signoff` |
 
 Each release was signed off beside the bench that was locked at its time: 1.0 beside the locked limits alone, 1.1 and
 1.2 beside the bench of 1.1, and 2.0 beside the bench of 1.2, which has the counter clear. Releases 1.0, 1.1 and 2.0 are

@@ -51,3 +51,4 @@ ci_5,2026-12-22,d897e84,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME af
 eco_probe_1,2026-12-22,d897e84,eco,34.8,0.0,7.1,,,,,probe outside the project: one forced ECO round on layout_20b with a 40 ps setup margin; the router redrew 4 clock leaf nets and the clock wire guard stopped the stage
 eco_probe_2,2026-12-22,37c0b99,final,35.9,0.0,7.1,0,0,16295,,scratch clone with the ECO stage holding the clock nets and its setup margin at 40 ps: 2 rounds; 445 clock nets' wires unchanged; 0 router markers; signoff --only placement routing drc lvs slack electrical parasitics clocks grid equiv structure: 11 passed (setup 36.0 ps, hold 7.0 ps)
 signoff_17,2026-12-22,4bc3e85,signoff,35.7,0.0,6.2,0,0,16290,49933,release 2.0 again after the ECO stage's clock holding and the flow check's utilization: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock: SIGNOFF PASS (29 passed; record compared with signoff_15's); every own check passed; final DEF equal to layout_20b's and LEF equal to 1.1's; 15 minutes 36 seconds
+ci_6,2026-12-22,a92eb31,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME after release 2.0's second release run: 17 passed and 0 failed (as ci_5; the flow's gate also states the utilization 55.25% with and 54.84% without the spare cells) in 4 minutes 43 seconds

@@ -1,7 +1,12 @@
-DESIGN := nie
+# The level names the layout, its build folder, its floorplan settings and its sign-off configuration: nie, the
+# released outline, or nie_compact, the compact derivative. Both are built from the same RTL and constraints.
+LEVELS := nie nie_compact
+LEVEL ?= nie
+DESIGN := $(LEVEL)
 TOP := nie_top
 BEAMS ?= 16
-BUILD := build/$(DESIGN)
+BUILD := build/$(LEVEL)
+LEVEL_DIR := flow/levels/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 RTL_FILES := $(sort $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
@@ -9,11 +14,11 @@ MEMORIES := fakeregfile_128x64 fakeram7_64x256
 
 LAYOUT_STAGES := floorplan grid scan_replace place_global scan_stitch place_detail place_repair spares cts route_global route_detail \
   eco final
-COMMON_INPUTS := flow/settings.tcl flow/libraries.tcl $(TOOL_FILES)
+COMMON_INPUTS := flow/settings.tcl $(LEVEL_DIR)/settings.tcl flow/libraries.tcl $(TOOL_FILES)
 TIMED_INPUTS := flow/constraints.tcl constraints/func.sdc
 
 INPUTS_synth := $(RTL_FILES) design.json constraints/func.sdc $(TOOL_FILES)
-INPUTS_floorplan := flow/floorplan.tcl $(COMMON_INPUTS) $(BUILD)/synth.v
+INPUTS_floorplan := flow/floorplan.tcl $(LEVEL_DIR)/memories.tcl $(LEVEL_DIR)/pins.tcl $(COMMON_INPUTS) $(BUILD)/synth.v
 INPUTS_grid := flow/grid.tcl $(COMMON_INPUTS) $(BUILD)/floorplan.odb
 INPUTS_scan_replace := flow/scan_replace.tcl $(COMMON_INPUTS) $(BUILD)/grid.odb
 INPUTS_place_global := flow/place_global.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/scan_replace.odb

@@ -5,19 +5,11 @@ set threads 8
 set build $::env(FLOW_BUILD)
 
 # floorplan
-set die_width 197.694
-set die_height 123.66
 set core_margin 0.27
 set row_height 0.27
-set edge_strip 15.0
-set pair_channel 15.0
-set row_gap 1.08
-set weight_channel 30.0
 set memory_halo 1.0
 set pin_strip_inside 0.1
 set pin_strip_outside 0.05
-set pass_column 6.0
-set pin_span_west_east 0.90
 
 # power grid
 set tap_distance 25
@@ -75,3 +67,10 @@ set spare_cells {inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L nand2 NAND2x1_ASAP7
   mux_select INVx1_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L}
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_reach 4.0
+
+# level
+# The level's outline, channels and strips stand in its own settings, which its memory placement and pin plan read.
+# They come last, so a level may also set any of the settings above. The level is named by FLOW_LEVEL, or else by the
+# build folder, build/LEVEL.
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : [file tail $build]}]
+source flow/levels/$level/settings.tcl

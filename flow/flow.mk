@@ -33,7 +33,7 @@ INPUTS_eco := flow/eco.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/route_detai
 INPUTS_final := flow/final.tcl $(COMMON_INPUTS) $(BUILD)/eco.odb
 INPUTS_extract := flow/extract.tcl $(COMMON_INPUTS) $(BUILD)/final.odb
 
-.PHONY: synth floorplan place cts route gds views outline image check-floorplan FORCE
+.PHONY: synth floorplan place cts route gds views outline image congestion check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/grid.odb
@@ -119,9 +119,20 @@ outline: $(BUILD)/synth.v
 
 # layout picture of the finished design
 # The picture is cut to 16 colours, which leaves it unchanged to the eye at a sixth of the size.
+PICTURE_nie := doc/layout.png
+PICTURE_nie_compact := doc/layout_compact.png
 image: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/layout.png openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
-	convert $(BUILD)/layout.png -colors 16 PNG8:doc/layout.png
+	convert $(BUILD)/layout.png -colors 16 PNG8:$(PICTURE_$(LEVEL))
+
+# routing demand of the global route, as a map of its gcells, beside the picture of the placement
+congestion: $(BUILD)/route_global.odb $(BUILD)/route_global.def scripts/write_guides.tcl scripts/congestion_map.py
+	GUIDE_OUTPUT=$(BUILD)/reports/route_global.guide FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/write_guides.tcl > $(LOGS)/guides.log 2>&1 \
+	  || { tail -20 $(LOGS)/guides.log; exit 1; }
+	python3 scripts/congestion_map.py $(BUILD)/reports/route_global.guide $(BUILD)/route_global.def $(BUILD)/congestion.png \
+	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(MEMORIES))) | tee $(BUILD)/reports/congestion.txt
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/route_global.def IMAGE_PNG=$(BUILD)/route_global.png openroad -exit -no_init \
+	  flow/image.tcl > $(LOGS)/image_route_global.log 2>&1
 
 check-floorplan: $(BUILD)/spares.def
 	tclsh scripts/check_floorplan.tcl $< flow/settings.tcl $(BUILD)/synth.v

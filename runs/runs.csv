@@ -52,3 +52,5 @@ eco_probe_1,2026-12-22,d897e84,eco,34.8,0.0,7.1,,,,,probe outside the project: o
 eco_probe_2,2026-12-22,37c0b99,final,35.9,0.0,7.1,0,0,16295,,scratch clone with the ECO stage holding the clock nets and its setup margin at 40 ps: 2 rounds; 445 clock nets' wires unchanged; 0 router markers; signoff --only placement routing drc lvs slack electrical parasitics clocks grid equiv structure: 11 passed (setup 36.0 ps, hold 7.0 ps)
 signoff_17,2026-12-22,4bc3e85,signoff,35.7,0.0,6.2,0,0,16290,49933,release 2.0 again after the ECO stage's clock holding and the flow check's utilization: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock: SIGNOFF PASS (29 passed; record compared with signoff_15's); every own check passed; final DEF equal to layout_20b's and LEF equal to 1.1's; 15 minutes 36 seconds
 ci_6,2026-12-22,a92eb31,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME after release 2.0's second release run: 17 passed and 0 failed (as ci_5; the flow's gate also states the utilization 55.25% with and 54.84% without the spare cells) in 4 minutes 43 seconds
+layout_21a,2026-12-22,63996ef,final,31.8,0.0,7.2,0,0,16350,50662,level nie_compact first floorplan (186.624 x 116.640 um; lanes in pair columns of three and of two and one with the weight memories over the second pair): placed setup 66.1 ps at SS; global route 0 overflow and 538245 um of wire (nie 539144); routed flow extraction setup 31.8 ps SS and hold 7.2 ps FF; 0 router markers; ECO stage 0 rounds; 480 spares 1.03%; placed utilization 63.54/63.99% without/with spares
+signoff_18,2026-12-22,63996ef,signoff,36.0,0.0,6.2,0,0,16350,50662,whole sign-off of nie_compact on layout_21a: SIGNOFF FAIL on record alone (no rows for the level yet) and 28 passed; die area 21767.8 um2; power 102.58 mW; IR 1.29%; clock mean SS 239.5 ps skew 21.8 ps; DRC stock markers 34311; 12 minutes 7 seconds

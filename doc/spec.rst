@@ -10,6 +10,8 @@ carrier. The block is hardened flat in ASAP7 at 1.6 GHz (625 ps) at the slow cor
 This document specifies release 2.0, the 1.6 GHz grade. It is built from the RTL on the outline, pins and pin order of
 releases 1.1 and 1.2, so the chip's floorplan takes it unchanged. The counter clear of 1.2 is part of its RTL, and its layout
 carries spare cells so that a later fix can be made in metal alone.
+It also specifies the compact derivative, the layout level ``nie_compact``, which hardens the same netlist on a die of at
+most 21,845 um2 (see Compact level).
 
 What is visible at the ports and registers, with every arithmetic rule, is in the Alder-NIE interface document. This document
 describes how the block implements it.
@@ -937,3 +939,448 @@ flip-flops (6,976 um2 of cells and 8,168 um2 of memories) at 61.95% of the core.
 added the counter clear as a patch and an ECO. Release 2.0 folds the counter clear into the RTL. Beyond that, its RTL changes
 only where a placed-timing report at 625 ps shows a path that the flow cannot close, and only in a way that the locked
 testbench passes, since the testbench fixes the cycle behaviour at the ports.
+
+Compact level
+-------------
+
+The compact level ``nie_compact`` hardens the netlist of release 2.0 at 625 ps on a smaller die. Its sign-off limits are
+those of 2.0, with the period of 625 ps locked and the die area at 21,845 um2 or less. The RTL and its synthesized netlist,
+the memories, the constraints and the flow's stages are those of level ``nie``. The level has its own outline, memory
+arrangement and pin positions, and keeps 2.0's pin names, edges, layers and order. Its first layout is
+layout_21a (the flow of commit 63996ef), and the whole sign-off run on it is signoff_18. That run passed every check but the
+record, which held no rows for the level yet.
+
+Outline
+~~~~~~~
+
+The bound is the die at which the netlist starts at 70% utilization, by the measure that gives 62.55% on 2.0's outline: the
+synthesized standard cells with every flip-flop counted as its scan twin, with the memories, over the die.
+
+.. code-block:: text
+
+   standard cells, flip-flops as scan twins      7,124.1 um2
+   memories (18 x 8.36 x 33.6, 2 x 33.25 x 46.8)  8,168.3 um2
+   total                                       15,292.4 um2
+   on 2.0's outline (197.694 x 123.660 um)     15,292.4 / 24,446.8 = 62.55%
+   at the bound                                15,292.4 / 21,845.0 = 70.0%
+
+The outline keeps 2.0's shape, 1.6:1 with the long side east-west, on whole rows and sites. The height is 430 placement rows
+of 0.27 um with one margin row at the south and one at the north edge. The width is 1.6 times the height, which is a whole
+number of 0.054 um sites.
+
+.. code-block:: text
+
+   height   (430 + 2) x 0.27       = 116.640 um
+   width    1.6 x 116.640          = 186.624 um = 3,456 sites
+   die      186.624 x 116.640      = 21,767.8 um2, starting utilization 70.25%
+   core     186.624 x 116.100      = 21,667.0 um2
+
+One more row would give 187.056 x 116.910 um (21,868.7 um2), above the bound. The outline is frozen with layout_21a.
+
+Memory arrangement
+~~~~~~~~~~~~~~~~~~
+
+2.0's arrangement does not scale to this height. There a weight memory stands over two rows of register files, and that
+column takes 46.8 + 2 x 33.6 + 1.08 = 115.1 um of memory and gap. On 2.0's core of 123.1 um it left 8.0 um. On the compact
+core of 116.1 um it leaves 1.0 um, so the column would run from the south edge of the core to the north edge with no room
+for a port strip at either edge or a channel between the memories. 2.0's lanes are also too wide for the narrower die. Five
+columns with two pair channels take 14 + 5 x 8.36 + 2 x 15 = 85.8 um for each lane. Both lanes then leave 15.0 um at the
+south centre, 13.0 um between the halos, where the 184 south pins would stand 0.070 um apart (2.9 M5 tracks or 2.2 M7 tracks
+between pins on one layer).
+
+The compact arrangement follows the data flow instead. Each update lane's nine memories stand in four columns from its edge
+strip inward. Pair A is two columns of three memories whose pin edges face a 15 um channel. Pair B is a column of two and a
+column of one, facing a second 15 um channel. The inner column of pair A and the outer column of pair B stand back to back.
+Lane 1 is the mirror image of lane 0 about the centre line. Each weight memory stands at the north edge over pair B, with its
+back against the top memory of pair A's inner column and its pins toward the weight channel at the centre. Only pair B's
+outer column stands under it, and pair B's single inner memory leaves 35.7 um open between its top and the weight
+memory.
+
+The weight channel is 186.624 - 2 x (14 + 2 x 8.36 + 15 + 33.25) = 28.684 um wide. It holds the weight assembly and the front
+end, under the north pins of the sample and weight ports. Below it, between the lanes' pair-B outer columns, rows 76.5 um
+long run from the top of the single memories up to the weight memories, for the projection lanes, the energy unit and the
+median tracker. The readout and the register port stand at the south centre between the lanes' single memories, beside their
+pins. Each update lane's logic has its two pair channels beside its memories' pins. Only the pass-through registers are
+fenced, and the placer arranges the other units over the free rows.
+
+The memories are placed on the 0.048 um grid of M4, so the rows of register files set at 0.27 um and 1.08 um apart stand at
+0.288, 34.992 and 69.648 um, with gaps of 1.104 and 1.056 um. The weight memories stand at 69.600 um, 1.008 um above the top
+of pair B's column of two. Positions are of the lower left corner. Lane 1's memory k stands at x = 186.624 - x0 - 8.36, where
+x0 is that of lane 0's memory k, with the other orientation and pin side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - column
+     - x (um)
+     - y (um)
+     - orientation
+     - pin side
+   * - ``u_upd0.g_ram[0]``, ``[1]``, ``[2]``
+     - pair A, outer
+     - 14.000
+     - 0.288, 34.992, 69.648
+     - FN (mirrored)
+     - east
+   * - ``u_upd0.g_ram[3]``, ``[4]``, ``[5]``
+     - pair A, inner
+     - 37.360
+     - 0.288, 34.992, 69.648
+     - N
+     - west
+   * - ``u_upd0.g_ram[6]``, ``[7]``
+     - pair B, outer
+     - 45.720
+     - 0.288, 34.992
+     - FN (mirrored)
+     - east
+   * - ``u_upd0.g_ram[8]``
+     - pair B, inner
+     - 69.080
+     - 0.288
+     - N
+     - west
+   * - ``u_wgt.u_ram_a``
+     - over lane 0's pair B
+     - 45.720
+     - 69.600
+     - FN (mirrored)
+     - east
+   * - ``u_wgt.u_ram_b``
+     - over lane 1's pair B
+     - 107.654
+     - 69.600
+     - N
+     - west
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - size
+     - use
+   * - pair channels A and B
+     - 15.0 um
+     - rows of 12.96 um between the halos, with a tap at each end
+   * - west and east edge strips
+     - 14.0 um
+     - pass-through column in the outer 6 um, rows on the rest
+   * - weight channel
+     - 28.684 um
+     - rows of 26.68 um between the halos
+   * - gaps between stacked register files
+     - 1.104 and 1.056 um
+     - placement blockage
+   * - gap between pair B's column of two and the weight memory
+     - 1.008 um
+     - placement blockage
+   * - memory halo
+     - 1 um on every side
+     - no cells, and rows stop one row further above and below a memory
+   * - M5 pin-access strip along each register file's pin edge
+     - 0.15 um (0.10 um inside the memory, 0.05 um outside)
+     - M5 closed, so the pins are entered along M4
+   * - north strip over pair A
+     - 13.4 um to the die edge
+     - rows of up to 44.7 um from the west edge to the weight memory's halo
+
+A channel between memories side by side must be 14 um or wider, because its rows are only as long as the channel is wide and
+need room for their taps. The north strip over pair A is narrower, but its rows run along it, from the die edge to the weight
+memory, and take taps as any other row does, so it holds cells.
+
+Edge strips and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass-through registers stand in two fences 6 um wide at the west and east edges. Each spans the pins, from 5.832 to
+110.808 um (5% of the edge height from each corner), and holds its stage's 513 registers. A fence is 629.9 um2 and its
+registers take about 190 um2 of it (30%), against 667.8 um2 and 28% on 2.0.
+
+The north port registers (sample and weight ports, and the core reset's synchronizer) belong in the weight channel under
+their pins, and the south port registers (readout and register port) between the lanes' single memories. The spare-cell
+grid keeps 14 um from every edge for them. They are not fenced. On layout_21a 152 of the 165 north port registers stand in
+the weight channel, 9 in the north strip over lane 1's pair A, and the four of ``smp_subband`` in the centre about 47 to
+50 um north. Of the 129 south port registers, 87 stand between the single memories, 38 in lane 1's pair-B channel and 4 in
+its pair-A channel. Sign-off holds every port register within 31.25 ps of the register mean, and signoff_18 measured 10.3 ps
+at SS, against 13.2 ps in signoff_14.
+
+The first stage of the pass-through has an input buffer and two hold buffers, as on 2.0. Its worst setup path at SS in
+signoff_18 is ``pt_in_data[308]`` to ``u_pass.west_data_q[308]``, which is also its worst at TT:
+
+.. code-block:: text
+
+   period                                     625.0 ps
+   setup uncertainty                          -20.0
+   capture clock before the launch reference  -36.8   (219.5 against 256.3 ps, derates included)
+   outside delay                             -373.0
+   pin wire                                    -2.5
+   hold buffer (BUFx2), input buffer (BUFx4),
+   hold buffer (BUFx4), wire to D            -125.2
+   setup (SDFHx4)                             -31.5
+   slack                                       36.0 ps
+
+The chain takes 125.2 ps at SS, against 122.8 ps on layout_20b. The worst hold path at FF is on the same stage
+(``pt_in_data[342]``, 6.2 ps), through the input buffer and two BUFx4 hold buffers.
+
+Pins
+~~~~
+
+The pin plan is 2.0's: north over the weight channel, south between the lanes' memories at the south edge, and the
+pass-through bus on the west and east edges. North and south pins stand in spans by interface, one pitch apart, over the gap
+between the memories' halos, so the pitch is the gap over the pins plus two. West and east pins spread over 90% of the edge
+height. Pins alternate between the two layers of their edge, so pins on one layer are two pitches apart. Each pin is placed
+on a track of its layer, so the tracks from one pin to the next on its layer are whole numbers around the figure given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - span (um)
+     - pitch
+     - tracks from pin to pin on one layer
+     - 2.0
+   * - north
+     - 166
+     - M5, M7
+     - 79.970 to 106.654 (26.684)
+     - 0.159 um
+     - M5 6.6, M7 5.0
+     - 0.167 um, M5 6.9, M7 5.2
+   * - south
+     - 184
+     - M5, M7
+     - 78.440 to 108.184 (29.744)
+     - 0.160 um
+     - M5 6.7, M7 5.0
+     - 0.119 um, M5 4.9, M7 3.7
+   * - west, east
+     - 513 each
+     - M4, M6
+     - 5.832 to 110.808 (104.976)
+     - 0.205 um
+     - M4 8.5, M6 6.4
+     - 0.217 um, M4 9.1, M6 6.8
+
+The track pitches are 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The south edge has more room than on 2.0, because
+the gap between the lanes' single memories is 29.7 um between the halos, against 22.1 um between 2.0's rows of five. The
+north pins are 5% closer and the west and east pins 6% closer than on 2.0, and pins on one layer stay at least four tracks
+apart.
+
+Pass-through bus over the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit crosses the die once, from the west column to the east column at the height of its pins. Below 33.9 um it passes
+over eight register files, between 35.0 and 68.6 um over six, between 69.6 and 103.2 um over four and both weight memories,
+and above that over the weight memories alone. Over a memory the bus has only M6, because the memories' obstructions cover
+M1 to M4, and M5 and M7 are vertical. At most half of a memory's M6 tracks may carry the bus. A straight crossing puts
+513 x 33.6 / 104.976 = 164 bits over a register file, 31% of its 525 M6 tracks, against 155 bits (30%) on 2.0's longer
+span. The bus track check on layout_21a found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - M6 tracks over each
+     - bus nets over each
+     - share
+   * - register files at the south edge (``g_ram[0]``, ``[3]``, ``[6]``, ``[8]``)
+     - 525
+     - 131 to 136
+     - 25% to 26%
+   * - register files of the middle row (``g_ram[1]``, ``[4]``, ``[7]``)
+     - 525
+     - 171 to 176
+     - 33% to 34%
+   * - register files of the top row (``g_ram[2]``, ``[5]``)
+     - 525
+     - 72 to 82
+     - 14% to 16%
+   * - weight memories
+     - 731
+     - 177 and 178
+     - 24%
+
+The largest share is 34% (``u_upd1.g_ram[1]``), against 29% on 2.0 (signoff_16), where the register files took 23% to 29%
+and the weight memories 22% and 23%.
+
+Grid and IR drop
+~~~~~~~~~~~~~~~~
+
+The level keeps 2.0's grid: M1 and M2 rails, M5 straps at a pitch of 2.7 um (1.44 um over the memories), M8 straps at 5.4 um
+and M9 straps at 10.8 um, the M9 straps being the supply pins. The narrower die has 17 M9 pin straps for each supply
+(186.624 / 10.8 = 17.3) against 18.
+
+The memories stand closer together. They cover 37.7% of the core against 33.6% on 2.0, pair A's columns hold three
+memories, and each lane's memory clock feed now stands in pair A's channel between two columns of three. The memories'
+fixed estimates (1.5 mW for each register file, 3 mW for each weight memory) are unchanged, but they now draw on fewer
+straps over less area, which raises the drop near the lanes' memories. The worst point is again the lane 1 memory clock
+feed buffer, a cell that switches in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static IR drop at TT
+     - ``nie_compact`` (signoff_18)
+     - 2.0 (signoff_14)
+   * - VDD
+     - 1.29% (9.03 mV)
+     - 1.13% (7.91 mV)
+   * - VSS
+     - 1.24% (8.71 mV)
+     - 0.95% (6.62 mV)
+   * - worst point
+     - lane 1 memory clock feed (150.98, 59.40 um)
+     - lane 1 memory clock feed (140.89, 47.52 um)
+   * - left to the 2% limit, VDD / VSS
+     - 0.71 / 0.76 points
+     - 0.87 / 1.05 points
+
+The drop rose by 14% on VDD and 32% on VSS. The grid is kept on the measured figures, 0.71 points inside the limit.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at x = 106.332 um on the north edge, over the east end of the weight channel. The register tree is built
+by the tree builder as on 2.0, and on layout_21a its first buffer stands in the weight channel (99.8, 91.0 um). The memory
+branch is built apart from it. Its root buffer (BUFx12) stands 2 um below the pin and drives a trunk to a feed buffer for each
+group of memories: lane 0, lane 1 and the weight memories. Each feed is placed at the mean of its group's clock pins and
+legalized. Each memory's clock gate stands beside the memory's clock pins, and delay buffers (BUFx4) in front of a feed
+bring the group's mean arrival to within half a stage of 70 ps ahead of the register mean. The feed's size then takes up what
+is left.
+
+A register file's clock pins lie on its pin edge 31.69 and 31.84 um above its base, and a weight memory's 46.62 um above its
+base. Pair A's columns of three lift each lane's mean pin height from 47.48 um on 2.0 to 59.03 um. The mean falls on the
+middle memory of pair A's inner column, so the feed is legalized into pair A's channel beside it. The figures ahead of the
+register mean are the flow's, at the tree stage on placement wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mean of the clock pins (um)
+     - feed placed at (um)
+     - delay buffers, feed
+     - ahead of the register mean
+     - 2.0 (layout_20b)
+   * - lane 0, 18 pins
+     - 39.60, 59.03 (on ``u_upd0.g_ram[4]``)
+     - 35.05, 59.13
+     - 0, BUFx16f
+     - 52.8 ps
+     - pins 51.17, 47.48, feed 56.21, 47.52, 0 and BUFx16f, 39.9 ps
+   * - lane 1, 18 pins
+     - 147.03, 59.03 (on ``u_upd1.g_ram[4]``)
+     - 150.39, 59.13
+     - 0, BUFx16f
+     - 59.0 ps
+     - pins 146.52, 47.48, feed 140.29, 47.52, 0 and BUFx16f, 44.3 ps
+   * - weight memories, 2 pins
+     - 93.31, 116.22
+     - 93.31, 116.10
+     - 1, BUFx4f
+     - 74.4 ps
+     - pins 98.85, 123.23, feed 98.93, 123.12, 2 and BUFx16f, 66.1 ps
+
+The weight memories' clock pins lie in the top corners of the weight channel, and their feed stands about 12 um west of the
+root buffer, so that group needs one delay buffer and the smallest feed. The lanes' groups fall short of 70 ps as on 2.0,
+by less, and the hold repair after the tree covers the memory inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``nie_compact`` (signoff_18)
+     - 2.0 (signoff_14)
+   * - core_clk register mean, SS / TT / FF
+     - 239.5 / 175.0 / 138.0 ps
+     - 232.9 / 169.7 / 133.7 ps
+   * - skew, sign-off's figure
+     - 21.8 ps
+     - 20.8 ps
+   * - register mean and skew at SS, clock tree report
+     - 239.4 ps and 19.7 ps (layout_21a)
+     - 231.9 ps and 22.5 ps (layout_20b)
+   * - memory branch ahead of the register mean, routed, SS / TT / FF
+     - 52.6 / 37.9 / 28.2 ps (layout_21a)
+     - 45.2 / 30.0 / 20.2 ps (layout_20b)
+   * - pass-through first stage's lead on the register mean, SS / TT / FF
+     - 0.1 / -2.7 / -4.4 ps (layout_21a)
+     - 3.9 / 0.2 / -1.9 ps (layout_20b)
+
+The insertion is 6.6 ps later at SS than on 2.0 and stays below 1.2's 245.0 ps, to which the tree is held.
+
+First layout
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``nie_compact``
+     - 2.0
+   * - die
+     - 186.624 x 116.640 um, 21,767.8 um2 (signoff_18)
+     - 197.694 x 123.660 um, 24,446.8 um2 (signoff_14)
+   * - starting utilization
+     - 70.25% (layout_21a)
+     - 62.55% (layout_20b)
+   * - placed cells (sign-off's count)
+     - 50,662 (signoff_18)
+     - 49,933 (signoff_14)
+   * - placed row utilization without / with the spare cells
+     - 63.54% / 63.99% (layout_21a)
+     - 52.50% / 52.91% (layout_20b)
+   * - spare cells
+     - 480 in 40 clusters on a 12 x 7 grid (pitch 13.22 x 12.66 um), 1.03% of 46,731 design cells (layout_21a)
+     - 528 in 44 clusters on a 13 x 6 grid (pitch 12.90 x 15.61 um), 1.14% of 46,457 (layout_20b)
+   * - farthest design cell from a spare cluster, inside the edge strips / in them / pass-through register
+     - 13.3 / 40.4 / 37.3 um (layout_21a)
+     - 16.7 / 39.1 / 36.1 um (layout_20b)
+   * - core_clk scan chains
+     - 12 of 636 and 4 of 635 flip-flops (layout_21a)
+     - 16 of 636 (layout_20b)
+   * - placed setup slack at SS, the flow's
+     - 66.1 ps (layout_21a)
+     - 52.3 ps (layout_20b)
+   * - wire length at global route, overflow
+     - 538,245 um, 0 (layout_21a)
+     - 539,144 um, 0 (layout_20b)
+   * - fullest area at global route, share of the die over capacity
+     - 118% of its detailed-routing capacity, 6.8% (layout_21a)
+     - 119%, 6.6% (layout_20b)
+   * - routed wire length
+     - 431,604 um (signoff_18)
+     - 434,618 um (signoff_14)
+   * - routed setup slack at SS
+     - 36.0 ps (signoff_18)
+     - 35.7 ps (signoff_14)
+   * - routed hold slack at FF
+     - 6.2 ps (signoff_18)
+     - 6.2 ps (signoff_14)
+   * - setup at SS and hold at FF, the flow's extraction
+     - 31.8 and 7.2 ps, no ECO round (layout_21a)
+     - 31.8 and 6.0 ps, no ECO round (layout_20b)
+   * - power at TT, workload run
+     - 102.58 mW, 49.4 mW in the memories (signoff_18)
+     - 101.62 mW, 49.4 mW in the memories (signoff_14)
+   * - static IR drop, VDD / VSS
+     - 1.29% / 1.24% (signoff_18)
+     - 1.13% / 0.95% (signoff_14)
+   * - core_clk register mean at SS, skew
+     - 239.5 ps, 21.8 ps (signoff_18)
+     - 232.9 ps, 20.8 ps (signoff_14)
+   * - router markers
+     - 0 (signoff_18)
+     - 0 (signoff_14)
+   * - DRC markers in rules that stock blocks break
+     - 34,311 on 46 of 228 windows (signoff_18)
+     - 36,960 on 52 of 260 windows (signoff_14)
+
+Global route's fullest area on layout_21a lies at the pin edge of lane 0's pair-B outer column (51.3 to 53.6 um east,
+27.4 to 29.6 um north), as 2.0's lay at a pin edge of lane 1's upper row. The DRC deck runs on a sample of windows, so the
+marker counts of the two levels are not comparable.

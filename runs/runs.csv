@@ -54,3 +54,4 @@ signoff_17,2026-12-22,4bc3e85,signoff,35.7,0.0,6.2,0,0,16290,49933,release 2.0 a
 ci_6,2026-12-22,a92eb31,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME after release 2.0's second release run: 17 passed and 0 failed (as ci_5; the flow's gate also states the utilization 55.25% with and 54.84% without the spare cells) in 4 minutes 43 seconds
 layout_21a,2026-12-22,63996ef,final,31.8,0.0,7.2,0,0,16350,50662,level nie_compact first floorplan (186.624 x 116.640 um; lanes in pair columns of three and of two and one with the weight memories over the second pair): placed setup 66.1 ps at SS; global route 0 overflow and 538245 um of wire (nie 539144); routed flow extraction setup 31.8 ps SS and hold 7.2 ps FF; 0 router markers; ECO stage 0 rounds; 480 spares 1.03%; placed utilization 63.54/63.99% without/with spares
 signoff_18,2026-12-22,63996ef,signoff,36.0,0.0,6.2,0,0,16350,50662,whole sign-off of nie_compact on layout_21a: SIGNOFF FAIL on record alone (no rows for the level yet) and 28 passed; die area 21767.8 um2; power 102.58 mW; IR 1.29%; clock mean SS 239.5 ps skew 21.8 ps; DRC stock markers 34311; 12 minutes 7 seconds
+signoff_19,2026-12-22,e041c71,signoff,36.0,0.0,6.2,0,0,16350,50662,record of nie_compact: signoff run signoff/nie_compact.toml --record on layout_21a's database: SIGNOFF PASS (28 passed; 14 figures written to runs/signoff.csv; not compared); figures equal to signoff_18's; 13 minutes 58 seconds with other runs beside it

@@ -13,3 +13,17 @@ nie,setup_slack_ns,0.035703
 nie,synth_cells,40784
 nie,timed_endpoints,45200
 nie,wire_length_um,434618
+nie_compact,bench_tone_cycles,103.95
+nie_compact,cell_area_um2,8035.21
+nie_compact,core_area_um2,21667
+nie_compact,die_area_um2,21767.8
+nie_compact,excepted_endpoints,844
+nie_compact,exceptions,18
+nie_compact,hold_slack_ns,0.006195
+nie_compact,max_delays_ns,15.625
+nie_compact,period_ns,0.625
+nie_compact,power_mw,102.579
+nie_compact,setup_slack_ns,0.035982
+nie_compact,synth_cells,40784
+nie_compact,timed_endpoints,45192
+nie_compact,wire_length_um,431604

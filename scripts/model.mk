@@ -18,7 +18,7 @@ model-check: $(MODEL_LIBS) $(BUILD)/views/func.sdc scripts/model_check.tcl scrip
 	  MODEL_OUTPUT=$(BUILD)/reports/model_block_$$corner.txt FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/model_check.tcl \
 	    > $(LOGS)/model_check_$$corner.log 2>&1 || { tail -20 $(LOGS)/model_check_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/model_check.py --ports '$(MODEL_PORTS)' --early-note '$(MODEL_EARLY_NOTE)' --tolerance $(MODEL_TOLERANCE) \
+	python3 scripts/model_check.py --cell $(TOP) --ports '$(MODEL_PORTS)' --early-note '$(MODEL_EARLY_NOTE)' --tolerance $(MODEL_TOLERANCE) \
 	  $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(HANDOFF)/$(TOP)_$(corner).lib $(BUILD)/reports/model_block_$(corner).txt) \
 	  > $(BUILD)/reports/model_check.txt || { grep -h "^miss\|^MODEL" $(BUILD)/reports/model_check.txt; exit 1; }
 	@tail -2 $(BUILD)/reports/model_check.txt

@@ -96,7 +96,7 @@ def numbers(text):
 
 
 class Model:
-    def __init__(self, path, early_note):
+    def __init__(self, path, early_note, cell, corner):
         root, comments = parse_liberty(path)
         self.path = path
         self.early_note = early_note in comments
@@ -104,6 +104,8 @@ class Model:
         if len(libraries) != 1:
             raise ValueError(f"{path}: {len(libraries)} libraries")
         library = libraries[0]
+        if library.args != [f"{cell}_{corner}"]:
+            raise ValueError(f"{path}: library {library.args}, not {cell}_{corner}")
         if library.attrs.get("time_unit") != "1ps" or library.attrs.get("capacitive_load_unit") != ["1", "fF"]:
             raise ValueError(f"{path}: units are not ps and fF")
         self.templates = {}
@@ -112,6 +114,8 @@ class Model:
         cells = library.children("cell")
         if len(cells) != 1:
             raise ValueError(f"{path}: {len(cells)} cells")
+        if cells[0].args != [cell]:
+            raise ValueError(f"{path}: cell {cells[0].args}, not {cell}")
         self.pins = {}
         for group in cells[0].groups:
             members = group.children("pin") if group.kind == "bus" else [group] if group.kind == "pin" else []
@@ -284,6 +288,7 @@ def row(corner, slew, port, check, edge, clock, model, block, tolerance, derated
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off timing models with the block's own timing.")
+    parser.add_argument("--cell", required=True, help="the hand-off cell that each model must hold")
     parser.add_argument("--ports", required=True, help="the ports that the block's records must cover")
     parser.add_argument("--early-note", required=True, help="the models' comment that marks their early arcs")
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference that passes, in ps")
@@ -294,7 +299,8 @@ def main():
     rows, failures = [], []
     for corner, lib, record in args.corner:
         try:
-            corner_rows, corner_failures = compare(corner, Model(lib, args.early_note), read_block(record, corner), ports, args.tolerance)
+            model = Model(lib, args.early_note, args.cell, corner)
+            corner_rows, corner_failures = compare(corner, model, read_block(record, corner), ports, args.tolerance)
         except (OSError, ValueError, KeyError, IndexError) as error:
             corner_rows, corner_failures = [], [f"{corner}: {error}"]
         rows += corner_rows

@@ -2,7 +2,8 @@
 # Every view is read back once by the router and KLayout. Each check runs even when one before it fails, and the
 # stamp is written only when all passed.
 READBACK_REPORT := $(BUILD)/reports/views_readback.txt
-READBACK_RUN = FLOW_BUILD=$(BUILD) READBACK_VIEWS=$(HANDOFF) READBACK_OUTPUT=$(BUILD)/readback $(PNR_RUN) scripts/views_check.tcl
+READBACK_RUN = FLOW_BUILD=$(BUILD) READBACK_VIEWS=$(HANDOFF) READBACK_CELL=$(TOP) READBACK_OUTPUT=$(BUILD)/readback \
+  $(PNR_RUN) scripts/views_check.tcl
 
 # one router session, then the scan of its log
 readback_session = $(2) $(READBACK_RUN) > $(LOGS)/readback_$(1).log 2>&1 || status=1; \
@@ -26,7 +27,7 @@ $(HANDOFF)/readback.ok: $(VIEWS) scripts/views_check.tcl scripts/views_gds.py sc
 	$(call readback_session,spef_fast,READBACK_CHECK=netlist READBACK_SPEF=fast) \
 	$(call readback_session,sdc_func,READBACK_CHECK=netlist READBACK_MODE=func) \
 	$(call readback_session,sdc_shift,READBACK_CHECK=netlist READBACK_MODE=shift) \
-	$(KLAYOUT_PYTHON) scripts/views_gds.py $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef > $(LOGS)/readback_gds.log 2>&1 \
+	$(KLAYOUT_PYTHON) scripts/views_gds.py $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(TOP) > $(LOGS)/readback_gds.log 2>&1 \
 	  || { echo "readback gds: exit $$?" >> $(LOGS)/readback_gds.log; status=1; }; \
 	grep -h '^readback' $(LOGS)/readback_gds.log >> $(READBACK_REPORT); \
 	if [ $$status = 0 ]; then echo "readback: pass" >> $(READBACK_REPORT); else echo "readback: FAIL" >> $(READBACK_REPORT); fi; \

@@ -3,6 +3,19 @@ proc fail {message} {
   exit 1
 }
 
+# name in a view's header, which stands in its first lines
+proc header_name {path pattern} {
+  set channel [open $path]
+  for {set number 0} {$number < 100 && [gets $channel line] >= 0} {incr number} {
+    if {[regexp $pattern $line -> name]} {
+      close $channel
+      return $name
+    }
+  }
+  close $channel
+  fail "no line matching {$pattern} in the first 100 lines of $path"
+}
+
 set check $::env(READBACK_CHECK)
 
 # log scan
@@ -45,6 +58,7 @@ if {$check eq "log"} {
 source flow/settings.tcl
 set_thread_count 4
 set views $::env(READBACK_VIEWS)
+set cell $::env(READBACK_CELL)
 set output $::env(READBACK_OUTPUT)
 file mkdir $output
 
@@ -62,19 +76,19 @@ if {$check eq "model"} {
   set corner $::env(READBACK_CORNER)
   set library_corners [list $corner [dict get {slow SS fast FF} $corner]]
   source flow/libraries.tcl
-  read_lef $views/nie_top.lef
-  read_liberty -corner $corner $views/nie_top_$corner.lib
+  read_lef $views/$cell.lef
+  read_liberty -corner $corner $views/${cell}_$corner.lib
 
   # port list of the netlist
   set netlist_pins {}
   set declarations {}
-  set channel [open $views/nie_top.v]
+  set channel [open $views/$cell.v]
   set netlist_text [read $channel]
   close $channel
   set inside 0
   foreach line [split $netlist_text \n] {
     if {[regexp {^\s*module\s+(\S+)} $line -> name]} {
-      set inside [expr {$name eq "nie_top"}]
+      set inside [expr {$name eq $cell}]
     } elseif {$inside && [regexp {^\s*endmodule} $line]} {
       break
     } elseif {$inside && [regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s*)?([^;]+);} $line -> direction range msb lsb names]} {
@@ -93,7 +107,7 @@ if {$check eq "model"} {
     }
   }
   if {![dict size $netlist_pins]} {
-    fail "no port of nie_top found in $views/nie_top.v"
+    fail "no port of $cell found in $views/$cell.v"
   }
 
   set top_names [lsort -unique [lmap declaration $declarations {lindex $declaration end}]]
@@ -103,36 +117,36 @@ if {$check eq "model"} {
   foreach declaration $declarations {
     puts $channel "  $declaration;"
   }
-  puts $channel "  nie_top dut ([join [lmap name $top_names {string cat .$name ($name)}] {, }]);"
+  puts $channel "  $cell dut ([join [lmap name $top_names {string cat .$name ($name)}] {, }]);"
   puts $channel "endmodule"
   close $channel
   read_verilog $trial
   link_design readback_top
 
   # pins of the macro, the model and the netlist
-  set master [[ord::get_db] findMaster nie_top]
+  set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
-    fail "no LEF macro nie_top"
+    fail "no LEF macro $cell"
   }
   set lef_pins {}
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} continue
     dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
   }
-  set model [get_lib_cells -quiet nie_top_$corner/nie_top]
+  set model [get_lib_cells -quiet ${cell}_$corner/$cell]
   if {[llength $model] != 1} {
-    fail "no cell nie_top in library nie_top_$corner"
+    fail "no cell $cell in library ${cell}_$corner"
   }
   set lib_pins {}
   foreach pin [get_lib_pins -of_objects $model] {
     dict set lib_pins [get_name $pin] [dict get {input input output output bidirect inout} [get_property $pin direction]]
   }
   set instance [[ord::get_db_block] findInst dut]
-  if {$instance eq "NULL" || [[$instance getMaster] getName] ne "nie_top"} {
+  if {$instance eq "NULL" || [[$instance getMaster] getName] ne $cell} {
     fail "the trial top's instance is not bound to the LEF macro"
   }
-  if {[get_full_name [get_lib_cells -of_objects [get_cells dut]]] ne "nie_top_$corner/nie_top"} {
-    fail "the trial top's instance is not bound to the model nie_top_$corner/nie_top"
+  if {[get_full_name [get_lib_cells -of_objects [get_cells dut]]] ne "${cell}_$corner/$cell"} {
+    fail "the trial top's instance is not bound to the model ${cell}_$corner/$cell"
   }
 
   set mismatches {}
@@ -224,8 +238,8 @@ if {$check eq "model"} {
 if {$check eq "netlist"} {
   set library_corners {slow SS}
   source flow/libraries.tcl
-  read_verilog $views/nie_top.v
-  link_design nie_top
+  read_verilog $views/$cell.v
+  link_design $cell
 
   set block [ord::get_db_block]
   set instances [$block getInsts]
@@ -254,7 +268,12 @@ if {$check eq "netlist"} {
   # Every driver with a load must be annotated in full. A driver whose net has no load (an unused memory output or
   # carry) has no wire to extract, and is counted apart.
   if {[info exists ::env(READBACK_SPEF)]} {
-    set spef $views/nie_top_$::env(READBACK_SPEF).spef
+    set spef $views/${cell}_$::env(READBACK_SPEF).spef
+    set design [header_name $spef {^\*DESIGN\s+"([^"]+)"}]
+    if {$design ne $cell} {
+      fail "$spef names the design $design, not $cell"
+    }
+    puts "readback spef $::env(READBACK_SPEF): design $design"
     read_spef $spef
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
@@ -300,12 +319,17 @@ if {$check eq "netlist"} {
 
   if {[info exists ::env(READBACK_MODE)]} {
     set mode $::env(READBACK_MODE)
-    read_sdc $views/nie_top_$mode.sdc
+    set sdc $views/${cell}_$mode.sdc
+    set design [header_name $sdc {^current_design\s+(\S+)}]
+    if {$design ne $cell} {
+      fail "$sdc sets the current design $design, not $cell"
+    }
+    read_sdc $sdc
     set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
     if {$clocks ne {cfg_clk core_clk}} {
       fail "the $mode constraints define the clocks {$clocks}"
     }
-    puts "readback sdc $mode: clocks $clocks"
+    puts "readback sdc $mode: current design $design, clocks $clocks"
     puts "readback sdc $mode: pass"
   } else {
     puts "readback netlist: pass"

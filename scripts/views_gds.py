@@ -3,8 +3,7 @@ import sys
 
 import klayout.db as db
 
-stream, abstract = sys.argv[1:3]
-top_name = "nie_top"
+stream, abstract, top_name = sys.argv[1:4]
 tolerance = 0.001
 
 # outline layers in order of preference: the die area that the stream takes from the DEF, then the cell boundary
@@ -19,12 +18,16 @@ def fail(message):
 # size and origin of the macro in the LEF
 with open(abstract) as lef:
     text = lef.read()
-macro = re.search(rf"^\s*MACRO\s+{top_name}\s*$(.*?)^\s*END\s+{top_name}\s*$", text, re.M | re.S)
+name = re.escape(top_name)
+macro = re.search(rf"^\s*MACRO\s+{name}\s*$(.*?)^\s*END\s+{name}\s*$", text, re.M | re.S)
 if not macro:
     fail(f"no MACRO {top_name} in {abstract}")
 size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", macro.group(1), re.M)
 if not size:
     fail(f"no SIZE in MACRO {top_name}")
+foreign = re.findall(r"^\s*FOREIGN\s+(\S+)", macro.group(1), re.M)
+if foreign != [top_name]:
+    fail(f"MACRO {top_name} takes its layout from the cells {foreign}, not from {top_name} alone")
 origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", macro.group(1), re.M)
 origin_x, origin_y = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
 width, height = float(size.group(1)), float(size.group(2))
@@ -51,7 +54,8 @@ for layer, datatype, name in outline_layers:
 if outline is None:
     outline = top.dbbox()
 
-print(f"readback gds: outline {outline} from {source}, LEF SIZE {width} BY {height} ORIGIN {origin_x} {origin_y}")
+print(f"readback gds: outline {outline} from {source}, LEF MACRO {top_name} FOREIGN {foreign[0]} SIZE {width} BY {height}"
+      f" ORIGIN {origin_x} {origin_y}")
 corners = (outline.left - expected.left, outline.bottom - expected.bottom, outline.right - expected.right,
            outline.top - expected.top)
 if outline.empty() or max(abs(gap) for gap in corners) > tolerance:

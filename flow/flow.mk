@@ -75,43 +75,58 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
 	$(KLAYOUT_PYTHON) flow/stream.py $< $@ > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
 
 # hand-off views
-# The timing models come one corner a session, from a copy of the functional constraints without the port's driving
-# cell, which would otherwise count into every arc of the model.
+# The views name the block by the level's hand-off cell. The LEF, constraints, netlist, parasitics and stream are
+# written under the layout's own name, nie_top, and copied with the name in their headers changed. The timing models
+# come one corner a session, from a copy of the functional constraints without the port's driving cell, which would
+# otherwise count into every arc of the model.
 HANDOFF := $(BUILD)/handoff
+handoff_cell = $(shell sed -n 's/^set handoff_cell \([A-Za-z_][A-Za-z0-9_]*\)$$/\1/p' flow/levels/$(1)/settings.tcl)
+HANDOFF_CELL := $(call handoff_cell,$(LEVEL))
+$(if $(filter 1,$(words $(HANDOFF_CELL))),,$(error $(LEVEL_DIR)/settings.tcl sets no single handoff_cell))
+HANDOFF_COPY = $(KLAYOUT_PYTHON) flow/handoff_copy.py $< $@ $(TOP) $(HANDOFF_CELL) > $(LOGS)/$(@F).log 2>&1 \
+  || { cat $(LOGS)/$(@F).log; exit 1; }
 VIEW_INPUTS := flow/views.tcl $(COMMON_INPUTS) $(BUILD)/final.odb $(BUILD)/final.slow.spef
-VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEWS := $(addprefix $(HANDOFF)/$(HANDOFF_CELL),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 views: $(VIEWS) $(HANDOFF)/readback.ok
 
 $(BUILD)/views/func.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(VIEW_INPUTS) $(BUILD)/views/func.sdc
+$(HANDOFF)/$(HANDOFF_CELL)_%.lib: $(VIEW_INPUTS) $(BUILD)/views/func.sdc
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/views/func.sdc VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
 	  > $(LOGS)/view_$*_lib.log 2>&1 || { tail -20 $(LOGS)/view_$*_lib.log; exit 1; }
 
-$(HANDOFF)/$(TOP)_%.sdc: $(VIEW_INPUTS) constraints/%.sdc
+$(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc: $(BUILD)/views/$(TOP)_%.sdc: $(VIEW_INPUTS) constraints/%.sdc
 	@mkdir -p $(@D)
 	VIEW_CORNER=slow VIEW_SDC=constraints/$*.sdc VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
 	  > $(LOGS)/view_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/view_$*_sdc.log; exit 1; }
 
-$(HANDOFF)/$(TOP).lef: $(VIEW_INPUTS) constraints/func.sdc
+$(BUILD)/views/$(TOP).lef: $(VIEW_INPUTS) constraints/func.sdc
 	@mkdir -p $(@D)
 	VIEW_CORNER=slow VIEW_SDC=constraints/func.sdc VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
 	  > $(LOGS)/view_lef.log 2>&1 || { tail -20 $(LOGS)/view_lef.log; exit 1; }
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(HANDOFF_CELL)_%.sdc: $(BUILD)/views/$(TOP)_%.sdc flow/handoff_copy.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(HANDOFF_COPY)
 
-$(HANDOFF)/$(TOP).v: $(BUILD)/final.v
+$(HANDOFF)/$(HANDOFF_CELL).lef: $(BUILD)/views/$(TOP).lef flow/handoff_copy.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(HANDOFF_COPY)
 
-$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/final.%.spef
+$(HANDOFF)/$(HANDOFF_CELL).gds: $(BUILD)/final.gds flow/handoff_copy.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(HANDOFF_COPY)
+
+$(HANDOFF)/$(HANDOFF_CELL).v: $(BUILD)/final.v flow/handoff_copy.py
+	@mkdir -p $(@D)
+	$(HANDOFF_COPY)
+
+$(HANDOFF)/$(HANDOFF_CELL)_%.spef: $(BUILD)/final.%.spef flow/handoff_copy.py
+	@mkdir -p $(@D)
+	$(HANDOFF_COPY)
 
 # outline from the synthesized netlist
 outline: $(BUILD)/synth.v

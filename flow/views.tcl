@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 read_spef $build/final.$corner.spef
 
 switch [file extension $output] {
-  .lib { write_timing_model -corner $corner -library_name [file rootname [file tail $output]] -cell_name nie_top $output }
+  .lib { write_timing_model -corner $corner -library_name [file rootname [file tail $output]] -cell_name $handoff_cell $output }
   .sdc { write_sdc $output }
   .lef { write_abstract_lef -bloat_occupied_layers $output }
 }

@@ -6,7 +6,7 @@ MODEL_PORTS := smp_valid smp_i[7] smp_subband[2] wgt_valid wgt_data[100] rdo_req
 # Reading the load axis between its points leaves up to 0.5 ps between model and block. The smallest fault seen, the
 # port's own wire left out of the load, moved an arc by 1.8 ps.
 MODEL_TOLERANCE := 1.0
-MODEL_LIBS := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+MODEL_LIBS := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(HANDOFF_CELL)_$(corner).lib)
 
 .PHONY: model-check
 model-check: $(MODEL_LIBS) $(BUILD)/views/func.sdc scripts/model_check.tcl scripts/model_check.py
@@ -18,7 +18,8 @@ model-check: $(MODEL_LIBS) $(BUILD)/views/func.sdc scripts/model_check.tcl scrip
 	  MODEL_OUTPUT=$(BUILD)/reports/model_block_$$corner.txt FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/model_check.tcl \
 	    > $(LOGS)/model_check_$$corner.log 2>&1 || { tail -20 $(LOGS)/model_check_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/model_check.py --cell $(TOP) --ports '$(MODEL_PORTS)' --early-note '$(MODEL_EARLY_NOTE)' --tolerance $(MODEL_TOLERANCE) \
-	  $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(HANDOFF)/$(TOP)_$(corner).lib $(BUILD)/reports/model_block_$(corner).txt) \
+	python3 scripts/model_check.py --cell $(HANDOFF_CELL) --ports '$(MODEL_PORTS)' --early-note '$(MODEL_EARLY_NOTE)' \
+	  --tolerance $(MODEL_TOLERANCE) \
+	  $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(HANDOFF)/$(HANDOFF_CELL)_$(corner).lib $(BUILD)/reports/model_block_$(corner).txt) \
 	  > $(BUILD)/reports/model_check.txt || { grep -h "^miss\|^MODEL" $(BUILD)/reports/model_check.txt; exit 1; }
 	@tail -2 $(BUILD)/reports/model_check.txt

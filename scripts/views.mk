@@ -2,8 +2,8 @@
 # Every view is read back once by the router and KLayout. Each check runs even when one before it fails, and the
 # stamp is written only when all passed.
 READBACK_REPORT := $(BUILD)/reports/views_readback.txt
-READBACK_RUN = FLOW_BUILD=$(BUILD) READBACK_VIEWS=$(HANDOFF) READBACK_CELL=$(TOP) READBACK_OUTPUT=$(BUILD)/readback \
-  $(PNR_RUN) scripts/views_check.tcl
+READBACK_RUN = FLOW_BUILD=$(BUILD) READBACK_VIEWS=$(HANDOFF) READBACK_CELL=$(HANDOFF_CELL) \
+  READBACK_OUTPUT=$(BUILD)/readback $(PNR_RUN) scripts/views_check.tcl
 
 # one router session, then the scan of its log
 readback_session = $(2) $(READBACK_RUN) > $(LOGS)/readback_$(1).log 2>&1 || status=1; \
@@ -27,7 +27,8 @@ $(HANDOFF)/readback.ok: $(VIEWS) scripts/views_check.tcl scripts/views_gds.py sc
 	$(call readback_session,spef_fast,READBACK_CHECK=netlist READBACK_SPEF=fast) \
 	$(call readback_session,sdc_func,READBACK_CHECK=netlist READBACK_MODE=func) \
 	$(call readback_session,sdc_shift,READBACK_CHECK=netlist READBACK_MODE=shift) \
-	$(KLAYOUT_PYTHON) scripts/views_gds.py $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(TOP) > $(LOGS)/readback_gds.log 2>&1 \
+	$(KLAYOUT_PYTHON) scripts/views_gds.py $(HANDOFF)/$(HANDOFF_CELL).gds $(HANDOFF)/$(HANDOFF_CELL).lef $(HANDOFF_CELL) \
+	  > $(LOGS)/readback_gds.log 2>&1 \
 	  || { echo "readback gds: exit $$?" >> $(LOGS)/readback_gds.log; status=1; }; \
 	grep -h '^readback' $(LOGS)/readback_gds.log >> $(READBACK_REPORT); \
 	if [ $$status = 0 ]; then echo "readback: pass" >> $(READBACK_REPORT); else echo "readback: FAIL" >> $(READBACK_REPORT); fi; \
@@ -37,6 +38,6 @@ $(HANDOFF)/readback.ok: $(VIEWS) scripts/views_check.tcl scripts/views_gds.py sc
 # footprint against an earlier release's abstract
 # FOOTPRINT_REFERENCE names that release's LEF, built from its own checkout.
 .PHONY: footprint
-footprint: $(HANDOFF)/$(TOP).lef scripts/lef_footprint.py
+footprint: $(HANDOFF)/$(HANDOFF_CELL).lef scripts/lef_footprint.py
 	@test -n "$(FOOTPRINT_REFERENCE)" || { echo "footprint: FOOTPRINT_REFERENCE names no LEF"; exit 1; }
 	python3 scripts/lef_footprint.py $(FOOTPRINT_REFERENCE) $<

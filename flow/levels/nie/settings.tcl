@@ -7,3 +7,6 @@ set row_gap 1.08
 set weight_channel 30.0
 set pass_column 6.0
 set pin_span_west_east 0.90
+
+# hand-off views
+set handoff_cell nie_top

@@ -8,3 +8,8 @@ set pair_channel 15.0
 set row_gap 1.08
 set pass_column 6.0
 set pin_span_west_east 0.90
+
+# hand-off views
+# A chip can place both levels, so this level's views carry a cell name of their own. The layout that sign-off reads
+# keeps nie_top.
+set handoff_cell nie_compact_top

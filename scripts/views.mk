@@ -41,3 +41,14 @@ $(HANDOFF)/readback.ok: $(VIEWS) scripts/views_check.tcl scripts/views_gds.py sc
 footprint: $(HANDOFF)/$(HANDOFF_CELL).lef scripts/lef_footprint.py
 	@test -n "$(FOOTPRINT_REFERENCE)" || { echo "footprint: FOOTPRINT_REFERENCE names no LEF"; exit 1; }
 	python3 scripts/lef_footprint.py $(FOOTPRINT_REFERENCE) $<
+
+# pin edges and order against the released level's abstract
+# The positions may differ, so the check compares each pin's edge and layers and the order along each edge. The
+# reference is level nie's hand-off LEF unless PIN_ORDER_REFERENCE names another.
+PIN_ORDER_REFERENCE ?= build/nie/handoff/$(call handoff_cell,nie).lef
+.PHONY: pin-order
+pin-order: $(HANDOFF)/$(HANDOFF_CELL).lef scripts/lef_footprint.py
+	@mkdir -p $(BUILD)/reports
+	@test -f $(PIN_ORDER_REFERENCE) || { echo "pin order: no reference LEF $(PIN_ORDER_REFERENCE) (make views LEVEL=nie)"; exit 1; }
+	@status=0; python3 scripts/lef_footprint.py --pin-order $(PIN_ORDER_REFERENCE) $< > $(BUILD)/reports/pin_order.txt 2>&1 \
+	  || status=1; cat $(BUILD)/reports/pin_order.txt; exit $$status

@@ -626,3 +626,270 @@ Before ``make views`` ends, each view is read back once, and a broken view stops
 
 Twenty ports have no arc in the models. ``cfg_addr[1:0]``, ``cfg_wdata[7]`` and ``cfg_wdata[31:16]`` are read by no logic
 (the Alder-NIE interface, Registers), and ``scan_en`` is held at 0 in the functional mode that the models were written in.
+
+Compact level
+-------------
+
+The compact level, ``nie_compact``, is a second layout of the same RTL and constraints on a smaller outline, with the
+pins of 2.0 on the same edges and in the same order. It is built with ``make gds views LEVEL=nie_compact`` into
+``build/nie_compact``, and its views are written to ``build/nie_compact/handoff``. Its figures come from layout_21a, the
+flow's first layout of the level, and from signoff_18, the whole sign-off on layout_21a's database. signoff_18 passed
+every check but the record, which holds no row for the level yet, so the level is not released. The LEF, timing models
+and other views quoted here were built from layout_21a's final database. The figures of 2.0 are those given in the
+sections above.
+
+Differences from 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 2.0
+     - nie_compact
+   * - outline
+     - 197.694 x 123.660 um, 24,446.8 um2 (signoff_14)
+     - 186.624 x 116.640 um, 21,767.8 um2 (signoff_18), 89.0% of 2.0's area
+   * - core rows
+     - 456
+     - 430, an even number as in 2.0, so the orientations under Outline and placement behave alike
+   * - cell name in the views
+     - ``nie_top``
+     - ``nie_compact_top``
+   * - spare cells
+     - 528 in 44 clusters (layout_20b)
+     - 480 in 40 clusters on a grid of 12 x 7 points with a pitch of 13.22 x 12.66 um (layout_21a)
+   * - row utilization without and with the spare cells, placed
+     - 52.50% and 52.91% (layout_20b)
+     - 63.54% and 63.99% (layout_21a)
+
+A chip can hold both levels, so the views of ``nie_compact`` name the block ``nie_compact_top``. The layout that sign-off
+reads (``build/nie_compact/final.*``) keeps ``nie_top``, and the hand-off copies differ from it only in the lines that
+name the cell. Beside their top cells the two streams hold only the kit's cells, the memories and via cells, and every
+cell that both hold has the same shapes in each (layout_20b against layout_21a), so one chip stream can take both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/nie_compact/handoff``
+     - name of the block
+   * - abstract
+     - ``nie_compact_top.lef``
+     - ``MACRO nie_compact_top`` with ``FOREIGN nie_compact_top``
+   * - layout
+     - ``nie_compact_top.gds``
+     - top cell ``nie_compact_top``
+   * - timing models
+     - ``nie_compact_top_slow.lib``, ``nie_compact_top_fast.lib``
+     - libraries ``nie_compact_top_slow`` and ``nie_compact_top_fast``, cell ``nie_compact_top``
+   * - netlist
+     - ``nie_compact_top.v``
+     - module ``nie_compact_top``
+   * - parasitics
+     - ``nie_compact_top_slow.spef``, ``nie_compact_top_fast.spef``
+     - ``*DESIGN "nie_compact_top"``
+   * - constraints
+     - ``nie_compact_top_func.sdc``, ``nie_compact_top_shift.sdc``
+     - ``current_design nie_compact_top``
+
+Every pin keeps its edge, its layers and its place in the order along the edge, but the pins stand elsewhere along the
+edge. The table gives each interface's first and last pin centre, counted from the block's lower left corner along x on
+the north and south edges and along y on the west and east edges (the LEFs of layout_20b and layout_21a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layers
+     - 2.0, first and last centre (um)
+     - nie_compact, first and last centre (um)
+   * - samples (``smp_valid`` to ``smp_q[11]``)
+     - north
+     - M5, M7
+     - 84.828, 90.204
+     - 79.980, 85.068
+   * - weights (``wgt_valid`` to ``wgt_data[127]``)
+     - north
+     - M5, M7
+     - 90.492, 112.188
+     - 85.356, 105.996
+   * - core clock and reset (``core_clk``, ``core_rst_n``)
+     - north
+     - M5, M7
+     - 112.524, 112.656
+     - 106.332, 106.512
+   * - readout (``rdo_req_valid`` to ``rdo_q[23]``)
+     - south
+     - M5, M7
+     - 87.804, 95.312
+     - 78.444, 88.528
+   * - register port, cfg clock and reset (``cfg_clk`` to ``cfg_rdata[31]``)
+     - south
+     - M5, M7
+     - 95.532, 105.516
+     - 88.812, 102.252
+   * - scan (``scan_en`` to ``scan_out[16]``)
+     - south
+     - M5, M7
+     - 105.756, 109.788
+     - 102.588, 108.012
+   * - pass-through in (``pt_in_valid`` to ``pt_in_data[511]``)
+     - west
+     - M4, M6
+     - 6.204, 117.468
+     - 5.820, 110.796
+   * - pass-through out (``pt_out_valid`` to ``pt_out_data[511]``)
+     - east
+     - M4, M6
+     - 6.204, 117.468
+     - 5.820, 110.796
+
+The largest move along an edge is 9.360 um (``rdo_req_valid``), and the largest on the north, west and east edges are
+6.192 um (``wgt_data[127]``) and 6.672 um (``pt_in_data[511]``, ``pt_out_data[511]``). ``make pin-order`` compares the
+level's LEF with level nie's, or with the LEF that ``PIN_ORDER_REFERENCE`` names, in pin names, each pin's layers,
+direction and use, the edge of each signal pin and the order along each edge, and it fails on any difference. On
+layout_21a it found all 1,378 pins equal in these and the 1,376 signal pins in 2.0's order.
+
+The supply straps keep their layers, width, pitch and offsets from the block's lower left corner, but the smaller outline
+holds fewer of them (the LEF of layout_21a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - 2.0
+     - nie_compact
+   * - ``VDD``
+     - M9
+     - 18 straps, left edges at x = 7.2 + 10.8 k um, from y 0.261 to 123.399 um
+     - 17 straps, left edges at x = 7.2 + 10.8 k um (k = 0 to 16), from y 0.261 to 116.379 um
+   * - ``VSS``
+     - M9
+     - 18 straps, left edges at x = 4.6 + 10.8 k um
+     - 17 straps, left edges at x = 4.6 + 10.8 k um (k = 0 to 16)
+   * - ``VDD``
+     - M8
+     - 22 straps, lower edges at y = 4.77 + 5.4 k um
+     - 21 straps, lower edges at y = 4.77 + 5.4 k um
+   * - ``VSS``
+     - M8
+     - 23 straps, lower edges at y = 2.17 + 5.4 k um
+     - 21 straps, lower edges at y = 2.17 + 5.4 k um
+
+The timing and power figures of sign-off change as follows, and both levels meet the limits of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (signoff_14)
+     - nie_compact (signoff_18)
+   * - setup slack, functional mode, SS / TT / FF (ps)
+     - 35.7 / 105.7 / 137.8
+     - 36.0 / 101.8 / 135.1 (``pt_in_data[308]`` at SS and TT, ``pt_in_data[385]`` at FF)
+   * - hold slack, functional mode, SS / TT / FF (ps)
+     - 20.2 / 11.9 / 6.2
+     - 20.0 / 11.1 / 6.2 (at FF ``pt_in_data[342]`` into its first-stage register)
+   * - setup slack at an output, SS / TT / FF (ps)
+     - 65.0 / 129.2 / 156.2
+     - 76.8 / 124.8 / 149.6 (``pt_out_data[412]``)
+   * - hold slack at an output, SS / TT / FF (ps)
+     - 84.1 / 57.1 / 43.2
+     - 78.9 / 56.8 / 43.3
+   * - setup slack, shift mode at 10 ns, SS / TT / FF (ps)
+     - 6,663 / 6,772 / 6,836
+     - 6,618 / 6,744 / 6,815
+   * - core_clk register mean, SS / TT / FF (ps)
+     - 232.9 at SS
+     - 239.5 / 175.0 / 138.0
+   * - cfg_clk register mean, SS / TT / FF (ps)
+     -
+     - 85.3 / 62.5 / 49.3
+   * - largest offset of a core_clk port register from the mean, SS / TT / FF (ps)
+     - 13.2 / 10.9 / 9.5
+     - 10.3 / 8.6 / 10.5
+   * - power at TT on the workload (mW)
+     - 101.62, 7.5 in the clock network, 2.7 leakage
+     - 102.58, 8.1 in the clock network, 2.66 leakage
+   * - static drop, VDD / VSS
+     - 1.13% / 0.95%, worst at (140.9, 47.5) um
+     - 1.29% / 1.24%, worst at lane 1's memory clock feed buffer at (150.984, 59.4) um
+
+The memories take 49.4 mW in both, an estimate as described under Supply. signoff_18 gives a clock skew of 21.8 ps,
+where 2.0 has 22.5 ps at SS from ``make clock-tree`` on layout_20b. The hand-off SDC counts the port budgets from other
+registers near the mean, ``g_proj[7].u_proj.combine_beam_q$_DFF_P_/CLK`` on core_clk and
+``u_regs.addr_in_q[11]$_DFF_P_/CLK`` on cfg_clk.
+
+The timing models differ accordingly. The table gives them as under Timing models, at 0 ps (``make model-check`` on
+layout_21a). All 256 comparisons with the block were within 0.46 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - figure (ps)
+     - model at SS
+     - model at FF
+   * - ``smp_valid``
+     - setup / hold
+     - -63.94 / 131.89
+     - -51.98 / 92.53
+   * - ``rdo_req_valid``
+     - setup / hold
+     - -61.83 / 127.41
+     - -49.67 / 88.24
+   * - ``pt_in_data[300]``
+     - setup / hold
+     - -65.31 / 137.81
+     - -58.82 / 103.07
+   * - ``cfg_req``
+     - setup / hold
+     - 38.39 / 9.93
+     - 11.95 / 15.46
+   * - ``rdo_valid``
+     - clock to output, max / min
+     - 380.10 / 354.38
+     - 209.18 / 197.56
+   * - ``pt_out_data[300]``
+     - clock to output, max / min
+     - 355.57 / 338.42
+     - 198.84 / 190.69
+   * - ``cfg_ack``
+     - clock to output, max / min
+     - 290.26 / 259.64
+     - 142.42 / 133.35
+
+The scan chains hold 40 spare flip-flops instead of 44. Chains 10, 12, 13 and 14 are 635 long and inverting, the other
+core_clk chains 636 long and not inverting, and chain 16 is unchanged (layout_21a). Shift patterns and test programs
+must therefore be generated for the level.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The pin names, directions, edges, layers and the order along each edge are those of 2.0, and so are the pins' depth,
+the halo, the site grid and the supply layers and voltage. The clocks, the resets, the register port, the pass-through
+bus and every port budget are unchanged, because both levels take the same RTL and constraints. signoff_18 ran the bench
+of 2.0 with every test passing, 103.95 cycles a tone on the workload, 100% of lines and 98.8% of branches covered and
+every mutant killed, and it proved the final netlist equal to the synthesized one. The read-back of the views found LEF,
+models and netlist agreeing on 1,376 pins, 50,682 instances of 224 cells with LEF and Liberty, every loaded driver
+annotated, and the same 20 ports without an arc in the models as in 2.0 (layout_21a).
+
+Replacing 2.0 with the compact level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact level is a new macro for the chip, not a drop-in replacement. Its outline, pin positions, straps and name
+all differ, so the chip must take it through its own floorplan as follows.
+
+- Read ``nie_compact_top.lef`` and the two ``nie_compact_top`` libraries, and instantiate ``nie_compact_top`` in place of
+  ``nie_top``. The ports are the same, so the instance's connections stay as they are.
+- Place the macro with its own outline and the 2 um halo on the top's row grid. Because the edges and the order along
+  them are kept, the top's channels and bus orders carry over, but every wire to a pin must be routed again.
+- Connect the supply to the 17 M9 straps of each rail. A top grid that lines up with 2.0's straps still lines up, since
+  the offsets are the same, but the eastmost pair of 2.0 (VDD at 190.8 um, VSS at 188.2 um) does not exist.
+- Time the top with the compact models and balance its registers to the compact level's register mean.
+- Merge ``nie_compact_top.gds`` into the chip's stream, with the memories' own views as for 2.0, and run the chip's
+  extraction, timing and physical checks again.
+- Generate the scan patterns for the compact level's chains.

@@ -500,6 +500,14 @@ memories, so their cells stay empty and the checks treat them as black boxes wit
      - write_timing_model, each in a session with its corner alone, from a copy of the functional constraints without
        ``set_driving_cell``, which would otherwise count the port's driver into every arc
 
+The files and the block in them take the name of the level's hand-off cell, ``handoff_cell`` in the level's settings,
+which is ``nie_top`` for nie and ``nie_compact_top`` for nie_compact. The layout that sign-off reads keeps ``nie_top``.
+The LEF and the SDC files are first written into ``build/LEVEL/views`` under that name. ``flow/handoff_copy.py`` then
+copies them, the stream, the netlist and the parasitics into ``handoff/`` and renames the cell in the lines that name it
+(the LEF's ``MACRO``, ``FOREIGN`` and ``END``, the netlist's module, the SPEF's ``*DESIGN``, each SDC's
+``current_design`` and the stream's top cell). Each of those lines must occur exactly once, or the copy fails. The
+timing models are written with the hand-off cell's name and libraries named after it (``nie_compact_top_slow``).
+
 Before ``make views`` ends, every view is read back once (``scripts/views.mk``), and a view that fails stops the target. Each
 router session must exit cleanly with no warning in its log, and any log line that mentions a warning or error without a
 message identifier fails too.
@@ -510,17 +518,20 @@ message identifier fails too.
    * - views
      - read-back
    * - LEF and each timing model
-     - a trial top that instantiates ``nie_top`` once, read with the kit's LEFs and one corner's Liberty, linked and timed.
-       The pins of LEF, model and netlist must agree in name and direction, every connected port must have an arc, and a
-       setup check at ``smp_valid`` and a clock-to-output arc at ``rdo_valid`` must be timed.
+     - a trial top that instantiates the hand-off cell once, read with the kit's LEFs and one corner's Liberty, linked
+       and timed. The pins of LEF, model and netlist must agree in name and direction, every connected port must have
+       an arc, and a setup check at ``smp_valid`` and a clock-to-output arc at ``rdo_valid`` must be timed.
    * - netlist
      - linked against the kit's cells and the memories, with no cell that lacks a LEF macro or a timing view
    * - parasitics
-     - each SPEF read on the linked netlist, with every driver that has a load annotated in full
+     - each SPEF read on the linked netlist, with ``*DESIGN`` naming the hand-off cell and every driver that has a load
+       annotated in full
    * - constraints
-     - each SDC read on the linked netlist, with no object that matches nothing, defining core_clk and cfg_clk
+     - each SDC read on the linked netlist, with ``current_design`` naming the hand-off cell, no object that matches
+       nothing, and core_clk and cfg_clk defined
    * - layout
-     - the GDS opened with KLayout, with ``nie_top`` as its only top cell and its die area equal to the LEF's size within 1 nm
+     - the GDS opened with KLayout, with the hand-off cell as its only top cell and as the LEF's ``FOREIGN``, and its die
+       area equal to the LEF's size within 1 nm
 
 ``build/nie/reports/views_readback.txt`` keeps the lines of the last read-back.
 
@@ -528,6 +539,12 @@ message identifier fails too.
 release's own checkout (``scripts/lef_footprint.py``). It compares the macro, its size and origin, the pin names, each pin's
 layers, shapes, direction and use, and the order of the pins along each edge, and it fails on any difference. On layout_20b
 it found all 1,378 pins equal to those of 1.1's LEF built from commit 538aada, and the two files are equal byte for byte.
+
+``make pin-order`` compares the hand-off LEF of a level whose pins move along their edges with level nie's hand-off LEF,
+or with the LEF that ``PIN_ORDER_REFERENCE`` names (``scripts/lef_footprint.py --pin-order``). It compares the pin names,
+each pin's layers, direction and use, the edge that each signal pin touches and the order of the pins along each edge,
+and it reports each edge's span of pin centres and the largest move along an edge. It fails on any difference, on a
+signal pin that touches no edge or two, on two pins with the same centre along an edge and on a missing reference.
 
 Stages
 ------

@@ -338,7 +338,8 @@ unchanged.
 Every input port drives a register and every output port is driven by one, with no logic between. Port registers are never
 behind a clock gate, since sign-off holds their clock arrival within 30 ps of the mean.
 
-The core_clk tree is rooted at the die's centre and built with LVT buffers. The memories' clock pins hang on an earlier branch,
+The core_clk tree is built by the tree builder from the clock pin on the north edge, with LVT buffers, and its first buffer
+stands in the weight channel (at (111.8, 81.5) um on layout_20b). The memories' clock pins hang on an earlier branch,
 by about 70 ps (the 50 ps hold, 8 ps of uncertainty and the derates), so their input hold is met by skew rather than by some
 thousands of delay buffers; the read side gains the same time.
 
@@ -622,7 +623,7 @@ Full scan with synchronous reset: every flip-flop of the design is a scan flip-f
 within one flip-flop and one cfg_clk chain is stitched apart, all by placement, and no chain ends on a synchronizer's first
 stage. ``scan_en`` drives the clock gates' test enable and has its own buffer tree. In shift mode both clocks run at 10 ns and
 ``scan_en`` is 1 by case analysis. The spare flip-flops are in the chains too (see Spare cells), so each core_clk chain
-holds 636 flip-flops.
+holds 636 flip-flops on level nie. The compact level has 40 spare flip-flops, so 12 of its chains hold 636 and 4 hold 635.
 
 Floorplan
 ---------

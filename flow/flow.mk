@@ -33,7 +33,7 @@ INPUTS_eco := flow/eco.tcl $(COMMON_INPUTS) $(TIMED_INPUTS) $(BUILD)/route_detai
 INPUTS_final := flow/final.tcl $(COMMON_INPUTS) $(BUILD)/eco.odb
 INPUTS_extract := flow/extract.tcl $(COMMON_INPUTS) $(BUILD)/final.odb
 
-.PHONY: synth floorplan place cts route gds views outline image congestion check-floorplan FORCE
+.PHONY: synth floorplan place cts route gds views outline image congestion unit-placement check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/grid.odb
@@ -148,6 +148,11 @@ congestion: $(BUILD)/route_global.odb $(BUILD)/route_global.def scripts/write_gu
 	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(MEMORIES))) | tee $(BUILD)/reports/congestion.txt
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/route_global.def IMAGE_PNG=$(BUILD)/route_global.png openroad -exit -no_init \
 	  flow/image.tcl > $(LOGS)/image_route_global.log 2>&1
+
+# where each unit's registers stand, and the broadcast's reach from its group registers to the lanes
+unit-placement: $(BUILD)/final.def scripts/unit_placement.py
+	python3 scripts/unit_placement.py $< > $(BUILD)/reports/unit_placement.txt || { cat $(BUILD)/reports/unit_placement.txt; exit 1; }
+	@cat $(BUILD)/reports/unit_placement.txt
 
 check-floorplan: $(BUILD)/spares.def
 	tclsh scripts/check_floorplan.tcl $< flow/settings.tcl $(BUILD)/synth.v

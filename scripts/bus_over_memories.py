@@ -1,4 +1,9 @@
-"""Share of the M6 tracks over each memory that the pass-through bus takes in a routed DEF; fails above the limit."""
+"""Share of the M6 tracks over each memory that the pass-through bus takes in a routed DEF; fails above the limit.
+
+The limit holds the share over each whole memory. The share of each band of a memory's height (5 um, the last band taking
+any remainder under half a band) is reported beside it, since bits crowded into one part of a memory are not seen in the
+whole memory's figure.
+"""
 import re
 import sys
 
@@ -33,7 +38,13 @@ while frontier:
         if pin=="A" and "Y" in pins.get(inst,{}):
             frontier.append(pins[inst]["Y"])
 print("bus nets", len(bus))
+band_height=5.0
+def bands(my0,my1):
+    count=max(1,int((my1-my0)/band_height+0.5))
+    edges=[my0+k*band_height for k in range(count)]+[my1]
+    return list(zip(edges[:-1],edges[1:]))
 busm={m[0]:set() for m in macros}
+busb={(m[0],k):set() for m in macros for k in range(len(bands(m[2],m[4])))}
 for n in bus:
     for seg in re.finditer(r"(?:ROUTED|NEW) M6 (?:\S+ )*?\( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\S+) (\S+)(?: -?\d+)? \)",blocks[n]):
         x1,y1,x2,y2=seg.groups(); x1=int(x1)/units; y1=int(y1)/units
@@ -41,12 +52,27 @@ for n in bus:
         for mn,mx0,my0,mx1,my1 in macros:
             if min(x1,x2)<mx1 and max(x1,x2)>mx0 and my0<y1<my1:
                 busm[mn].add(n)
+                for k,(b0,b1) in enumerate(bands(my0,my1)):
+                    if b0<=y1<b1:
+                        busb[(mn,k)].add(n)
 worst=0
+worst_band=(0,"",0,0,0,0)
 for mn,mx0,my0,mx1,my1 in macros:
     tracks=int((my1-my0)/0.064)
     share=100*len(busm[mn])/tracks; worst=max(worst,share)
-    print(f"{mn.replace(chr(92),''):32s} M6 tracks {tracks:4d}  bus nets over it {len(busm[mn]):4d} ({share:.0f}%)")
+    band_shares=[]
+    for k,(b0,b1) in enumerate(bands(my0,my1)):
+        band_tracks=int((b1-b0)/0.064)
+        band_share=100*len(busb[(mn,k)])/band_tracks
+        band_shares.append(band_share)
+        if band_share>worst_band[0]:
+            worst_band=(band_share,mn.replace(chr(92),''),b0,b1,len(busb[(mn,k)]),band_tracks)
+    print(f"{mn.replace(chr(92),''):32s} M6 tracks {tracks:4d}  bus nets over it {len(busm[mn]):4d} ({share:.0f}%)  "
+          f"fullest {band_height:.0f} um band {max(band_shares):.0f}%")
 if not macros or not bus:
     sys.exit("no memory or no pass-through net found in the DEF")
-print(f"largest share of one memory's M6 tracks taken by the pass-through bus: {worst:.0f}% (at most {limit:.0f}%)")
+share,mn,b0,b1,count,tracks=worst_band
+print(f"fullest band: {mn} from {b0:.2f} to {b1:.2f} um, {count} bus nets on {tracks} M6 tracks ({share:.0f}%)")
+print(f"largest share of one memory's M6 tracks taken by the pass-through bus: {worst:.0f}% (at most {limit:.0f}%); "
+      f"of one band {share:.0f}% (reported)")
 sys.exit(1 if worst > limit else 0)

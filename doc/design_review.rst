@@ -4,7 +4,9 @@ Alder-NIE design review
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. A
 second reading of the plan later added R-01 to R-04, and a review of the memory clock gates of release 1.1 added G-01 to
 G-04, a review of the counter clear ECO of release 1.2 added E-01 to E-04, and a review of the plan of release 2.0 (the
-1.6 GHz grade and its spare cells), from the requirements, the specification and the change alone, added S-01 to S-09. Each
+1.6 GHz grade and its spare cells), from the requirements, the specification and the change alone, added S-01 to S-09. A
+review of the compact level's plan (the Compact level section of the specification), from the requirements, the locked
+limits, the specification and the change alone, added C-01 to C-08. Each
 row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or layout
 run that covers it.
 
@@ -274,3 +276,72 @@ run that covers it.
      - The interface says that the count holds in simulation, that in silicon the access can execute one edge later, and
        that cfg_clk is asynchronous even where both come from one source.
      - sign-off ``crossings`` (synchronizer entries); no simulation of metastability
+   * - C-01
+     - The memory walls (pair A's inner column backed by pair B's outer column, and the weight memory above) leave about half
+       of the placement rows on their outer side, and the centre rows (2,556 um2) cannot hold eight projection lanes, whose
+       operand registers alone would fill 66% of them. Some lanes stand behind a wall, and their operands cross 16.7 um or
+       41.6 um of memory on M6, where the bus already takes 25% to 34% of the tracks. The plan said neither where the lanes
+       stand nor how far their operands travel.
+     - major
+     - No change to the arrangement, since the routed broadcast meets timing with more margin than on 2.0: 45.6 ps at SS with
+       fanout 343 (2.0: 39.2 ps), and the group registers reach each lane's farthest operand register within 61.1 um (2.0:
+       59.4 um). The placer spreads the lanes over both sides of the walls. ``make unit-placement`` now reports each unit's
+       register box and the broadcast's reach.
+     - ``make networks`` and ``make unit-placement`` on layout_21a and layout_20b
+   * - C-02
+     - The plan's hold budget for the pass-through input, built from the first stage's mean lead, predicted 20 ps or more at
+       FF, and sign-off measured 6.2 ps. Sign-off counts the outside delay from a reference register's early clock and
+       takes the capture register's clock late, which the clock tree report's mean lead does not show.
+     - major
+     - The specification itemizes sign-off's FF hold path (reference clock 128.5 ps early, capture 157.5 ps late, 50.8 ps of
+       chain, 6.2 ps of slack) and says why the chain keeps two hold buffers. The flow's gate reads the hold of every path at
+       FF on the flow's extraction, the pass-through's included, not the tree's lead.
+     - signoff_18 and signoff_19 timing at SS, TT and FF; ``make flow-check`` in CI (7.2 ps on layout_21a)
+   * - C-03
+     - The bus track check counted bus nets over each whole memory. Bits that avoid the M6-only crossing of pair A's top row
+       gather in the top band of the weight memories, which the whole-memory share (24%) hides.
+     - major
+     - The check now reports each memory's fullest 5 um band beside the whole-memory share that it holds to half. The top band
+       of ``u_wgt.u_ram_b`` carries 53 bus nets on 78 M6 tracks (68%) on layout_21a, and ``u_wgt.u_ram_a``'s 58% on
+       layout_20b. Both routed with no router marker. Route guides that keep each bit at its pin height were not tried, so the
+       band stays open.
+     - ``make bus-tracks`` on layout_21a and layout_20b
+   * - C-04
+     - The plan gave none of requirement 8's reports for the compact level, nor the memory clock enable figures, the SLVT
+       share, timing at every corner and in shift, or row utilization after the tree, hold repair and spares.
+     - major
+     - Each is measured on layout_21a and stands in the release record beside 2.0's: stall network 88.9 ps and fanout 18,
+       broadcast 45.6 ps and fanout 343, SLVT 9.8%, routed row utilization 66.57% without and 67.02% with the spares, and
+       sign-off's timing at SS, TT and FF in both modes.
+     - ``make networks``, ``make check-floorplan`` and ``make flow-check`` on layout_21a; signoff_19
+   * - C-05
+     - The weight memories stand at 69.600 um, snapped up to the M4 grid, and end at 116.400 um, 0.030 um into the north
+       margin row (level nie's end 0.018 um into its own).
+     - minor
+     - None. The margin row holds no row and no rail, the memories stay 0.24 um inside the die, and sign-off's macros, grid,
+       DRC and LVS checks pass on both levels. Level nie stays as released.
+     - signoff_19 macros, grid, drc, lvs
+   * - C-06
+     - The specification's shared sections said that every core_clk chain holds 636 flip-flops and inverts an even number of
+       times, and that the tree is rooted at the die's centre, which is false on the compact level (four chains of 635 that
+       invert an odd number of times) and on both levels (the first tree buffer stands in the weight channel).
+     - minor
+     - The text gives each level's chain lengths and inversion and where the first buffer stands. The scan shift check takes
+       each chain's length and inversion from the chain table.
+     - ``make scan-sim`` on layout_21a (17 chains, 11,489 bits)
+   * - C-07
+     - The drop rose 14% on VDD and 32% on VSS on the compact level, which the plan's cause (fewer straps over less area) does
+       not tell apart, and the chip's remaining share was not stated.
+     - minor
+     - The integration notes give the block's drop on each rail and the chip's remaining share (0.71 and 0.76 points). The
+       rise on VSS beyond VDD's was not traced to a cell or strap and stays open.
+     - signoff_19 ir
+   * - C-08
+     - The plan did not name the compact cell, so a library holding both levels would have two macros called ``nie_top``, and
+       it listed only the outline, memory placement and pin plan as the level's own settings. Nothing compared level nie's
+       final DEF with layout_20b's.
+     - minor
+     - The compact level's hand-off views name the block ``nie_compact_top`` (read back under that name), and each level's
+       settings hold its outline, strips, channels and hand-off cell. Level nie's final DEF was compared with layout_20b's
+       after each change to the shared flow (sha256 5c18c751...) and is shown once in the release record.
+     - ``make views`` read-back and ``make pin-order`` on layout_21a; the release record

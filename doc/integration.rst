@@ -818,6 +818,10 @@ The timing and power figures of sign-off change as follows, and both levels meet
      - 1.13% / 0.95%, worst at (140.9, 47.5) um
      - 1.29% / 1.24%, worst at lane 1's memory clock feed buffer at (150.984, 59.4) um
 
+The block's own static drop leaves the chip 0.71 points on VDD and 0.76 points on VSS of the 2% limit on the compact level,
+against 0.87 and 1.05 points on 2.0, for its drop from the bumps to the M9 straps. The rise on VSS beyond that on VDD was not
+traced to a cell or strap.
+
 The memories take 49.4 mW in both, an estimate as described under Supply. signoff_18 gives a clock skew of 21.8 ps,
 where 2.0 has 22.5 ps at SS from ``make clock-tree`` on layout_20b. The hand-off SDC counts the port budgets from other
 registers near the mean, ``g_proj[7].u_proj.combine_beam_q$_DFF_P_/CLK`` on core_clk and

@@ -773,7 +773,8 @@ and a load on its QN. The chains are stitched after global placement, before the
 each spare flip-flop into a core_clk chain just ahead of the nearest register of a chain that is short of its share. The
 spare takes that register's scan input, feeds its SI, and joins its ``scan_en`` net. The 44 spares bring the 16 chains from
 633 or 634 flip-flops to 636 each (12 chains take three and 4 take two), and every chain then inverts an even number of
-times. The stage rewrites the chain table that the scan shift check reads, and the floorplan check counts the spares in its
+times. On the compact level the 40 spares leave 4 chains at 635, which invert an odd number of times, and the chain table
+gives each chain's inversion to the scan shift check. The stage rewrites the chain table that the scan shift check reads, and the floorplan check counts the spares in its
 rule that every scan flip-flop is in a chain. The new scan hops are repaired for hold with the rest after the clock tree.
 
 Density. The spares take only free sites. A cluster (1.37 um2 on average) adds 0.7% to the area of its grid cell
@@ -1124,7 +1125,26 @@ signoff_18 is ``pt_in_data[308]`` to ``u_pass.west_data_q[308]``, which is also 
    slack                                       36.0 ps
 
 The chain takes 125.2 ps at SS, against 122.8 ps on layout_20b. The worst hold path at FF is on the same stage
-(``pt_in_data[342]``, 6.2 ps), through the input buffer and two BUFx4 hold buffers.
+(``pt_in_data[342]`` to ``u_pass.west_data_q[342]``, 6.2 ps in signoff_18 and signoff_19). The outside delay is counted from
+the clock arrival at a reference register near the register mean, taken early, and the capture register's clock is taken
+late, so the derates and the register's own place in the tree count against the chain, not the first stage's mean lead of
+the clock tree report:
+
+.. code-block:: text
+
+   reference register's clock, early (u_median.median_q[2][3])   128.5 ps
+   pin wire, input buffer (BUFx4), two hold buffers (BUFx4)       +50.8
+   data arrival                                                   179.3
+   capture register's clock, late                                 157.5
+   hold uncertainty                                                 +8.0
+   hold (SDFHx1)                                                    +7.6
+   required                                                       173.1
+   slack                                                            6.2 ps
+
+The capture clock stands 29.0 ps after the reference: about 14 ps of it is the 5% early and late derates on a 138 ps tree,
+and the rest the two registers' places in it. A third hold buffer would add about 17 ps at FF and take about 30 ps of the
+36.0 ps of setup at SS, so the chain is left at two. The flow's gate reads the hold of every path at FF on the flow's
+extraction, the pass-through's included (7.2 ps on layout_21a).
 
 Pins
 ~~~~

@@ -35,40 +35,40 @@ back once) into `build/nie/handoff`, with `doc/integration.rst` for the chip tea
 (186.624 x 116.640 um, layout_21a, signoff_18 passing all but the record) hands off the block as `nie_compact_top`
 with `make views LEVEL=nie_compact`, and its integration notes are in the same document.
 
-| target | limit | measured on 2.0 | run |
-|---|---|---|---|
-| core_clk period (the project's goal; the locked limits allow up to 678 ps) | at most 625 ps | 625 ps | signoff_14 goals |
-| setup slack, func, SS / TT / FF | at least 0 | 35.7 / 105.7 / 137.8 ps (1.2 at 678 ps: 48.9 / 136.6 / 177.7) | signoff_14 |
-| hold slack, func, SS / TT / FF | at least 0 | 20.2 / 11.9 / 6.2 ps (1.2: 22.3 / 12.5 / 6.8) | signoff_14 |
-| setup and hold slack, shift at 10 ns | at least 0 | 6,663 and 6.2 ps | signoff_14 |
-| setup / hold uncertainty, OCV | 20 / 8 ps, 5% (10% on the memories) | as the limits | signoff_14 sdc |
-| port budgets (samples 270, weights and requests 300, readout 340, pass-through 373 ps, register port 2 ns) | met | met | signoff_14 sdc, slack |
-| port register skew | within 31.25 ps of the mean | at most 13.2 ps | signoff_14 clocks |
-| static IR drop per rail | 2% | 1.13% VDD, 0.95% VSS (1.2: 0.91%, 0.88%) | signoff_14 ir |
-| power at TT, workload at 625 ps (the project's goal) | at most 115 mW | 101.62 mW (49.4 mW in the memories, an estimate from typical views and fixed estimates; 1.2: 97.27) | signoff_14 power |
-| spare cells | about 1% of the cells, fixed, inputs tied | 528 in 44 clusters, 1.14% of 46,457 placed design cells; the 44 flip-flops in the scan chains | spares report and `make check-floorplan` on layout_20b |
-| footprint against 1.1 | outline, pins and pin order equal | equal in all 1,378 pins; the LEF files equal byte for byte | `make footprint` on layout_20b against 1.1's LEF built from 538aada |
-| memory clock enables | equal to each memory's access in every cycle | equal in five bench runs | `make gate-check` |
-| DRC, LVS, router markers, overflow | none | none (36,960 markers only in rules that stock blocks break; 1.2: 36,874) | signoff_14 drc, lvs, routing |
-| throughput, FIGURE tone_cycles | at most 128 | 103.95; the burst run measures exactly 128 cycles a tone, 12.5 M tones/s at 1.6 GHz | bench `+test=workload`, `+test=burst` |
-| readout, request to first entry | at most 6 cycles | 5 after the handshake, 6 from a request in a low-ready cycle | bench `+test=burst` |
-| synthesized cells at BEAMS = 16 | 80,000 planned in the limits (the requirement's estimate is 78,000) | 40,784 (1.2: 40,202) | signoff_14 size |
-| die area | at most 24,447 um2 (the frozen outline) | 24,446.8 um2 | signoff_14 goals |
-| starting utilization | 62% | 62.55% on the frozen outline | `make check-floorplan` on layout_20b |
-| utilization of the rows, without / with the spare cells | for the record | 52.50% / 52.91% placed, 54.84% / 55.25% routed | `make check-floorplan`, `make flow-check` on layout_20b |
-| SLVT share | at most 32% | 10.2% of 52,234 placed cells | `make check-floorplan` on layout_20b |
-| pass-through bus over a memory | at most half of the M6 tracks | 29% | `make bus-tracks` on layout_20b |
-| timing models against the block, 16 ports at SS and FF | within 1 ps | 0.52 ps at most | `make model-check` on layout_20b |
-| stall network, routed, SS | report | 108.0 ps worst setup slack, fanout 18 | `make networks` on layout_20b |
-| broadcast operands, routed, SS | report | 39.2 ps worst setup slack, fanout 343 | `make networks` on layout_20b |
-| memory clock enables, routed, SS | report | 85.0 ps into an enable register, 142.7 ps at a gate's enable | `make networks` on layout_20b |
-| counter clear, routed, SS | report | 140.9 ps from a held register against the 625 ps bound, 63.9 ps from core_clk into a counter | `make networks` on layout_20b |
-| core_clk insertion, register mean SS / TT / FF | for the level above | 231.9 / 168.7 / 132.7 ps, skew 22.5 / 19.6 / 19.0 ps (1.2: 245.0 at SS, skew 15.5) | `make clock-tree` on layout_20b |
-| pass-through first stage's lead on the register mean, SS / TT / FF | near 0 (port register skew within 31.25 ps) | 3.9 / 0.2 / -1.9 ps | `make clock-tree` on layout_20b |
-| memory clock lead on the register mean, SS / TT / FF | for the level above | 45.2 / 30.0 / 20.2 ps (1.2: 59.7 at SS) | `make clock-tree` on layout_20b |
-| cfg_clk insertion, register mean SS / TT / FF | for the level above | 78.9 / 58.2 / 46.1 ps, skew 3.4 / 3.0 / 2.9 ps | `make clock-tree` on layout_20b |
-| coverage, lines / branches | 90% | 100% / 98.8% | signoff_14 coverage |
-| mutants, all / control | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | signoff_14 mutants |
+| target | limit | measured on 2.0 (level nie) | run | measured on nie_compact | run |
+|---|---|---|---|---|---|
+| core_clk period (the project's goal; the locked limits allow up to 678 ps) | at most 625 ps | 625 ps | signoff_14 goals | 625 ps (the locked limit of the level) | signoff_19 |
+| setup slack, func, SS / TT / FF | at least 0 | 35.7 / 105.7 / 137.8 ps (1.2 at 678 ps: 48.9 / 136.6 / 177.7) | signoff_14 | 36.0 / 101.8 / 135.1 ps | signoff_19 |
+| hold slack, func, SS / TT / FF | at least 0 | 20.2 / 11.9 / 6.2 ps (1.2: 22.3 / 12.5 / 6.8) | signoff_14 | 20.0 / 11.1 / 6.2 ps | signoff_19 |
+| setup and hold slack, shift at 10 ns | at least 0 | 6,663 and 6.2 ps | signoff_14 | 6,618 and 6.2 ps | signoff_19 |
+| setup / hold uncertainty, OCV | 20 / 8 ps, 5% (10% on the memories) | as the limits | signoff_14 sdc | as the limits | signoff_19 sdc |
+| port budgets (samples 270, weights and requests 300, readout 340, pass-through 373 ps, register port 2 ns) | met | met | signoff_14 sdc, slack | met | signoff_19 sdc, slack |
+| port register skew | within 31.25 ps of the mean | at most 13.2 ps | signoff_14 clocks | at most 10.5 ps | signoff_19 clocks |
+| static IR drop per rail | 2% | 1.13% VDD, 0.95% VSS (1.2: 0.91%, 0.88%) | signoff_14 ir | 1.29% VDD, 1.24% VSS | signoff_19 ir |
+| power at TT, workload at 625 ps (the project's goal) | at most 115 mW | 101.62 mW (49.4 mW in the memories, an estimate from typical views and fixed estimates; 1.2: 97.27) | signoff_14 power | 102.58 mW (49.4 mW in the memories, the same estimate) | signoff_19 power |
+| spare cells | about 1% of the cells, fixed, inputs tied | 528 in 44 clusters, 1.14% of 46,457 placed design cells; the 44 flip-flops in the scan chains | spares report and `make check-floorplan` on layout_20b | 480 in 40 clusters, 1.03% of 46,731 placed design cells; the 40 flip-flops in the scan chains | spares report and `make check-floorplan` on layout_21a |
+| footprint against 1.1 | outline, pins and pin order equal | equal in all 1,378 pins; the LEF files equal byte for byte | `make footprint` on layout_20b against 1.1's LEF built from 538aada | a new footprint, cell `nie_compact_top`; every pin on its edge and layers in 2.0's order, moved at most 9.36 um along its edge | `make pin-order` on layout_21a against layout_20b's LEF |
+| memory clock enables | equal to each memory's access in every cycle | equal in five bench runs | `make gate-check` | the same RTL and bench | `make gate-check` |
+| DRC, LVS, router markers, overflow | none | none (36,960 markers only in rules that stock blocks break; 1.2: 36,874) | signoff_14 drc, lvs, routing | none (34,311 markers only in rules that stock blocks break, on another sample of windows) | signoff_19 drc, lvs, routing |
+| throughput, FIGURE tone_cycles | at most 128 | 103.95; the burst run measures exactly 128 cycles a tone, 12.5 M tones/s at 1.6 GHz | bench `+test=workload`, `+test=burst` | the same RTL and bench | bench |
+| readout, request to first entry | at most 6 cycles | 5 after the handshake, 6 from a request in a low-ready cycle | bench `+test=burst` | the same RTL and bench | bench |
+| synthesized cells at BEAMS = 16 | 80,000 planned in the limits (the requirement's estimate is 78,000) | 40,784 (1.2: 40,202) | signoff_14 size | 40,784, the same netlist | signoff_19 size |
+| die area | at most 24,447 um2 (the frozen outline) | 24,446.8 um2 | signoff_14 goals | at most 21,845 um2 (the level's locked limit): 21,767.8 um2 (186.624 x 116.640 um) | signoff_19 goals, size |
+| starting utilization | 62% | 62.55% on the frozen outline | `make check-floorplan` on layout_20b | 70% at the bound: 70.25% | `make check-floorplan` on layout_21a |
+| utilization of the rows, without / with the spare cells | for the record | 52.50% / 52.91% placed, 54.84% / 55.25% routed | `make check-floorplan`, `make flow-check` on layout_20b | 63.54% / 63.99% placed, 66.57% / 67.02% routed | `make check-floorplan`, `make flow-check` on layout_21a |
+| SLVT share | at most 32% | 10.2% of 52,234 placed cells | `make check-floorplan` on layout_20b | 9.8% of 52,226 placed cells | `make check-floorplan` on layout_21a |
+| pass-through bus over a memory | at most half of the M6 tracks | 29% | `make bus-tracks` on layout_20b | 34% (the fullest 5 um band 68%, reported) | `make bus-tracks` on layout_21a |
+| timing models against the block, 16 ports at SS and FF | within 1 ps | 0.52 ps at most | `make model-check` on layout_20b | 0.46 ps at most | `make model-check` on layout_21a |
+| stall network, routed, SS | report | 108.0 ps worst setup slack, fanout 18 | `make networks` on layout_20b | 88.9 ps, fanout 18 | `make networks` on layout_21a |
+| broadcast operands, routed, SS | report | 39.2 ps worst setup slack, fanout 343 | `make networks` on layout_20b | 45.6 ps, fanout 343 | `make networks` on layout_21a |
+| memory clock enables, routed, SS | report | 85.0 ps into an enable register, 142.7 ps at a gate's enable | `make networks` on layout_20b | 76.5 ps into an enable register, 125.3 ps at a gate's enable | `make networks` on layout_21a |
+| counter clear, routed, SS | report | 140.9 ps from a held register against the 625 ps bound, 63.9 ps from core_clk into a counter | `make networks` on layout_20b | 73.4 ps from a held register, 54.1 ps from core_clk into a counter | `make networks` on layout_21a |
+| core_clk insertion, register mean SS / TT / FF | for the level above | 231.9 / 168.7 / 132.7 ps, skew 22.5 / 19.6 / 19.0 ps (1.2: 245.0 at SS, skew 15.5) | `make clock-tree` on layout_20b | 239.4 / 174.5 / 137.4 ps, skew 19.7 / 18.3 / 19.1 ps | `make clock-tree` on layout_21a |
+| pass-through first stage's lead on the register mean, SS / TT / FF | near 0 (port register skew within 31.25 ps) | 3.9 / 0.2 / -1.9 ps | `make clock-tree` on layout_20b | 0.1 / -2.7 / -4.4 ps | `make clock-tree` on layout_21a |
+| memory clock lead on the register mean, SS / TT / FF | for the level above | 45.2 / 30.0 / 20.2 ps (1.2: 59.7 at SS) | `make clock-tree` on layout_20b | 52.6 / 37.9 / 28.2 ps | `make clock-tree` on layout_21a |
+| cfg_clk insertion, register mean SS / TT / FF | for the level above | 78.9 / 58.2 / 46.1 ps, skew 3.4 / 3.0 / 2.9 ps | `make clock-tree` on layout_20b | 85.7 / 62.7 / 49.4 ps, skew 2.9 / 2.5 / 2.4 ps | `make clock-tree` on layout_21a |
+| coverage, lines / branches | 90% | 100% / 98.8% | signoff_14 coverage | the same RTL and bench: 100% / 98.8% | signoff_19 coverage |
+| mutants, all / control | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | signoff_14 mutants | 100% / 100% | signoff_19 mutants |
 
 BEAMS stays at 16, its largest value: the design synthesizes to about half of the requirement's estimate of 78,000 cells,
 and it is neither padded nor cut to reach it.

@@ -46,8 +46,7 @@ back once) into `build/nie/handoff`, with `doc/integration.rst` for the chip tea
 | power at TT, workload at 625 ps (the project's goal) | at most 115 mW | 101.62 mW (49.4 mW in the memories, an estimate from typical views and fixed estimates; 1.2: 97.27) | signoff_14 power |
 | spare cells | about 1% of the cells, fixed, inputs tied | 528 in 44 clusters, 1.14% of 46,457 placed design cells; the 44 flip-flops in the scan chains | spares report and `make check-floorplan` on layout_20b |
 | footprint against 1.1 | outline, pins and pin order equal | equal in all 1,378 pins; the LEF files equal byte for byte | `make footprint` on layout_20b against 1.1's LEF built from 538aada |
-| memory clock enables | equal to each memory's access in every cycle | equal in five bench runs | `make footprint FOOTPRINT_REFERENCE=LEF` | the hand-off LEF against an earlier release's: outline, pin names, shapes, layers and order on each edge |
-| `make gate-check` |
+| memory clock enables | equal to each memory's access in every cycle | equal in five bench runs | `make gate-check` |
 | DRC, LVS, router markers, overflow | none | none (36,960 markers only in rules that stock blocks break; 1.2: 36,874) | signoff_14 drc, lvs, routing |
 | throughput, FIGURE tone_cycles | at most 128 | 103.95; the burst run measures exactly 128 cycles a tone, 12.5 M tones/s at 1.6 GHz | bench `+test=workload`, `+test=burst` |
 | readout, request to first entry | at most 6 cycles | 5 after the handshake, 6 from a request in a low-ready cycle | bench `+test=burst` |
@@ -98,6 +97,7 @@ The design's interface, registers and arithmetic are in `doc/interface.rst`, and
 | `make synth`, `make place`, `make cts`, `make route` | the flow's stages; each stage reruns only when the content of its inputs changes |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC), each read back once before the target ends |
+| `make footprint FOOTPRINT_REFERENCE=LEF` | the hand-off LEF against an earlier release's: outline, pin names, shapes, layers and order on each edge |
 | `make model-check` | the hand-off timing models' setup, hold and clock-to-output at 16 ports against the block's own timing, at SS and FF |
 | `make clock-tree` | clock insertion delay, skew and the memory branch's lead on the final database, one corner a session (SS, TT, FF) |
 | `make gate-check` | five bench runs under a checker that compares each memory's clock enable with its access in every cycle |

@@ -28,8 +28,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# a 1.6:1 core at 62%, on whole sites and rows
-set area [expr {($cells + $macros) / 0.62}]
+# a 1.6:1 core at the level's starting utilization, on whole sites and rows
+set area [expr {($cells + $macros) / ($starting_utilization / 100.0)}]
 set width [expr {round(sqrt($area * 1.6) / 0.054) * 0.054}]
 set height [expr {round($width / 1.6 / 0.27) * 0.27}]
 puts [format "cells %d, cell area %.1f um2, memory area %.1f um2" $count $cells $macros]

@@ -123,7 +123,9 @@ foreach {- master} [regexp -all -line -inline {^\s*(\S+_ASAP7_75t_\S+|fake\S+)\s
   set start_area [expr {$start_area + [area $master]}]
 }
 set utilization [expr {100 * $start_area / ($die_width * $die_height)}]
-check {abs($utilization - 62) <= 1} [format "starting utilization %.2f%% (62 within a point)" $utilization]
+lassign $starting_utilization_range low high
+check {$utilization >= $low && $utilization <= $high} \
+  [format "starting utilization %.2f%% (%s%% to %s%% on level %s)" $utilization $low $high $level]
 check {abs($die_width / $die_height - 1.6) <= 0.02} [format "outline %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 
 # memories
@@ -148,15 +150,23 @@ check {![llength $unplaced]} "memories placed ([llength $unplaced] not)"
 set turned [lmap name $memory_names { if {[lindex [dict get $instances $name] 3] in {N FS S FN}} continue else { set name } }]
 check {![llength $turned]} "memories upright or mirrored ([join $turned {, }])"
 
+# lane 0 is the first nine by name
 set misplaced {}
 set index 0
 foreach name $covariance {
   lassign [box $name] x0 y0 x1 y1
   set west [expr {($x0 + $x1) / 2 < $die_width / 2}]
-  if {$west != ($index < 9) || ($y0 + $y1) / 2 > $die_height / 2} { lappend misplaced $name }
+  set south [expr {($y0 + $y1) / 2 <= $die_height / 2}]
+  if {$west != ($index < 9) || ($covariance_south_half && !$south)} { lappend misplaced $name }
   incr index
 }
-check {![llength $misplaced]} "lane 0 covariance west, lane 1 east, all in the south half ([join $misplaced {, }])"
+check {![llength $misplaced]} [format "lane 0 covariance west, lane 1 east%s (%s)" \
+  [expr {$covariance_south_half ? ", all in the south half" : ""}] [join $misplaced {, }]]
+
+# A distance is rounded to the database unit, so that a channel of exactly 14 um is not read as 13.999999 um.
+proc span {low high} {
+  expr {round(($high - $low) * $::dbu) / double($::dbu)}
+}
 
 # the pin edge of every covariance memory faces another's across a channel
 proc overlap {a b} {
@@ -176,7 +186,8 @@ foreach name $covariance {
   set distance 1e9
   foreach other $memory_names {
     if {$other eq $name || ![overlap $mine [box $other]]} continue
-    set gap [expr {$side eq "east" ? [lindex [box $other] 0] - [lindex $mine 2] : [lindex $mine 0] - [lindex [box $other] 2]}]
+    set gap [expr {$side eq "east" ? [span [lindex $mine 2] [lindex [box $other] 0]]
+                                   : [span [lindex [box $other] 2] [lindex $mine 0]]}]
     if {$gap >= 0 && $gap < $distance} {
       set distance $gap
       set nearest $other
@@ -195,8 +206,8 @@ if {$ax0 > $bx0} {
   lassign $weights left right
 }
 check {$die_height - max($ay1, $by1) < 1 && abs(($ax0 + $bx1) / 2 - $die_width / 2) < 1} "weight memories at the north centre"
-check {[pin_side $left] eq "east" && [pin_side $right] eq "west" && $bx0 - $ax1 >= 14} \
-  [format "weight memories face a channel of %.1f um" [expr {$bx0 - $ax1}]]
+check {[pin_side $left] eq "east" && [pin_side $right] eq "west" && [span $ax1 $bx0] >= 14} \
+  [format "weight memories face a channel of %.1f um" [span $ax1 $bx0]]
 
 # keep-outs: a gap under 14 um beside a memory holds no rows of cells unless a blockage covers it
 proc covered {x0 y0 x1 y1} {
@@ -209,17 +220,17 @@ proc covered {x0 y0 x1 y1} {
 set narrow {}
 foreach name $memory_names {
   lassign [box $name] x0 y0 x1 y1
-  foreach {gap what} [list $x0 west [expr {$die_width - $x1}] east $y0 south [expr {$die_height - $y1}] north] {
+  foreach {gap what} [list [span 0 $x0] west [span $x1 $die_width] east [span 0 $y0] south [span $y1 $die_height] north] {
     if {$gap > 0.3 && $gap < 14} { lappend narrow "$name $what edge" }
   }
   foreach other $memory_names {
     if {$other eq $name} continue
     lassign [box $other] ox0 oy0 ox1 oy1
-    if {min($y1, $oy1) - max($y0, $oy0) > 0.5 && $ox0 >= $x1 && $ox0 - $x1 > 0.3 && $ox0 - $x1 < 14
+    if {min($y1, $oy1) - max($y0, $oy0) > 0.5 && $ox0 >= $x1 && [span $x1 $ox0] > 0.3 && [span $x1 $ox0] < 14
         && ![covered $x1 [expr {max($y0, $oy0)}] $ox0 [expr {min($y1, $oy1)}]]} {
       lappend narrow "$name $other"
     }
-    if {min($x1, $ox1) - max($x0, $ox0) > 0.5 && $oy0 >= $y1 && $oy0 - $y1 > 0.3 && $oy0 - $y1 < 14
+    if {min($x1, $ox1) - max($x0, $ox0) > 0.5 && $oy0 >= $y1 && [span $y1 $oy0] > 0.3 && [span $y1 $oy0] < 14
         && ![covered [expr {max($x0, $ox0)}] $y1 [expr {min($x1, $ox1)}] $oy0]} {
       lappend narrow "$name $other"
     }

@@ -7,3 +7,8 @@ set row_gap 1.08
 set weight_channel 30.0
 set pass_column 6.0
 set pin_span_west_east 0.90
+
+# floorplan check
+set starting_utilization 62
+set starting_utilization_range {61 63}
+set covariance_south_half 1

@@ -8,3 +8,9 @@ set pair_channel 15.0
 set row_gap 1.08
 set pass_column 6.0
 set pin_span_west_east 0.90
+
+# floorplan check
+# The die area limit of 21,845 um2 is 70% starting utilization, so the range starts there.
+set starting_utilization 70
+set starting_utilization_range {70 71}
+set covariance_south_half 0

@@ -118,10 +118,12 @@ outline: $(BUILD)/synth.v
 	FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/outline.tcl
 
 # layout picture of the finished design
-# The picture is cut to 16 colours, which leaves it unchanged to the eye at a sixth of the size.
+# The picture is cut to 16 colours, which leaves it unchanged to the eye at a sixth of the size. Level nie's picture is
+# the one in the README, and every other level's is drawn beside it.
+LAYOUT_PICTURE := doc/$(if $(filter nie,$(LEVEL)),layout,layout_$(LEVEL)).png
 image: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/layout.png openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
-	convert $(BUILD)/layout.png -colors 16 PNG8:doc/layout.png
+	convert $(BUILD)/layout.png -colors 16 PNG8:$(LAYOUT_PICTURE)
 
 check-floorplan: $(BUILD)/spares.def
 	tclsh scripts/check_floorplan.tcl $< flow/settings.tcl $(BUILD)/synth.v

@@ -1,13 +1,14 @@
 """CI gate on one saved stage of the flow: reads the log of scripts/flow_checks.tcl and fails on an unmatched or missing
 constraint, an illegal placement, an open supply, an unrouted net, router DRC markers, overflow or negative slack,
-unless signoff/pending lists the item under its own key."""
+unless signoff/pending lists the item under its own key. The level's sign-off configuration names the inputs that may
+go unread."""
 import pathlib
 import re
 import sys
 import tomllib
 
-log_path, pending_path = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
-extra = [pathlib.Path(name) for name in sys.argv[3:]]
+log_path, pending_path, config_path = (pathlib.Path(name) for name in sys.argv[1:4])
+extra = [pathlib.Path(name) for name in sys.argv[4:]]
 text = log_path.read_text(errors="replace")
 if "CHECK done" not in text:
     sys.exit(f"{log_path}: the stage check did not finish")
@@ -37,7 +38,7 @@ if not setup:
     sys.exit(f"{log_path}: no check_setup section")
 bound = set(re.findall(r"^BOUND (?:port|endpoint) (\S+)$", text, re.M))
 # an input that drives nothing is no endpoint, if sign-off's configuration allows it as an unread input
-config = tomllib.loads(pathlib.Path("signoff/nie.toml").read_text())
+config = tomllib.loads(config_path.read_text())
 allowed = {name for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry.get("names", [])}
 bound |= set(re.findall(r"^UNREAD port (\S+)$", text, re.M)) & allowed
 unconstrained = []

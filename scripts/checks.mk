@@ -43,7 +43,8 @@ networks: $(BUILD)/$(CHECK_STAGE).odb
 # the flow's own gate on one saved stage, for CI
 flow-check: $(BUILD)/$(CHECK_STAGE).odb
 	CHECK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(BUILD) $(PNR_RUN) scripts/flow_checks.tcl > $(LOGS)/flow_check_$(CHECK_STAGE).log 2>&1 || { tail -20 $(LOGS)/flow_check_$(CHECK_STAGE).log; exit 1; }
-	python3 scripts/check_flow.py $(LOGS)/flow_check_$(CHECK_STAGE).log signoff/pending $(wildcard $(BUILD)/reports/route_metrics.txt)
+	python3 scripts/check_flow.py $(LOGS)/flow_check_$(CHECK_STAGE).log signoff/pending signoff/$(LEVEL).toml \
+	  $(wildcard $(BUILD)/reports/route_metrics.txt)
 
 # the last netlist of the flow against the RTL
 equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v

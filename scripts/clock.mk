@@ -4,7 +4,8 @@ CLOCK_SPEF_TT := $(BUILD)/final.slow.spef
 CLOCK_SPEF_FF := $(BUILD)/final.fast.spef
 CLOCK_REPORT ?= $(BUILD)/reports/clock_tree.txt
 CLOCK_PARTS := $(foreach corner,$(CLOCK_CORNERS),$(dir $(CLOCK_REPORT))clock_tree_$(corner).txt)
-CLOCK_INPUTS := scripts/clock_tree.tcl flow/settings.tcl flow/libraries.tcl flow/constraints.tcl constraints/func.sdc $(BUILD)/final.odb
+CLOCK_INPUTS := scripts/clock_tree.tcl flow/settings.tcl $(LEVEL_DIR)/settings.tcl flow/libraries.tcl flow/constraints.tcl \
+  constraints/func.sdc $(BUILD)/final.odb
 
 # clock arrival at the tree's sinks, one corner a session
 .PHONY: clock-tree

@@ -14,7 +14,7 @@ readback_session = $(2) $(READBACK_RUN) > $(LOGS)/readback_$(1).log 2>&1 || stat
 views-check: $(HANDOFF)/readback.ok
 
 $(HANDOFF)/readback.ok: $(VIEWS) scripts/views_check.tcl scripts/views_gds.py scripts/views.mk flow/settings.tcl \
-  flow/libraries.tcl
+  $(LEVEL_DIR)/settings.tcl flow/libraries.tcl
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@rm -f $@
 	@: > $(READBACK_REPORT)

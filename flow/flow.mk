@@ -130,23 +130,54 @@ check-floorplan: $(BUILD)/spares.def
 FORCE:
 
 # sign-off
-# Every stage is built as far as the stream and the views, then the whole sign-off run and the project's own checks
-# on the final layout run one after the other; each runs even when one before it fails, and the target fails if any did.
+# Each level is built as far as the stream and the views, then signed off in full and put through the project's own
+# checks on its final layout. Every check runs even when one before it fails, and the target fails if any did. The
+# memory clock enable check reads only the RTL and the bench, which the levels share, so it runs once. A level named on
+# the command line (make signoff LEVEL=nie_compact) is signed off alone.
 # SIGNOFF_ARGS takes the command's release bars (--release) or its recording (--record), each in a run of its own.
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+OWN_CHECKS := check-floorplan xprop scan-sim networks flow-check equiv bus-tracks clock-tree model-check
+OWN_CHECK_ARGS_xprop = XPROP_NETLIST=build/$$level/final.v
+OWN_CHECK_ARGS_scan-sim := CHECK_STAGE=final
+OWN_CHECK_ARGS_networks := CHECK_STAGE=final
+OWN_CHECK_ARGS_flow-check := CHECK_STAGE=final
+OWN_CHECK_ARGS_equiv := CHECK_STAGE=final
+
+.PHONY: signoff levels
 signoff:
-	$(MAKE) gds views
-	status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) xprop XPROP_NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) scan-sim CHECK_STAGE=final || status=1; \
-	$(MAKE) networks CHECK_STAGE=final || status=1; \
-	$(MAKE) flow-check CHECK_STAGE=final || status=1; \
-	$(MAKE) equiv CHECK_STAGE=final || status=1; \
-	$(MAKE) bus-tracks || status=1; \
-	$(MAKE) clock-tree || status=1; \
-	$(MAKE) model-check || status=1; \
-	$(MAKE) gate-check || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
+	@: > $(SIGNOFF_SUMMARY)
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "=== level $$level: build"; \
+	  failed=""; \
+	  if $(MAKE) LEVEL=$$level gds views; then \
+	    echo "=== level $$level: signoff"; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level || failed="$$failed signoff"; \
+	    $(foreach check,$(OWN_CHECKS),echo "=== level $$level: $(check)"; \
+	    $(MAKE) LEVEL=$$level $(check) $(OWN_CHECK_ARGS_$(check)) || failed="$$failed $(check)"; \
+	    ) \
+	  else \
+	    failed=" gds views (the sign-off run and the own checks did not run)"; \
+	  fi; \
+	  if [ -n "$$failed" ]; then \
+	    echo "level $$level: FAIL$$failed" >> $(SIGNOFF_SUMMARY); \
+	    status=1; \
+	  else \
+	    echo "level $$level: pass, sign-off and every own check" >> $(SIGNOFF_SUMMARY); \
+	  fi; \
+	done; \
+	echo "=== gate-check"; \
+	if $(MAKE) gate-check; then \
+	  echo "gate-check: pass" >> $(SIGNOFF_SUMMARY); \
+	else \
+	  echo "gate-check: FAIL" >> $(SIGNOFF_SUMMARY); \
+	  status=1; \
+	fi; \
+	cat $(SIGNOFF_SUMMARY); \
 	exit $$status
+
+levels:
+	@echo $(LEVELS)

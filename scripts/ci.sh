@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# function checks beside the flow at full size, then the flow's gate, the early constraint run and the own checks
+# function checks beside the flows of both levels, then each level's gate, early constraint run and own checks
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -29,60 +29,80 @@ run() {
   return $status
 }
 
-has_target() {
-  make -n "$1" > /dev/null 2>&1
+# a check that the flow did not reach fails
+not_run() {
+  echo "FAIL  $1 (not run: $2)"
+  failed=$((failed + 1))
+  failures+=("$1")
 }
 
-# function checks run beside the flow
+# cell models, shared by every simulation below
+run cell-models make build/cells/asap7_cells.v
+
+# function checks and the memory clock enable check
+# Both levels share the RTL and the bench, so these run once, beside the flows.
 signoff run signoff/nie.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function > build/ci/function.log 2>&1 &
 function_job=$!
+make gate-check > build/ci/gate-check.log 2>&1 &
+gate_job=$!
 
-run gate-check make gate-check
+# each level's flow through detailed routing, one level at a time because each takes 8 threads
+levels=$(make -s --no-print-directory levels) || levels=""
+[ -n "$levels" ] || not_run levels "make levels named none"
+for level in $levels; do
+  stage=""
+  for target in synth place cts route; do
+    if run "$level-flow-$target" make LEVEL=$level "$target"; then
+      stage=$target
+    else
+      break
+    fi
+  done
 
-# the flow at full size, as far as it goes
-stage=""
-for target in synth place cts route; do
-  has_target "$target" || break
-  if run "flow-$target" make "$target"; then
-    stage=$target
+  case $stage in
+    place) check_stage=place_repair ;;
+    cts) check_stage=cts ;;
+    route) check_stage=final ;;
+    *) check_stage="" ;;
+  esac
+
+  if [ -n "$check_stage" ]; then
+    run "$level-flow-gate" make LEVEL=$level flow-check CHECK_STAGE=$check_stage
+    run "$level-floorplan-check" make LEVEL=$level check-floorplan
+    run "$level-early" signoff run signoff/$level.toml --early build/$level/place_repair.def --out build/signoff/ci-early-$level
+    run "$level-scan-sim" make LEVEL=$level scan-sim CHECK_STAGE=$check_stage
   else
-    break
+    for check in flow-gate floorplan-check early scan-sim; do
+      not_run "$level-$check" "the flow stopped before placement"
+    done
   fi
+  if [ "$stage" = route ]; then
+    run "$level-xprop" make LEVEL=$level xprop XPROP_NETLIST=build/$level/final.v
+    run "$level-bus-tracks" make LEVEL=$level bus-tracks
+    run "$level-views" make LEVEL=$level views
+    run "$level-model-check" make LEVEL=$level model-check
+    run "$level-clock-tree" make LEVEL=$level clock-tree
+    run "$level-networks" make LEVEL=$level networks
+    run "$level-equivalence" make LEVEL=$level equiv
+  else
+    [ -n "$stage" ] && run "$level-xprop" make LEVEL=$level xprop
+    for check in bus-tracks views model-check clock-tree networks equivalence; do
+      not_run "$level-$check" "the flow stopped after ${stage:-nothing}"
+    done
+  fi
+  echo "$level: flow reached ${stage:-nothing}"
 done
 
-case $stage in
-  place) check_stage=place_repair ;;
-  cts) check_stage=cts ;;
-  route) check_stage=final ;;
-  *) check_stage="" ;;
-esac
-
-if [ -n "$check_stage" ]; then
-  run flow-gate make flow-check CHECK_STAGE=$check_stage
-  run floorplan-check make check-floorplan
-  run early signoff run signoff/nie.toml --early build/nie/place_repair.def --out build/signoff/ci-early
-  run scan-sim make scan-sim CHECK_STAGE=$check_stage
-fi
-if [ "$stage" = route ]; then
-  run xprop make xprop XPROP_NETLIST=build/nie/final.v
-  run bus-tracks make bus-tracks
-  run views make views
-  run model-check make model-check
-  run clock-tree make clock-tree
-  run networks make networks
-  if has_target equiv; then
-    run equivalence make equiv
-  fi
-elif [ -n "$stage" ]; then
-  run xprop make xprop
-fi
+wait $gate_job
+gate_status=$?
+tail -8 build/ci/gate-check.log
+record gate-check $gate_status build/ci/gate-check.log
 
 wait $function_job
 function_status=$?
 tail -25 build/ci/function.log
 record function $function_status build/ci/function.log
 
-echo "flow reached: ${stage:-nothing}"
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -10,3 +10,8 @@ set pin_span_west_east 0.90
 
 # hand-off views
 set handoff_cell nie_top
+
+# floorplan check
+set starting_utilization 62
+set starting_utilization_range {61 63}
+set covariance_south_half 1

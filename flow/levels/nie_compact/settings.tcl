@@ -13,3 +13,9 @@ set pin_span_west_east 0.90
 # A chip can place both levels, so this level's views carry a cell name of their own. The layout that sign-off reads
 # keeps nie_top.
 set handoff_cell nie_compact_top
+
+# floorplan check
+# The die area limit of 21,845 um2 is 70% starting utilization, so the range starts there.
+set starting_utilization 70
+set starting_utilization_range {70 71}
+set covariance_south_half 0

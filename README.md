@@ -99,6 +99,7 @@ The design's interface, registers and arithmetic are in `doc/interface.rst`, and
 | `make synth`, `make place`, `make cts`, `make route` | the flow's stages; each stage reruns only when the content of its inputs changes |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC), each read back once before the target ends |
+| `make footprint FOOTPRINT_REFERENCE=LEF` | the hand-off LEF against an earlier release's: outline, pin names, shapes, layers and order on each edge |
 | `make model-check` | the hand-off timing models' setup, hold and clock-to-output at 16 ports against the block's own timing, at SS and FF |
 | `make footprint FOOTPRINT_REFERENCE=LEF` | the hand-off LEF against an earlier release's: outline, pin names, shapes, layers and order on each edge |
 | `make pin-order` | a level's hand-off LEF against level nie's (or `PIN_ORDER_REFERENCE`): pin names, layers, edges and order along each edge, with the largest move |

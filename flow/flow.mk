@@ -167,7 +167,7 @@ FORCE:
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
 SIGNOFF_SUMMARY := build/signoff/summary.txt
-OWN_CHECKS := check-floorplan xprop scan-sim networks flow-check equiv bus-tracks clock-tree model-check
+OWN_CHECKS := check-floorplan xprop scan-sim networks flow-check equiv bus-tracks clock-tree model-check pin-order
 OWN_CHECK_ARGS_xprop = XPROP_NETLIST=build/$$level/final.v
 OWN_CHECK_ARGS_scan-sim := CHECK_STAGE=final
 OWN_CHECK_ARGS_networks := CHECK_STAGE=final

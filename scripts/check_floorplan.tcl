@@ -42,6 +42,7 @@ proc area {master} {
 # placed design, read a record at a time
 set records {}
 set rows {}
+set row_spans {}
 set channel [open $def_file]
 set current ""
 set record ""
@@ -50,8 +51,9 @@ while {[gets $channel line] >= 0} {
   if {$current eq ""} {
     if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> dbu]} continue
     if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> - - die_x die_y]} continue
-    if {[regexp {^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO (\d+) BY (\d+) STEP (\d+) } $line -> across up step]} {
+    if {[regexp {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) } $line -> row_x row_y across up step]} {
       lappend rows [expr {$across * $up * $step}]
+      lappend row_spans [list $row_x $row_y [expr {$row_x + $across * $step}]]
       continue
     }
     if {[regexp {^(COMPONENTS|PINS|BLOCKAGES|NETS) \d+ ;} $line -> current]} { dict set records $current {} }
@@ -217,11 +219,24 @@ proc covered {x0 y0 x1 y1} {
   }
   return 0
 }
+# A gap to the north or south edge is narrow only where its rows are: rows there run along the gap and may reach well
+# beyond the memory.
+proc short_rows {x0 y0 x1 y1} {
+  set short 0
+  foreach row $::row_spans {
+    lassign [lmap value $row { expr {double($value) / $::dbu} }] rx0 ry rx1
+    if {$ry >= $y0 - 0.01 && $ry < $y1 - 0.01 && $rx1 > $x0 + 0.01 && $rx0 < $x1 - 0.01 && $rx1 - $rx0 < 14} { incr short }
+  }
+  return $short
+}
 set narrow {}
 foreach name $memory_names {
   lassign [box $name] x0 y0 x1 y1
-  foreach {gap what} [list [span 0 $x0] west [span $x1 $die_width] east [span 0 $y0] south [span $y1 $die_height] north] {
+  foreach {gap what} [list [span 0 $x0] west [span $x1 $die_width] east] {
     if {$gap > 0.3 && $gap < 14} { lappend narrow "$name $what edge" }
+  }
+  foreach {gap what low high} [list [span 0 $y0] south 0 $y0 [span $y1 $die_height] north $y1 $die_height] {
+    if {$gap > 0.3 && $gap < 14 && [short_rows $x0 $low $x1 $high]} { lappend narrow "$name $what edge" }
   }
   foreach other $memory_names {
     if {$other eq $name} continue
@@ -236,7 +251,7 @@ foreach name $memory_names {
     }
   }
 }
-check {![llength $narrow]} "no open channel under 14 um ([join $narrow {, }])"
+check {![llength $narrow]} "no open channel under 14 um, nor rows under 14 um in a strip to the north or south edge ([join $narrow {, }])"
 
 set intruders 0
 foreach name [dict keys $instances] {

@@ -80,13 +80,14 @@ for level in $levels; do
     run "$level-xprop" make LEVEL=$level xprop XPROP_NETLIST=build/$level/final.v
     run "$level-bus-tracks" make LEVEL=$level bus-tracks
     run "$level-views" make LEVEL=$level views
+    run "$level-pin-order" make LEVEL=$level pin-order
     run "$level-model-check" make LEVEL=$level model-check
     run "$level-clock-tree" make LEVEL=$level clock-tree
     run "$level-networks" make LEVEL=$level networks
     run "$level-equivalence" make LEVEL=$level equiv
   else
     [ -n "$stage" ] && run "$level-xprop" make LEVEL=$level xprop
-    for check in bus-tracks views model-check clock-tree networks equivalence; do
+    for check in bus-tracks views pin-order model-check clock-tree networks equivalence; do
       not_run "$level-$check" "the flow stopped after ${stage:-nothing}"
     done
   fi

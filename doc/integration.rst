@@ -6,6 +6,8 @@ carrier. Release 2.0 is the 1.6 GHz grade, with core_clk at 625 ps at the slow c
 full from the RTL, which now holds the counter clear, on the outline and pins of releases 1.1 and 1.2, and its layout
 carries spare cells for a later fix in metal. These notes give the chip team what it needs to place, supply, clock, time
 and test the block. The behaviour at the ports is described in the Alder-NIE interface, which these notes cite by section.
+Release 2.1 keeps this layout as level ``nie`` and adds a compact level, ``nie_compact``, a new macro with the same pins on
+a smaller outline (see Compact level).
 
 Every figure names the run that made it (``runs/runs.csv``). The figures of 2.0 come from layout_20b, the flow's build at
 625 ps with the spare flip-flops in the scan chains, and from signoff_14, the whole sign-off on layout_20b's database.
@@ -634,8 +636,9 @@ The compact level, ``nie_compact``, is a second layout of the same RTL and const
 pins of 2.0 on the same edges and in the same order. It is built with ``make gds views LEVEL=nie_compact`` into
 ``build/nie_compact``, and its views are written to ``build/nie_compact/handoff``. Its figures come from layout_21a, the
 flow's first layout of the level, and from signoff_18, the whole sign-off on layout_21a's database. signoff_18 passed
-every check but the record, which holds no row for the level yet, so the level is not released. The LEF, timing models
-and other views quoted here were built from layout_21a's final database. The figures of 2.0 are those given in the
+every check but the record, which then held no row for the level. signoff_19 wrote the record with the same figures, and
+release 2.1 signed the level off on the same layout (signoff_22). The LEF, timing models and other views quoted here were
+built from layout_21a's final database. The figures of 2.0 are those given in the
 sections above.
 
 Differences from 2.0

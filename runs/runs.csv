@@ -55,3 +55,8 @@ ci_6,2026-12-22,a92eb31,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME af
 layout_21a,2026-12-22,63996ef,final,31.8,0.0,7.2,0,0,16350,50662,level nie_compact first floorplan (186.624 x 116.640 um; lanes in pair columns of three and of two and one with the weight memories over the second pair): placed setup 66.1 ps at SS; global route 0 overflow and 538245 um of wire (nie 539144); routed flow extraction setup 31.8 ps SS and hold 7.2 ps FF; 0 router markers; ECO stage 0 rounds; 480 spares 1.03%; placed utilization 63.54/63.99% without/with spares
 signoff_18,2026-12-22,63996ef,signoff,36.0,0.0,6.2,0,0,16350,50662,whole sign-off of nie_compact on layout_21a: SIGNOFF FAIL on record alone (no rows for the level yet) and 28 passed; die area 21767.8 um2; power 102.58 mW; IR 1.29%; clock mean SS 239.5 ps skew 21.8 ps; DRC stock markers 34311; 12 minutes 7 seconds
 signoff_19,2026-12-22,e041c71,signoff,36.0,0.0,6.2,0,0,16350,50662,record of nie_compact: signoff run signoff/nie_compact.toml --record on layout_21a's database: SIGNOFF PASS (28 passed; 14 figures written to runs/signoff.csv; not compared); figures equal to signoff_18's; 13 minutes 58 seconds with other runs beside it
+nie_rebuild_1,2026-12-22,63996ef,final,31.8,0.0,6.0,0,0,16290,49933,level nie rebuilt from its netlist under the shared two-level flow (its floorplan moved into flow/levels/nie): final DEF byte for byte layout_20b's (sha256 5c18c751...); rebuilt again after each later change to the shared settings with the same result
+signoff_20,2026-12-22,b0d9407,signoff,,,,,,,,trial of make signoff over both levels on a branch before the record of nie_compact: level nie SIGNOFF PASS (28 passed) and every own check passed; level nie_compact SIGNOFF FAIL on record alone (no rows yet) and the floorplan check failed on the 13.4 um strip over pair A's top memories; 28 minutes 16 seconds with other runs beside it
+ci_7,2026-12-22,25e49e2,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME on a branch: both levels through detailed routing and their checks; 32 passed and 1 failed (nie_compact floorplan check on the north strip; the check was then made to judge such a strip by its rows) in 10 minutes 14 seconds with other runs beside it
+signoff_21,2026-12-22,229634e,signoff,35.7,0.0,6.2,0,0,16290,49933,release 2.1 level nie: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock (one run over both levels): SIGNOFF PASS (29 passed; record compared); every own check passed; final DEF equal to layout_20b's and LEF equal to 1.1's; figures equal to signoff_14's
+signoff_22,2026-12-22,229634e,signoff,36.0,0.0,6.2,0,0,16350,50662,release 2.1 level nie_compact in the same run: SIGNOFF PASS (29 passed; record compared with signoff_19's); every own check passed with the pin order against level nie's LEF; final DEF equal to layout_21a's; figures equal to signoff_19's; the whole run over both levels and the memory clock enable check took 27 minutes 25 seconds

@@ -4,15 +4,20 @@ Alder-NIE is the uplink beam-domain noise and interference covariance estimator 
 instance per 100 MHz carrier. For each reserved null tone or guard tone it projects the 64 antenna samples onto 16 beams,
 measures the tone's energy against a per-subband median, and folds z z^H into one of 16 subband covariance records with
 exponential forgetting, which the IRC weight solver reads out one subband at a time. It is hardened as one flat ASAP7 block
-with 20 SRAM macros. Release 2.0, which main builds, runs core_clk at 1.6 GHz (625 ps); releases 1.x ran it at 1.475 GHz.
+with 20 SRAM macros. Main builds two layout levels of release 2.1 from the same RTL at 1.6 GHz (625 ps): `nie`, the
+outline of release 2.0 (197.694 x 123.660 um), and `nie_compact`, a compact derivative (186.624 x 116.640 um) at 70%
+starting utilization. Releases 1.x ran core_clk at 1.475 GHz.
 
-![layout](doc/layout.png)
+| level `nie` | level `nie_compact` |
+|---|---|
+| ![layout of nie](doc/layout.png) | ![layout of nie_compact](doc/layout_compact.png) |
 
-**Status: release 2.0 is signed off (signoff_17).** Release 2.0 is the 1.6 GHz grade: a full implementation from the RTL
-at 625 ps with the counter clear of 1.2 in the RTL, on 1.1's outline, pins and pin order (the LEF equal to 1.1's byte for
-byte), with 528 spare cells for later fixes in metal, their flip-flops in the scan chains. `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS with every own check passing. The figures below are 2.0's
-unless marked, and `runs/release_2_0.rst` compares them with 1.2's.
+**Status: release 2.1 is signed off for both levels (signoff_21 for nie, signoff_22 for nie_compact).** Release 2.1 adds
+the compact level beside 2.0. Level `nie` is 2.0's layout unchanged: its final DEF is layout_20b's byte for byte and its
+LEF 1.1's. Level `nie_compact` has 11% less area, every pin on 2.0's edge in 2.0's order, and its own cell name in the
+hand-off views (`nie_compact_top`), and it meets every target of 2.0 at 625 ps. `make signoff SIGNOFF_ARGS=--release` from
+a clean checkout gave SIGNOFF PASS on both levels with every own check passing. `runs/release_2_1.rst` compares the levels,
+and `runs/release_2_0.rst` compares 2.0 with 1.2.
 
 ## Releases
 
@@ -22,18 +27,21 @@ unless marked, and `runs/release_2_0.rst` compares them with 1.2's.
 | 1.1 | 538aada | signoff_9, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the record was renewed before it by signoff_8 | check out 538aada and run `make signoff` |
 | 1.2 | 0022f1e | signoff_12, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the ECO's record was renewed before it by signoff_11 | check out 0022f1e and run `make signoff`, which builds 1.1's database and then the ECO's |
 | 2.0 | 4bc3e85 | signoff_17, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits and bench; the record was renewed before it by signoff_15, and signoff_16 passed on 9e77492 before the ECO stage learned to hold the clock nets | check out 4bc3e85 and run `make signoff` |
+| 2.1 | 229634e | signoff_21 (nie) and signoff_22 (nie_compact), one `make signoff SIGNOFF_ARGS=--release` from a clean checkout, beside the locked limits of both levels and the bench; nie_compact's record was written before it by signoff_19 | check out 229634e and run `make signoff`, which builds and signs off both levels |
 
 Each release was signed off beside the bench that was locked at its time: 1.0 beside the locked limits alone, 1.1 and
-1.2 beside the bench of 1.1, and 2.0 beside the bench of 1.2, which has the counter clear. Releases 1.0, 1.1 and 2.0 are
-`signoff/nie.toml` on `build/nie/final.*`, built by the flow from `rtl/`. Release 1.2 added `signoff/nie_eco1.toml` and the
-ECO's scripts in `eco/`, which ran on 1.1's routed database; both stand at 0022f1e, and main no longer holds them.
+1.2 beside the bench of 1.1, and 2.0 and 2.1 beside the bench of 1.2, which has the counter clear. Releases 1.0, 1.1 and
+2.0 are `signoff/nie.toml` on `build/nie/final.*`, built by the flow from `rtl/`. Release 2.1 adds
+`signoff/nie_compact.toml` on `build/nie_compact/final.*`, built by the same stage scripts with the level's settings in
+`flow/levels/nie_compact`. Release 1.2 added `signoff/nie_eco1.toml` and the ECO's scripts in `eco/`, which ran on 1.1's
+routed database; both stand at 0022f1e, and main no longer holds them.
 
-Release 2.0 signs off the routed block in both modes (func at 625 ps and 200 MHz, shift at 10 ns) at SS, TT and FF: timing,
+Each level signs off the routed block in both modes (func at 625 ps and 200 MHz, shift at 10 ns) at SS, TT and FF: timing,
 clocks, electrical limits, DRC, LVS, drop, power, equivalence, crossings, the bench with coverage and mutants, and the goals.
-Its hand-off is `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF at both corners, one SDC for each mode, each read
-back once) into `build/nie/handoff`, with `doc/integration.rst` for the chip team. The compact level `nie_compact`
-(186.624 x 116.640 um, layout_21a, signoff_18 passing all but the record) hands off the block as `nie_compact_top`
-with `make views LEVEL=nie_compact`, and its integration notes are in the same document.
+Level nie's hand-off is `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF at both corners, one SDC for each mode, each read
+back once) into `build/nie/handoff`, with `doc/integration.rst` for the chip team. The compact level hands off the block as
+`nie_compact_top` with `make views LEVEL=nie_compact` into `build/nie_compact/handoff`, and its integration notes are in the
+same document.
 
 | target | limit | measured on 2.0 (level nie) | run | measured on nie_compact | run |
 |---|---|---|---|---|---|
@@ -77,7 +85,7 @@ and it is neither padded nor cut to reach it.
 
 - The memories have typical timing and power views only, so every figure that crosses them is an estimate, and timing derates
   them by 10%. The memory power also carries the specification's fixed estimates (33 mW of the 49.4 mW).
-- The hold margin at FF (6.2 ps) is thin, and the IR figure is the block's own share of the drop.
+- The hold margin at FF (6.2 ps on both levels) is thin, and the IR figure is the block's own share of the drop.
 - The memory branch leads the registers by 45.2 ps at SS, less than 1.2's 59.7 ps; the hold repair after the tree covers the
   memory inputs.
 - The ECO stage holds the clock nets during a repair round and checks their wires after it. At 625 ps it ran no round, so
@@ -87,6 +95,14 @@ and it is neither padded nor cut to reach it.
   39.1 um for one (the pass-through registers 36.1 um).
 - The bench does not check the counter clear's edge exactly against `OUTLIER_TONES` and `UPDATE_TONES`, whose count edge the
   interface does not give, and no run holds `cfg_req` through a cfg reset (review finding E-01).
+- Level nie_compact: the pass-through bus takes 68% of the M6 tracks in the top 5 um band over a weight memory (58% on
+  level nie), against 34% over the whole memory, which the limit holds. Route guides that keep each bit at its pin height
+  were not tried (review finding C-03).
+- Level nie_compact: its drop leaves the chip 0.71 points on VDD and 0.76 on VSS (2.0: 0.87 and 1.05), and the larger rise
+  on VSS was not traced to a cell or strap (C-07). The weight memories end 0.030 um into the north margin row, as level
+  nie's do by 0.018 um (C-05); sign-off's macro, grid, DRC and LVS checks pass.
+- Level nie_compact: the projection lanes are not fenced, and the placer spreads them across the memory walls; the broadcast
+  meets timing with 45.6 ps at SS (C-01).
 
 ## Using it
 
@@ -95,11 +111,11 @@ The design's interface, registers and arithmetic are in `doc/interface.rst`, and
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) and the memory clock enable check beside the flow at full size as far as it reaches, the flow's gate, the early constraint run, the floorplan and scan checks, the four-state reset check, the views with their read-back, the timing models, clock figures and network report, and the proof that the last netlist equals the RTL |
-| `make synth`, `make place`, `make cts`, `make route` | the flow's stages; each stage reruns only when the content of its inputs changes |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off and the project's own checks |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) and the memory clock enable check beside the flow of each level at full size as far as it reaches, and on each level the flow's gate, the early constraint run, the floorplan and scan checks, the four-state reset check, the views with their read-back, the timing models, clock figures and network report, and the proof that the last netlist equals the RTL |
+| `make synth`, `make place`, `make cts`, `make route` | the flow's stages; each stage reruns only when the content of its inputs changes; `LEVEL=nie_compact` builds the compact level in `build/nie_compact` (the default is `nie`) |
+| `make signoff` | every stage of both levels from a clean checkout, then each level's whole sign-off and the project's own checks (`LEVEL=` on the command line takes one level) |
+| `make congestion`, `make unit-placement` | the routing demand of the global route as a map of its gcells with a picture of the placement, and each unit's register box with the broadcast's reach |
 | `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC), each read back once before the target ends |
-| `make footprint FOOTPRINT_REFERENCE=LEF` | the hand-off LEF against an earlier release's: outline, pin names, shapes, layers and order on each edge |
 | `make model-check` | the hand-off timing models' setup, hold and clock-to-output at 16 ports against the block's own timing, at SS and FF |
 | `make footprint FOOTPRINT_REFERENCE=LEF` | the hand-off LEF against an earlier release's: outline, pin names, shapes, layers and order on each edge |
 | `make pin-order` | a level's hand-off LEF against level nie's (or `PIN_ORDER_REFERENCE`): pin names, layers, edges and order along each edge, with the largest move |
@@ -107,6 +123,7 @@ The design's interface, registers and arithmetic are in `doc/interface.rst`, and
 | `make gate-check` | five bench runs under a checker that compares each memory's clock enable with its access in every cycle |
 | `make equiv`, `make xprop`, `make scan-sim`, `make networks`, `make check-floorplan`, `make flow-check` | the project's own checks on the stage that `CHECK_STAGE` names (default `final`) |
 
-Sign-off is the machine's `signoff` command (`signoff run signoff/nie.toml`); only SIGNOFF PASS is signed off. The tools
+Sign-off is the machine's `signoff` command (`signoff run signoff/nie.toml`, `signoff run signoff/nie_compact.toml`); only
+SIGNOFF PASS is signed off. The tools
 that synthesize, place and route, simulate and prove equivalence, with their versions and the step each runs, are listed in
 `tools/README.rst`. Make `build/` a link to a folder outside the checkout if the disk of the checkout is small.

@@ -174,8 +174,11 @@ deck runs on a sample of windows, so its marker counts do not compare.
 
 The compact level loses nothing in timing. The broadcast gained 6.4 ps and the stall network lost 19.1 ps, and both stay
 far from the period. The drop rose by 0.16 points on VDD and 0.29 on VSS, with the memories over
-37.7% of the core against 33.6% and 17 M9 straps on each rail against 18. The rise on VSS beyond VDD's was not traced to a
-cell or strap.
+37.7% of the core against 33.6% and 17 M9 straps on each rail against 18. On both rails the worst point is lane 1's memory
+clock feed buffer, which now stands at (150.98, 59.40) um at the end of a 12.96 um row in pair A's channel, whose rails
+reach the grid only through the M5 straps that cross the channel. The cells within 10 um of it drop 1.56 mV on VDD and
+1.50 mV on VSS on average, against 0.85 mV on both rails around level nie's feed (signoff_21 and signoff_22 voltage maps).
+The rise on VSS beyond VDD's at the feed itself was not traced further.
 
 Not done
 --------

@@ -93,6 +93,10 @@ The record of each level was compared (16 of 16 items each). Level nie's run is 
 signoff_22. Level nie's final DEF and LEF are the files given above, and the compact level's final DEF is layout_21a's
 (sha256 0ae5310d...). The figures of both equal those of signoff_14 and signoff_19.
 
+The test command, ``.ci/run`` in a fresh clone of main at b92290f with an empty HOME (ci_8), took both levels through
+detailed routing with their gates and own checks, and the function and memory clock enable checks: 35 passed and 0 failed
+in 15 minutes 25 seconds.
+
 Level nie against nie_compact
 -----------------------------
 

@@ -16,7 +16,7 @@ route_6,2026-12-21,695857c,route_detail,26.9,0.0,6.8,0,0,15606,,M5 closed along 
 routed_1,2026-12-21,695857c,final,17.2,0.0,7.4,0,0,16125,,pipelined netlist (39485 cells); extracted; sign-off timing: setup 23.2 ps; shift hold -10.1 ps at scan_in[16]
 signoff_1,2026-12-21,d9500ca,signoff,37.1,0.0,6.7,0,0,,,FAIL: net named as its buffer stopped every netlist check; VSS rail under the weight memories cut off
 signoff_2,2026-12-21,76db548,signoff,30.7,0.0,5.3,0,0,16173,49092,FAIL: IR 4.08% at a lane 0 register file; 716 register-port crossings unlisted; outline 197.694 x 123.660 um
-ir_1,2026-12-21,76db548,final,26.0,0.0,7.4,0,0,,,trial: M9 10.8 um, M8 5.4 um, memory M5 1.44 um; IR 2.02% at a row end beside a memory
+ir_1,2026-12-21,76db548,final,26.0,0.0,7.4,0,0,,,"trial: M9 10.8 um, M8 5.4 um, memory M5 1.44 um; IR 2.02% at a row end beside a memory"
 signoff_3,2026-12-21,0eb8f19,signoff,52.4,0.0,6.3,0,0,16105,48577,SIGNOFF PASS; core M5 2.7 um; IR 0.87%; power 234.8 mW at TT
 signoff_4,2026-12-21,4d0dc4f,signoff,52.4,0.0,6.3,0,0,16105,48577,make signoff from a clean checkout: SIGNOFF PASS (29 passed) and every own check passed; 38 minutes
 clock_1,2026-12-21,891854e,final,,,,,,,,make clock-tree on the final database of signoff_4: core_clk insertion 245.5/179.0/141.1 ps mean SS/TT/FF; skew 17.3/15.3/14.8 ps; memory lead 71.6/48.1/34.7 ps
@@ -27,7 +27,7 @@ gate_1,2026-12-21,c856665,rtl,,,,,,,,make gate-check: five bench runs with every
 mutants_2,2026-12-21,167ba2a,rtl,,,,,,,,signoff --only coverage and mutants on the gated RTL: lines 100% and branches 98.8%; mutants 30 of 30 and 20 of 20; the inverted gated write clock of u_upd0.g_ram[8] drawn again and caught
 signoff_7,2026-12-21,52e3a0a,signoff,49.0,0.0,6.8,0,0,16248,49506,memory clocks gated (layout of 5699088; later commits touch no flow input): SIGNOFF FAIL on record alone (power 97.3 against the recorded 234.8 mW; 40455 cells against 39465); goal power 97.3 of 115 mW met; memory lead 59.6/40.6/28.7 ps; IR 0.91%; every own check passed
 ci_1,2026-12-21,e4d76c7,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 16 passed and 0 failed (gate check; flow through routing with the flow gate 42.7 ps setup and 7.0 ps hold; floorplan; early; scan; four-state; bus tracks; views; model check; clock tree; equivalence; function) in 8 minutes 53 seconds
-signoff_8,2026-12-21,8eb5f45,signoff,49.0,0.0,6.8,0,0,16248,49506,record renewed: signoff run --record on a clean build of 8eb5f45 beside the lock (make signoff with --release --record was refused by the command): SIGNOFF PASS (28 passed; record written, not compared); figures equal to signoff_7; every own check passed in the same build
+signoff_8,2026-12-21,8eb5f45,signoff,49.0,0.0,6.8,0,0,16248,49506,"record renewed: signoff run --record on a clean build of 8eb5f45 beside the lock (make signoff with --release --record was refused by the command): SIGNOFF PASS (28 passed; record written, not compared); figures equal to signoff_7; every own check passed in the same build"
 signoff_9,2026-12-21,538aada,signoff,49.0,0.0,6.8,0,0,16248,49506,release 1.1: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock: SIGNOFF PASS (29 passed; record compared with signoff_8's); goals tone_cycles 103.94 and die area and power 97.3 of 115 mW met; final DEF and views the same as signoff_7's; every own check passed; 33 minutes
 signoff_10,2026-12-21,d9065bf,signoff,52.4,0.0,6.3,0,0,16105,48577,release 1.0 rebuilt: make signoff from a clean checkout of d9065bf beside today's lock: SIGNOFF PASS (29 passed; record compared with 1.0's); every own check passed; 42 minutes beside other runs
 eco_1,2026-12-21,a4d3c27,eco,32.7,0.0,7.0,0,0,,49650,first trial of the counter clear ECO on the routed 1.1 database (edit script not yet committed): RVT decode; 144 cells in filler sites; router 0 markers; clear path 32.7 ps at SS below 1.1's worst 42.7 ps (runs/eco.rst)
@@ -45,11 +45,11 @@ signoff_13,2026-12-22,a932774,signoff,30.1,0.0,7.0,0,0,16274,50126,first whole s
 ci_4,2026-12-22,34bfdef,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME on release 2.0's first layout: 17 passed and 0 failed (function checks; memory clock enable check; the flow through routing with its gate 26.2 ps setup and 7.0 ps hold; floorplan check; early run; scan shift; four-state check; bus tracks; views; model check; clock tree; network report; equivalence) in 4 minutes 51 seconds
 layout_20b,2026-12-22,eb687fa,final,31.8,0.0,6.0,0,0,16290,49933,spare flip-flops stitched into the core_clk chains (16 x 636); scan shift 11485 bits; pass-through first stage 3.9 ps early at SS and 1.9 ps late at FF; ECO stage 0 rounds
 signoff_14,2026-12-22,d459510,signoff,35.7,0.0,6.2,0,0,16290,49933,whole sign-off on layout_20b: SIGNOFF FAIL on record alone (1.2's figures); goals period_core_clk_ns 0.625 and power 101.62 of 115 mW and tone_cycles and die area met; IR 1.13% VDD 0.95% VSS; every own check passed
-signoff_15,2026-12-22,d459510,signoff,35.7,0.0,6.2,0,0,16290,49933,record renewed for release 2.0: signoff run signoff/nie.toml --record on layout_20b's database (later commits touch no input of the layout): SIGNOFF PASS (28 passed; record written, not compared); figures equal to signoff_14; the rows of the ECO configuration of 1.2 dropped from runs/signoff.csv (they stand at 0022f1e)
+signoff_15,2026-12-22,d459510,signoff,35.7,0.0,6.2,0,0,16290,49933,"record renewed for release 2.0: signoff run signoff/nie.toml --record on layout_20b's database (later commits touch no input of the layout): SIGNOFF PASS (28 passed; record written, not compared); figures equal to signoff_14; the rows of the ECO configuration of 1.2 dropped from runs/signoff.csv (they stand at 0022f1e)"
 signoff_16,2026-12-22,9e77492,signoff,35.7,0.0,6.2,0,0,16290,49933,release 2.0: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock: SIGNOFF PASS (29 passed; record compared with signoff_15's); goals period 0.625 ns and power 101.62 of 115 mW and tone_cycles 103.95 and die area met; every own check passed; final DEF and LEF and slow Liberty equal to layout_20b's; 14 minutes 44 seconds
 ci_5,2026-12-22,d897e84,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME after release 2.0: 17 passed and 0 failed (as ci_4; the flow's gate 31.8 ps setup and 6.0 ps hold on the layout with the spare flip-flops in the chains) in 4 minutes 56 seconds
 eco_probe_1,2026-12-22,d897e84,eco,34.8,0.0,7.1,,,,,probe outside the project: one forced ECO round on layout_20b with a 40 ps setup margin; the router redrew 4 clock leaf nets and the clock wire guard stopped the stage
-eco_probe_2,2026-12-22,37c0b99,final,35.9,0.0,7.1,0,0,16295,,scratch clone with the ECO stage holding the clock nets and its setup margin at 40 ps: 2 rounds; 445 clock nets' wires unchanged; 0 router markers; signoff --only placement routing drc lvs slack electrical parasitics clocks grid equiv structure: 11 passed (setup 36.0 ps, hold 7.0 ps)
+eco_probe_2,2026-12-22,37c0b99,final,35.9,0.0,7.1,0,0,16295,,"scratch clone with the ECO stage holding the clock nets and its setup margin at 40 ps: 2 rounds; 445 clock nets' wires unchanged; 0 router markers; signoff --only placement routing drc lvs slack electrical parasitics clocks grid equiv structure: 11 passed (setup 36.0 ps, hold 7.0 ps)"
 signoff_17,2026-12-22,4bc3e85,signoff,35.7,0.0,6.2,0,0,16290,49933,release 2.0 again after the ECO stage's clock holding and the flow check's utilization: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock: SIGNOFF PASS (29 passed; record compared with signoff_15's); every own check passed; final DEF equal to layout_20b's and LEF equal to 1.1's; 15 minutes 36 seconds
 ci_6,2026-12-22,a92eb31,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME after release 2.0's second release run: 17 passed and 0 failed (as ci_5; the flow's gate also states the utilization 55.25% with and 54.84% without the spare cells) in 4 minutes 43 seconds
 layout_21a,2026-12-22,63996ef,final,31.8,0.0,7.2,0,0,16350,50662,level nie_compact first floorplan (186.624 x 116.640 um; lanes in pair columns of three and of two and one with the weight memories over the second pair): placed setup 66.1 ps at SS; global route 0 overflow and 538245 um of wire (nie 539144); routed flow extraction setup 31.8 ps SS and hold 7.2 ps FF; 0 router markers; ECO stage 0 rounds; 480 spares 1.03%; placed utilization 63.54/63.99% without/with spares
@@ -60,3 +60,4 @@ signoff_20,2026-12-22,b0d9407,signoff,,,,,,,,trial of make signoff over both lev
 ci_7,2026-12-22,25e49e2,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME on a branch: both levels through detailed routing and their checks; 32 passed and 1 failed (nie_compact floorplan check on the north strip; the check was then made to judge such a strip by its rows) in 10 minutes 14 seconds with other runs beside it
 signoff_21,2026-12-22,229634e,signoff,35.7,0.0,6.2,0,0,16290,49933,release 2.1 level nie: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock (one run over both levels): SIGNOFF PASS (29 passed; record compared); every own check passed; final DEF equal to layout_20b's and LEF equal to 1.1's; figures equal to signoff_14's
 signoff_22,2026-12-22,229634e,signoff,36.0,0.0,6.2,0,0,16350,50662,release 2.1 level nie_compact in the same run: SIGNOFF PASS (29 passed; record compared with signoff_19's); every own check passed with the pin order against level nie's LEF; final DEF equal to layout_21a's; figures equal to signoff_19's; the whole run over both levels and the memory clock enable check took 27 minutes 25 seconds
+ci_8,2026-12-22,b92290f,ci,31.8,0.0,6.0,0,0,,,memory clock enable check and function checks beside both levels through detailed routing with their gates and own checks (floorplan; early run; scan shift; four-state; bus tracks; views and read-back; pin order; model check; clock tree; networks; equivalence): .ci/run in a fresh clone of main with an empty HOME; 35 passed and 0 failed in 15 minutes 25 seconds alone on the machine; figures are level nie's flow gate (nie_compact's: setup 31.8 ps and hold 7.2 ps)

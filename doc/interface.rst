@@ -432,6 +432,12 @@ Addresses are byte addresses of 32-bit registers. Unlisted addresses read as 0 a
      - 15:0
      - 0
      - complete tones that updated the covariance
+   * - 0x0034
+     - ``CONTROL``
+     - RW
+     - 0 ``bypass``
+     - 0
+     - with ``bypass`` set no tone is an outlier (release 2.2 only); sampled with each tone's first sample
    * - 0x0040 + 4n
      - ``MEDIAN[n]``
      - RO
@@ -468,6 +474,19 @@ An event whose count falls on the clear's edge is lost, and every event counted 
 lost when that edge is the clear's. A read that the core executes after the clear returns the events counted since
 its edge.
 
+Outlier bypass
+--------------
+
+Release 2.2 (level nie_eco2) adds ``CONTROL``, and only that level has it. Releases 2.0 and earlier ignore a write to 0x0034
+and read it as 0, as any unlisted address.
+
+While ``CONTROL.bypass`` is set, no tone is an outlier. Every complete tone updates the record of its subband and counts in
+``UPDATE_TONES``, and ``OUTLIER_TONES`` does not count it. The median steps as it does with ``bypass`` clear, and dropped or
+discarded tones are counted as before. A tone takes ``bypass`` with its first sample, like the fields of ``CONFIG``, and
+keeps that value until it is decided. A bypassed tone updates the covariance, so the readout rule applies to it as to any
+other such tone. Bits 31 to 1 read as 0 and ignore writes. A core reset clears ``bypass``, and a cfg reset or a counter
+clear leaves it unchanged.
+
 Requests that meet
 ------------------
 
@@ -486,6 +505,13 @@ Requests that meet
      - the tone keeps the old set; the loaded set waits for the next slot boundary
    * - write of ``CONFIG`` during a tone
      - the open tone keeps its fields
+   * - write of ``CONTROL`` during a tone (release 2.2)
+     - the open tone keeps its ``bypass`` value; the next tone takes the new one
+   * - write of ``CONFIG`` or ``CONTROL`` in flight when a tone's first sample is taken
+     - the tone takes either the value before the write or the written one, and keeps it
+   * - bypassed tone of m while a readout of m holds the subband (release 2.2)
+     - in the readout if its last sample was taken by the request's cycle, else held and written after it, as any tone
+       that updates the covariance
    * - two accesses
      - cannot meet: the master waits for ``cfg_ack`` low
    * - counter clear and a count on the same core_clk edge
@@ -494,6 +520,12 @@ Requests that meet
      - the counter is 0 and counts again from the next event
    * - counter clear, then a read of a counter in the next access
      - the read returns the events counted after the clear's edge
+   * - counter clear with ``bypass`` set (release 2.2)
+     - ``CONTROL`` is unchanged
+   * - core reset with ``bypass`` set (release 2.2)
+     - ``bypass`` is cleared, with the rest of the configuration
+   * - cfg reset with ``bypass`` set (release 2.2)
+     - ``CONTROL`` is unchanged
    * - readout and an update of another subband in one lane
      - the readout has priority on the lane's read port; the update resumes after it, and its result is unchanged
 

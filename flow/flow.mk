@@ -1,6 +1,7 @@
 # The level names the layout, its build folder, its floorplan settings and its sign-off configuration: nie, the
-# released outline, or nie_compact, the compact derivative. Both are built from the same RTL and constraints.
-LEVELS := nie nie_compact
+# released outline, nie_compact, the compact derivative, or nie_eco2, a metal-only change on nie's routed database.
+# The first two are built from the same RTL and constraints, and the third from a patched copy of the RTL.
+LEVELS := nie nie_compact nie_eco2
 LEVEL ?= nie
 DESIGN := $(LEVEL)
 TOP := nie_top
@@ -10,11 +11,12 @@ LEVEL_DIR := flow/levels/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 RTL_FILES := $(sort $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+-include $(LEVEL_DIR)/level.mk
 MEMORIES := fakeregfile_128x64 fakeram7_64x256
 
 LAYOUT_STAGES := floorplan grid scan_replace place_global scan_stitch place_detail place_repair spares cts route_global route_detail \
   eco final
-COMMON_INPUTS := flow/settings.tcl $(LEVEL_DIR)/settings.tcl flow/libraries.tcl $(TOOL_FILES)
+COMMON_INPUTS := flow/settings.tcl $(LEVEL_DIR)/settings.tcl $(LEVEL_INPUTS) flow/libraries.tcl $(TOOL_FILES)
 TIMED_INPUTS := flow/constraints.tcl constraints/func.sdc
 
 INPUTS_synth := $(RTL_FILES) design.json constraints/func.sdc $(TOOL_FILES)

@@ -5,6 +5,7 @@ CHECK_STAGE ?= final
 XPROP_NETLIST ?= $(BUILD)/synth.v
 XPROP_BENCH ?= tests/xprop/nie_xprop_tb.sv
 EQUIV_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
+EQUIV_WORK ?= $(BUILD)/equiv
 
 .PHONY: xprop scan-sim networks flow-check equiv ci gate-check
 
@@ -48,7 +49,7 @@ flow-check: $(BUILD)/$(CHECK_STAGE).odb
 
 # the last netlist of the flow against the RTL
 equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
-	@$(EQUIV_CHECK) $< $(BUILD)/equiv
+	@$(EQUIV_CHECK) $< $(EQUIV_WORK)
 
 # continuous integration, the README's test command
 ci:

@@ -51,7 +51,10 @@ levels=$(make -s --no-print-directory levels) || levels=""
 [ -n "$levels" ] || not_run levels "make levels named none"
 for level in $levels; do
   stage=""
-  for target in synth place cts route; do
+  # the metal-only level starts from nie's routed database, so its flow is the patched RTL's synthesis and its own stages
+  targets="synth place cts route"
+  [ "$level" = nie_eco2 ] && targets="synth route"
+  for target in $targets; do
     if run "$level-flow-$target" make LEVEL=$level "$target"; then
       stage=$target
     else
@@ -69,7 +72,11 @@ for level in $levels; do
   if [ -n "$check_stage" ]; then
     run "$level-flow-gate" make LEVEL=$level flow-check CHECK_STAGE=$check_stage
     run "$level-floorplan-check" make LEVEL=$level check-floorplan
-    run "$level-early" signoff run signoff/$level.toml --early build/$level/place_repair.def --out build/signoff/ci-early-$level
+    if [ "$level" = nie_eco2 ]; then
+      echo "skip  $level-early: the level has no placement of its own; nie's early run covers the same placement"
+    else
+      run "$level-early" signoff run signoff/$level.toml --early build/$level/place_repair.def --out build/signoff/ci-early-$level
+    fi
     run "$level-scan-sim" make LEVEL=$level scan-sim CHECK_STAGE=$check_stage
   else
     for check in flow-gate floorplan-check early scan-sim; do
@@ -85,6 +92,10 @@ for level in $levels; do
     run "$level-clock-tree" make LEVEL=$level clock-tree
     run "$level-networks" make LEVEL=$level networks
     run "$level-equivalence" make LEVEL=$level equiv
+    if [ "$level" = nie_eco2 ]; then
+      run "$level-masks" make eco-masks
+      run "$level-masks-fault" make eco-masks-fault
+    fi
   else
     [ -n "$stage" ] && run "$level-xprop" make LEVEL=$level xprop
     for check in bus-tracks views pin-order model-check clock-tree networks equivalence; do

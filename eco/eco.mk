@@ -1,0 +1,81 @@
+# release 2.2: CONTROL.bypass, a metal-only change on the routed database of release 2.0, level nie_eco2
+# The patches in eco/ are applied to a copy of the RTL and the bench. The level's stages bind the patch netlist to
+# spare cells of level nie's final database and route the changed nets. Everything after the stages (extraction,
+# stream, views and checks) is the flow's own, run with LEVEL=nie_eco2.
+ECO := nie_eco2
+ECO_BUILD := build/$(ECO)
+ECO_BASE := build/nie
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(wildcard rtl/*.sv tb/*.sv tb/*.rst tests/xprop/*.sv)
+ECO_STAGES := edit route final
+ECO_COMMON := flow/settings.tcl flow/levels/nie/settings.tcl flow/levels/$(ECO)/settings.tcl flow/libraries.tcl $(TOOL_FILES)
+ECO_PATCH := eco/control_patch.v eco/control_ports.tsv
+
+# patched copy
+$(ECO_BUILD)/stamps/copy.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_COPIED) $(ECO_PATCHES) eco/design.py design.json > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/copy.sum
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb $(ECO_BUILD)/tests
+	mkdir -p $(ECO_BUILD)/tests
+	cp -r rtl tb $(ECO_BUILD)/
+	cp -r tests/xprop $(ECO_BUILD)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD) < $$patch || exit 1; done
+	python3 eco/design.py design.json $(ECO_BUILD) > $@
+
+$(ECO_BUILD)/rtl/%.sv $(ECO_BUILD)/tb/%.sv $(ECO_BUILD)/tests/xprop/%.sv: $(ECO_BUILD)/design.json ;
+
+# the start: level nie's final database, built by its own flow
+ifneq ($(LEVEL),nie)
+$(ECO_BASE)/final.odb $(ECO_BASE)/final.gds $(ECO_BASE)/final.v: FORCE
+	$(MAKE) LEVEL=nie $@
+endif
+
+# stages
+ECO_INPUTS_edit := eco/edit.tcl $(ECO_PATCH) $(ECO_COMMON) $(TIMED_INPUTS) $(ECO_BASE)/final.odb
+ECO_INPUTS_route := eco/route.tcl $(ECO_COMMON) $(TIMED_INPUTS) $(ECO_BUILD)/edit.odb
+ECO_INPUTS_final := eco/final.tcl $(ECO_COMMON) $(TIMED_INPUTS) $(ECO_BUILD)/route.odb
+ECO_STAMPS := $(foreach stage,$(ECO_STAGES),$(ECO_BUILD)/stamps/eco_$(stage).sum)
+
+$(ECO_STAMPS): $(ECO_BUILD)/stamps/eco_%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach stage,$(ECO_STAGES),$(eval $(ECO_BUILD)/stamps/eco_$(stage).sum: $(ECO_INPUTS_$(stage))))
+
+$(foreach stage,$(ECO_STAGES),$(ECO_BUILD)/$(stage).odb): $(ECO_BUILD)/%.odb: $(ECO_BUILD)/stamps/eco_%.sum
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_BASE=$(ECO_BASE) FLOW_BUILD=$(ECO_BUILD) $(PNR_RUN) eco/$*.tcl > $(ECO_BUILD)/logs/eco_$*.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/eco_$*.log; exit 1; }
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/final.odb ;
+
+# the scan chains are those of the start
+$(ECO_BUILD)/scan_chains.tsv: $(ECO_BASE)/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_BASE)/scan_chains.tsv $@
+
+# The floorplan check reads a placed DEF: on this level, the final one, whose cells stand where nie's do.
+$(ECO_BUILD)/spares.def: $(ECO_BUILD)/final.def
+	cp $< $@
+
+# proof of the patch netlist before it is bound to spares
+# The patch is applied to nie's final netlist with new cells in place of spares, and the result is proved against the
+# patched RTL, register by register.
+.PHONY: eco-copy eco-prove eco-report
+eco-copy: $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/prove/patched.v: $(ECO_BASE)/final.v $(ECO_PATCH) eco/patch_netlist.py
+	@mkdir -p $(@D)
+	python3 eco/patch_netlist.py $< $(ECO_PATCH) $@
+
+eco-prove: $(ECO_BUILD)/prove/patched.v
+	$(MAKE) LEVEL=$(ECO) equiv EQUIV_NETLIST=$< EQUIV_WORK=$(ECO_BUILD)/prove/equiv
+
+# the stage's figures
+eco-report: $(ECO_BUILD)/final.odb
+	@cat $(ECO_BUILD)/reports/eco_edit.txt $(ECO_BUILD)/reports/eco_route.txt $(ECO_BUILD)/reports/eco_final.txt
+	@column -t -s "$$(printf '\t')" $(ECO_BUILD)/reports/eco_spares.tsv

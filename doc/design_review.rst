@@ -345,3 +345,73 @@ run that covers it.
        settings hold its outline, strips, channels and hand-off cell. Level nie's final DEF was compared with layout_20b's
        after each change to the shared flow (sha256 5c18c751...) and is shown once in the release record.
      - ``make views`` read-back and ``make pin-order`` on layout_21a; the release record
+
+Metal-only change
+-----------------
+
+These cases were raised by the plan of release 2.2 and by the first runs of its edit stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - finding
+     - class
+     - action
+     - test or run
+   * - MO-01
+     - The tone copies are spare flip-flop to spare flip-flop paths against 2.0's thin FF hold margin.
+     - major
+     - The copies stand in different clusters, so each path has an inverter, an AO22 and wire between its flip-flops.
+     - eco_2 path report (hold at FF at least 13.4 ps on every used spare), sign-off slack
+   * - MO-02
+     - A bench beyond the level's own is not counted for coverage and mutants at a release.
+     - major
+     - The CONTROL cases are in the level's own patched bench. The runs are limited to twelve, so they follow the config
+       run's own cases (``+test=config +control``).
+     - sign-off bench, coverage and mutants of nie_eco2
+   * - MO-03
+     - The rtl check must compare against the patched RTL.
+     - major
+     - The level's design description, written by ``eco/design.py``, names the patched copy.
+     - sign-off rtl of nie_eco2
+   * - MO-04
+     - A full decode of 0x0034 alone takes about 13 gates.
+     - minor
+     - The decode reuses three decode nets of the routed netlist and takes a NOR2 and an AND. The patch counts 19 gates
+       and 4 flip-flops in 6 clusters.
+     - eco_2 spares report
+   * - MO-05
+     - Without a hold loop on each copy's own enable, a CONTROL write lasts one cycle.
+     - major
+     - Each flip-flop has an AO22 hold mux on its stage's own enable and its complement, and an inverter on QN.
+     - patch proof (not concluded, see below), bench at gate level in sign-off
+   * - MO-06
+     - Gate simulation from all ones keeps bypass at 1 through reset unless the reset is in the register's logic.
+     - major
+     - The register's hold path is a NOR2 of its QN and the core reset, and a write cannot execute in reset.
+     - sign-off gate simulation (random start), four-state reset check
+   * - MO-07
+     - Register-by-register equivalence needs the patched RTL written at the patch's register boundaries.
+     - major
+     - The patched RTL ORs into ``limit_over_q``'s next state, decodes 0x0034 as a read case and loads each copy on its
+       fields' enable.
+     - sign-off equiv and rtl of nie_eco2
+   * - MO-08
+     - The decode must keep address bit 2, because the locked bench writes 0x5555_5555 to 0x0030 and reads 0 back.
+     - major
+     - The decode uses bits 3 and 2 together (both 1 for 0x0034, 1 and 0 for 0x0030).
+     - locked bench config run on the patched RTL
+   * - M-01
+     - The first mapping put the read-back's OR after the read-data hold register's next-state gate, on the block's
+       slowest crossing path, which then missed by 14.2 ps at the slow corner.
+     - major
+     - The read-back enters on the hold side of that gate (mapping 2).
+     - eco_1 (failed), eco_2
+   * - M-02
+     - The first edit moved each used spare flip-flop's QN onto a new net, which left the next scan element's input
+       undriven and broke four chains.
+     - major
+     - The QN stays on its scan net, which also carries the signal.
+     - signoff_23 structure and constrained (failed), ``make scan-sim`` on eco_3
+

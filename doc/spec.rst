@@ -1405,3 +1405,32 @@ First layout
 Global route's fullest area on layout_21a lies at the pin edge of lane 0's pair-B outer column (51.3 to 53.6 um east,
 27.4 to 29.6 um north), as 2.0's lay at a pin edge of lane 1's upper row. The DRC deck runs on a sample of windows, so the
 marker counts of the two levels are not comparable.
+
+Metal-only change
+-----------------
+
+Level ``nie_eco2`` (release 2.2) adds ``CONTROL.bypass`` to release 2.0's routed database in the metal and via layers
+alone. No cell is added, removed, moved or resized. The change is written three times: as a patch to a copy of the RTL
+(``eco/control_rtl.patch``), as a gate-level patch netlist in the spare cells' kinds (``eco/control_patch.v``), and as
+the binding of that netlist to spare cells, which the level's edit stage makes on level nie's final database.
+
+The patched RTL adds the register ``u_regs.bypass_q`` (cleared by the core reset, written by a CONTROL access) and three
+copies that travel with the tone, each loaded with its own stage's enable: ``u_front.tone_bypass_q`` on ``opens``,
+``u_front.tail_bypass_q`` while the tail is free and ``u_front.zout_bypass_q`` on ``tail_done``. The last copy is ORed
+into the next state of ``u_median.limit_over_q``, which already marks a tone as no outlier. Address 0x0034 reads
+``{31'd0, bypass_q}``.
+
+The patch netlist has 19 gates and 4 flip-flops. The address decode reuses three decode nets of the routed netlist
+(``held_addr_q[13:4]`` zero, bits 1 and 0 at 01, bits 3 and 2 at 11), so it costs one NOR2 and one AND. The register's
+hold path takes the core reset through a NOR2 on its QN, so a gate-level start from any state is cleared by the reset.
+Each flip-flop reads its own QN through an inverter into an AO22 hold mux. The read-back enters bit 0 of the read-data
+hold register on the hold side of its AO32 next-state gate, because the read-word side is the block's slowest crossing
+path: the first mapping, an AO21 after that gate, missed it by 14.2 ps at the slow corner. The ports of the patch name
+nets or pins of the routed netlist in ``eco/control_ports.tsv``.
+
+The edit stage binds each patch cell to the nearest free spare of its master, flip-flops first (each near the
+registers whose fields it travels with), then every gate near the cells it connects to. Each used flip-flop keeps its
+scan input, scan enable and clock, and its QN stays on its scan net, which then also carries the signal. The wires of
+every net that gained or lost a pin are removed and routed again, with the clock nets held as obstructions, and the
+stage stops if a clock net's wire changes. The report ``eco_spares.tsv`` lists each spare used with its cluster, kind,
+net and distance, and ``eco_nets.txt`` the nets routed again.

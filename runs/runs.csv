@@ -61,3 +61,8 @@ ci_7,2026-12-22,25e49e2,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME on
 signoff_21,2026-12-22,229634e,signoff,35.7,0.0,6.2,0,0,16290,49933,release 2.1 level nie: make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock (one run over both levels): SIGNOFF PASS (29 passed; record compared); every own check passed; final DEF equal to layout_20b's and LEF equal to 1.1's; figures equal to signoff_14's
 signoff_22,2026-12-22,229634e,signoff,36.0,0.0,6.2,0,0,16350,50662,release 2.1 level nie_compact in the same run: SIGNOFF PASS (29 passed; record compared with signoff_19's); every own check passed with the pin order against level nie's LEF; final DEF equal to layout_21a's; figures equal to signoff_19's; the whole run over both levels and the memory clock enable check took 27 minutes 25 seconds
 ci_8,2026-12-22,b92290f,ci,31.8,0.0,6.0,0,0,,,memory clock enable check and function checks beside both levels through detailed routing with their gates and own checks (floorplan; early run; scan shift; four-state; bus tracks; views and read-back; pin order; model check; clock tree; networks; equivalence): .ci/run in a fresh clone of main with an empty HOME; 35 passed and 0 failed in 15 minutes 25 seconds alone on the machine; figures are level nie's flow gate (nie_compact's: setup 31.8 ps and hold 7.2 ps)
+eco_1,2026-12-22,89d57ce,eco,-14.2,-14.2,6.0,0,0,,,level nie_eco2 first mapping on layout_20b's database: 21 spares in 5 clusters; read-back ORed after the read-data hold register's AO32; 0 overflow and 0 router markers; flow extraction setup -14.2 ps at SS on held_addr_q to rdata_hold_q[0] (the crossing's 625 ps bound); failed
+eco_2,2026-12-22,89d57ce,eco,29.2,0.0,6.0,0,0,,,second mapping: the read-back enters the AO32's hold side (23 spares in 6 clusters); 50 nets routed again; 0 markers; 445 clock nets with unchanged wires; setup 29.2 ps SS and hold 6.0 ps FF; each used spare's FF hold at least 13.4 ps; its QN nets broke four scan chains (found by signoff_23)
+signoff_23,2026-12-22,89d57ce,signoff,35.0,0.0,6.2,0,0,,,first whole sign-off of nie_eco2 on eco_2: SIGNOFF FAIL with 24 passed; structure and constrained failed on four scan inputs left undriven; frozen could not read the start database (its schema is newer than the checker's); design failed on 13 bench runs (at most 12); goals and record not reached; power 101.63 mW
+prove_1,2026-12-22,89d57ce,equiv,,,,,,,,patch netlist applied to layout_20b's netlist with new cells and proved against the patched RTL: INCONCLUSIVE after 198 s (no relation between registers found; differing points around a weight memory's write enable); not a pass
+eco_3,2026-12-22,89d57ce,eco,29.1,0.0,6.0,0,0,,,the used spare flip-flops keep their QN on their scan nets; 0 markers; clock wires unchanged; setup 29.1 ps SS and hold 6.0 ps FF

@@ -1,0 +1,65 @@
+Release 2.2: metal-only change, level nie_eco2
+==============================================
+
+Level ``nie_eco2`` adds ``CONTROL.bypass`` to release 2.0's routed database (level nie, whose final DEF is layout_20b's,
+sha256 5c18c751...) by rewiring 23 of its 528 spare cells. No cell is added, removed, moved or resized. The release is
+not signed off: the state below is that of the last runs.
+
+Spares and routing
+------------------
+
+The edit stage (run eco_3) bound 19 gates and 4 flip-flops to spares in clusters 03, 04, 10, 11, 17, 18 and 25, and
+routed 46 nets again (``build/nie_eco2/reports/eco_spares.tsv`` and ``eco_nets.txt``). Global routing left no overflow,
+the router left no marker and no antenna violation, and the wires of all 445 clock nets are unchanged.
+
+The first mapping (eco_1) ORed the read-back after the read-data hold register's next-state gate and missed the
+crossing bound from the held address by 14.2 ps at the slow corner. The second (eco_2) enters the hold side of that
+gate instead. Its edit moved the used flip-flops' QN off their scan nets and broke four chains, which signoff_23 found
+(structure, constrained). eco_3 keeps each QN on its scan net, and ``make scan-sim`` then shifted 11,485 bits through 17
+chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (layout_20b)
+     - nie_eco2 (eco_3, flow extraction)
+   * - spares used / left
+     - 0 / 528
+     - 23 / 505
+   * - nets routed again
+     - none
+     - 46
+   * - setup SS / hold FF
+     - 31.8 / 6.0 ps
+     - 29.1 / 6.0 ps
+   * - hold at FF into the used flip-flops
+     - not applicable
+     - at least 13.4 ps
+   * - clock nets with unchanged wires
+     - not applicable
+     - 445 of 445
+
+Layout
+------
+
+.. image:: ../doc/layout_eco2.png
+
+The used spares are marked in red, with each cluster's number and the count used in it (``make eco-picture`` on eco_3).
+
+Changed masks
+-------------
+
+``make eco-masks`` XORs 2.0's stream with nie_eco2's layer by layer. Only metal and via layers differ, M2 to M7 and V1
+to V6 (M6 most, 40.4 um2 of XOR area). V7, M8, V8, M9 and every base layer are unchanged. ``make eco-masks-fault`` shows
+that a copy of 2.0's stream with one spare inverter moved by one site fails the comparison on its base layers.
+
+Open
+----
+
+- The proof of the patch netlist against the patched RTL (``make eco-prove``, run prove_1) ended inconclusive, which
+  is not a pass. The sign-off equivalence of the final netlist is the deciding check.
+- The whole sign-off of nie_eco2 on eco_3, its record in runs/signoff.csv, the hand-off views, ``make footprint``
+  against 2.0's LEF, the other own checks and the integration notes for the change are not done.
+- signoff_23 could not read the start database for the frozen check (its schema is newer than the checker's). The
+  configuration now names 2.0's final DEF as the start.

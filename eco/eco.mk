@@ -29,7 +29,7 @@ $(ECO_BUILD)/rtl/%.sv $(ECO_BUILD)/tb/%.sv $(ECO_BUILD)/tests/xprop/%.sv: $(ECO_
 
 # the start: level nie's final database, built by its own flow
 ifneq ($(LEVEL),nie)
-$(ECO_BASE)/final.odb $(ECO_BASE)/final.gds $(ECO_BASE)/final.v: FORCE
+$(ECO_BASE)/final.odb $(ECO_BASE)/final.gds $(ECO_BASE)/final.v $(ECO_BASE)/spares.def: FORCE
 	$(MAKE) LEVEL=nie $@
 endif
 
@@ -58,8 +58,9 @@ $(ECO_BUILD)/scan_chains.tsv: $(ECO_BASE)/final.odb
 	@mkdir -p $(@D)
 	cp $(ECO_BASE)/scan_chains.tsv $@
 
-# The floorplan check reads a placed DEF: on this level, the final one, whose cells stand where nie's do.
-$(ECO_BUILD)/spares.def: $(ECO_BUILD)/final.def
+# The floorplan check reads the placed DEF before the tree and fill. This level has none of its own, and the sign-off's
+# frozen check holds its cells where nie's stand, so the check reads nie's.
+$(ECO_BUILD)/spares.def: $(ECO_BASE)/spares.def
 	cp $< $@
 
 # proof of the patch netlist before it is bound to spares

@@ -54,12 +54,24 @@ Changed masks
 to V6 (M6 most, 40.4 um2 of XOR area). V7, M8, V8, M9 and every base layer are unchanged. ``make eco-masks-fault`` shows
 that a copy of 2.0's stream with one spare inverter moved by one site fails the comparison on its base layers.
 
+Own checks
+----------
+
+Run own_eco2_1 on eco_3: the flow's gate, the floorplan check (on nie's placed DEF, which the level keeps), the
+four-state reset check, bus tracks (29% of a memory's M6 tracks), the networks, the clock tree, the hand-off views under
+``nie_eco2_top`` with their read-back, the pin order (same as 2.0), the model check (0.52 ps at most) and the scan shift
+(17 chains, 11,485 bits) passed. ``make footprint`` against 2.0's LEF found size, origin, all 1,378 pins and their order
+equal, and fails on the one difference it reports, the cell name, which the level changes by design. The project's own
+equivalence run (``make equiv``) ended inconclusive on the final netlist, which is not a pass. The sign-off's equiv and
+rtl checks passed on the same netlist in signoff_24.
+
 Open
 ----
 
 - The proof of the patch netlist against the patched RTL (``make eco-prove``, run prove_1) ended inconclusive, which
   is not a pass. The sign-off equivalence of the final netlist is the deciding check.
-- The whole sign-off of nie_eco2 on eco_3, its record in runs/signoff.csv, the hand-off views, ``make footprint``
-  against 2.0's LEF, the other own checks and the integration notes for the change are not done.
+- The whole sign-off of nie_eco2 on eco_3 (signoff_24) had not ended when this record was written. Its record in
+  runs/signoff.csv, the release run over three levels and the integration notes for the change are not done.
+- ``make footprint`` fails on the cell name alone. ``make equiv`` is inconclusive on this level.
 - signoff_23 could not read the start database for the frozen check (its schema is newer than the checker's). The
   configuration now names 2.0's final DEF as the start.

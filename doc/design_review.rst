@@ -415,3 +415,29 @@ These cases were raised by the plan of release 2.2 and by the first runs of its 
      - The QN stays on its scan net, which also carries the signal.
      - signoff_23 structure and constrained (failed), ``make scan-sim`` on eco_3
 
+   * - M-03
+     - Cases worked through the bound patch, outside the design's tests: every address with every control (131,520
+       vectors on the register's next state), the read-back at every address, the port anchors over their registers,
+       a core reset from unknown state with a write in flight, and each copy's load. No difference from the patched RTL
+       was found.
+     - none
+     - None.
+     - sign-off equiv and rtl of nie_eco2 (signoff_24)
+   * - M-04
+     - The used spare flip-flops now capture logic where they captured a tie, so scan patterns made for 2.0 no longer
+       apply to nie_eco2. Shift is unchanged.
+     - minor
+     - Patterns must be made again for the level. The shift check passes.
+     - ``make scan-sim`` on eco_3; patterns not made
+   * - M-05
+     - The copies are unknown until the first tone, so ``limit_over_q`` is too, which 2.0's already was through the
+       unreset ``zout_t``.
+     - none
+     - None.
+     - four-state reset check on eco_3
+   * - M-06
+     - The change's paths are met but thin: the OR into ``limit_over_q`` has 29.1 ps of setup at the slow corner, and the
+       spare-to-spare hold paths 34 to 36 ps at the fast corner.
+     - minor
+     - None.
+     - eco_3 path report, signoff_24 slack

@@ -70,8 +70,11 @@ Open
 
 - The proof of the patch netlist against the patched RTL (``make eco-prove``, run prove_1) ended inconclusive, which
   is not a pass. The sign-off equivalence of the final netlist is the deciding check.
-- The whole sign-off of nie_eco2 on eco_3 (signoff_24) had not ended when this record was written. Its record in
-  runs/signoff.csv, the release run over three levels and the integration notes for the change are not done.
+- signoff_24, the whole sign-off of nie_eco2 on eco_3, passed 29 checks and failed only on record, since
+  runs/signoff.csv has no rows for the level yet. Setup and hold at the worst corner are 35.1 and 6.2 ps, power 101.63
+  mW. The frozen check (placement, base layers, clock tree, V7 to M9) and the goals of 0 cells added, removed, moved
+  and resized passed. The level's record, the release run over three levels and the integration notes for the change
+  are not done.
 - ``make footprint`` fails on the cell name alone. ``make equiv`` is inconclusive on this level.
 - signoff_23 could not read the start database for the frozen check (its schema is newer than the checker's). The
   configuration now names 2.0's final DEF as the start.

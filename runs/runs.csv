@@ -67,3 +67,4 @@ signoff_23,2026-12-22,89d57ce,signoff,35.0,0.0,6.2,0,0,,,first whole sign-off of
 prove_1,2026-12-22,89d57ce,equiv,,,,,,,,patch netlist applied to layout_20b's netlist with new cells and proved against the patched RTL: INCONCLUSIVE after 198 s (no relation between registers found; differing points around a weight memory's write enable); not a pass
 eco_3,2026-12-22,89d57ce,eco,29.1,0.0,6.0,0,0,,,the used spare flip-flops keep their QN on their scan nets; 0 markers; clock wires unchanged; setup 29.1 ps SS and hold 6.0 ps FF
 own_eco2_1,2026-12-22,39c37d0,checks,29.1,0.0,6.0,0,0,,,own checks of nie_eco2 on eco_3: flow gate and floorplan (on nie's placed DEF) and four-state reset and bus tracks (29%) and networks and clock tree and views and pin order (same) and model check (0.52 ps) and scan shift (17 chains 11485 bits) passed; footprint against 2.0's LEF equal in size and origin and all 1378 pins and their order with only the cell name differing (nie_eco2_top by design) so it fails as written; the project's own equivalence run ended INCONCLUSIVE (not a pass) while sign-off's equiv and rtl passed
+signoff_24,2026-12-22,ba2f61b,signoff,35.1,0.0,6.2,0,0,,,whole sign-off of nie_eco2 on eco_3: SIGNOFF FAIL on record alone (no rows for the level yet) with 29 passed; frozen with cells added and removed and moved and resized all 0 and layers V7 to M9 unchanged; equiv and rtl passed against the patched RTL; structure and constrained passed; power 101.63 mW; 25 minutes beside other runs

@@ -900,3 +900,21 @@ all differ, so the chip must take it through its own floorplan as follows.
 - Merge ``nie_compact_top.gds`` into the chip's stream, with the memories' own views as for 2.0, and run the chip's
   extraction, timing and physical checks again.
 - Generate the scan patterns for the compact level's chains.
+
+Metal-only change
+-----------------
+
+Level ``nie_eco2`` (release 2.2) is release 2.0's layout with one register added in the metal and via layers alone. It
+adds ``CONTROL`` at 0x0034 (bit 0 ``bypass``, the Alder-NIE interface, Outlier bypass), which no other level has. Its
+views name the block ``nie_eco2_top``.
+
+Nothing at the pins changes. The outline, the 1,378 pins with their shapes, layers and order, the supply straps on M8
+and M9 and every cell's place are those of 2.0 (``make footprint`` against 2.0's LEF differs only in the cell name, and
+sign-off's frozen check holds placement, base layers, the clock tree and V7 to M9). The chip can therefore keep 2.0's
+floorplan and top wiring and take the new views in place of 2.0's.
+
+The masks that change are those of M2 to M7 and V1 to V6 (``make eco-masks``, run on eco_3). Every base layer and V7,
+M8, V8 and M9 are unchanged, so an order on wafers that hold 2.0's base layers needs only these twelve masks.
+
+The used spare flip-flops stay in their scan chains, so shift is unchanged, but they now capture logic, and scan
+patterns must be made again for this level.

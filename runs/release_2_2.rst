@@ -73,8 +73,7 @@ Open
 - signoff_24, the whole sign-off of nie_eco2 on eco_3, passed 29 checks and failed only on record, since
   runs/signoff.csv has no rows for the level yet. Setup and hold at the worst corner are 35.1 and 6.2 ps, power 101.63
   mW. The frozen check (placement, base layers, clock tree, V7 to M9) and the goals of 0 cells added, removed, moved
-  and resized passed. The level's record, the release run over three levels and the integration notes for the change
-  are not done.
+  and resized passed. The level's record and the release run over three levels are not done.
 - ``make footprint`` fails on the cell name alone. ``make equiv`` is inconclusive on this level.
 - signoff_23 could not read the start database for the frozen check (its schema is newer than the checker's). The
   configuration now names 2.0's final DEF as the start.

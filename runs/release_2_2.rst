@@ -54,6 +54,18 @@ Changed masks
 to V6 (M6 most, 40.4 um2 of XOR area). V7, M8, V8, M9 and every base layer are unchanged. ``make eco-masks-fault`` shows
 that a copy of 2.0's stream with one spare inverter moved by one site fails the comparison on its base layers.
 
+Bench
+-----
+
+The locked bench's 12 runs pass unchanged on the patched RTL. In the level's own bench the CONTROL cases follow the
+config run's own (``+test=config +control``), because a configuration may name at most 12 runs, and a first trial as a
+13th run failed the design check. With them, bench, coverage (lines 100%, branches 98.8%) and mutants (30 of 30, 20 of
+20 in control logic) pass (``signoff run signoff/nie_eco2.toml --only bench,coverage,mutants``). The sign-off's draw hit
+one mutant of the new logic. Sixteen hand mutants of the new logic were also run against the CONTROL cases. Loading
+``bypass_q`` without ``execute`` survived at first, and the case of a core reset right after a CONTROL write was added
+for it, after which all sixteen are caught. The cases' minimum counts include the config run's own. A CONTROL write met
+by a reset, and bypass with a limit above 2^28, are not covered.
+
 Own checks
 ----------
 

@@ -3,7 +3,7 @@ Release 2.2: metal-only change, level nie_eco2
 
 Level ``nie_eco2`` adds ``CONTROL.bypass`` to release 2.0's routed database (level nie, whose final DEF is layout_20b's,
 sha256 5c18c751...) by rewiring 23 of its 528 spare cells. No cell is added, removed, moved or resized. The release is
-not signed off: the state below is that of the last runs.
+not released: the level passes sign-off (signoff_25) but no release run over three levels was made.
 
 Spares and routing
 ------------------
@@ -39,6 +39,15 @@ chains.
    * - clock nets with unchanged wires
      - not applicable
      - 445 of 445
+   * - setup SS / hold FF, sign-off
+     - 35.7 / 6.2 ps (signoff_14)
+     - 35.1 / 6.2 ps (signoff_25)
+   * - power at TT / IR drop
+     - 101.62 mW / 1.13% VDD (signoff_14)
+     - 101.63 mW / 1.13% (signoff_25)
+   * - broadcast and counter clear networks, SS
+     - 39.2 ps, 140.9 ps from a held register (layout_20b)
+     - unchanged broadcast; 92.5 ps from a held register (``make networks`` on eco_3)
 
 Layout
 ------
@@ -83,9 +92,9 @@ Open
 - The proof of the patch netlist against the patched RTL (``make eco-prove``, run prove_1) ended inconclusive, which
   is not a pass. The sign-off equivalence of the final netlist is the deciding check.
 - signoff_24, the whole sign-off of nie_eco2 on eco_3, passed 29 checks and failed only on record, since
-  runs/signoff.csv has no rows for the level yet. Setup and hold at the worst corner are 35.1 and 6.2 ps, power 101.63
+  runs/signoff.csv had no rows for the level. signoff_25 wrote them with SIGNOFF PASS (29 passed). Setup and hold at the worst corner are 35.1 and 6.2 ps, power 101.63
   mW. The frozen check (placement, base layers, clock tree, V7 to M9) and the goals of 0 cells added, removed, moved
-  and resized passed. The level's record and the release run over three levels are not done.
+  and resized passed. The release run over three levels is not done.
 - ``make footprint`` fails on the cell name alone. ``make equiv`` is inconclusive on this level.
 - signoff_23 could not read the start database for the frozen check (its schema is newer than the checker's). The
   configuration now names 2.0's final DEF as the start.

@@ -27,3 +27,17 @@ nie_compact,setup_slack_ns,0.035982
 nie_compact,synth_cells,40784
 nie_compact,timed_endpoints,45192
 nie_compact,wire_length_um,431604
+nie_eco2,bench_tone_cycles,103.95
+nie_eco2,cell_area_um2,7967.58
+nie_eco2,core_area_um2,24340.1
+nie_eco2,die_area_um2,24446.8
+nie_eco2,excepted_endpoints,848
+nie_eco2,exceptions,18
+nie_eco2,hold_slack_ns,0.006155
+nie_eco2,max_delays_ns,15.625
+nie_eco2,period_ns,0.625
+nie_eco2,power_mw,101.628
+nie_eco2,setup_slack_ns,0.035094
+nie_eco2,synth_cells,41847
+nie_eco2,timed_endpoints,45208
+nie_eco2,wire_length_um,435236

@@ -45,9 +45,9 @@ chains.
    * - power at TT / IR drop
      - 101.62 mW / 1.13% VDD (signoff_14)
      - 101.63 mW / 1.13% (signoff_25)
-   * - broadcast and counter clear networks, SS
-     - 39.2 ps, 140.9 ps from a held register (layout_20b)
-     - unchanged broadcast; 92.5 ps from a held register (``make networks`` on eco_3)
+   * - stall, broadcast, clear from a held register, SS
+     - 108.0, 39.2, 140.9 ps (layout_20b)
+     - 108.0, 39.2, 92.5 ps (``make networks`` on eco_3); the decode's extra loads slow the held address
 
 Layout
 ------

@@ -19,7 +19,7 @@ hand-off views (`nie_compact_top`), and it meets every target of 2.0 at 625 ps. 
 a clean checkout gave SIGNOFF PASS on both levels with every own check passing. `runs/release_2_1.rst` compares the levels,
 and `runs/release_2_0.rst` compares 2.0 with 1.2.
 
-**Release 2.2 is not signed off yet.** Level `nie_eco2` adds the register `CONTROL` (0x0034, bit 0 `bypass`), which
+**Release 2.2 is not released yet.** Level `nie_eco2` passes sign-off (signoff_25), but no release run over the three levels has been completed. It adds the register `CONTROL` (0x0034, bit 0 `bypass`), which
 exists on that level only, to 2.0's routed database in the metal and via layers alone, using 23 of the 528 spare cells.
 Its state, open items and runs are in `runs/release_2_2.rst`.
 

@@ -91,6 +91,8 @@ Open
 
 - The proof of the patch netlist against the patched RTL (``make eco-prove``, run prove_1) ended inconclusive, which
   is not a pass. The sign-off equivalence of the final netlist is the deciding check.
+- A release trial (release_22a, ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of 9fd5813) gave SIGNOFF
+  PASS on nie and nie_compact with records compared, and had not reached nie_eco2 when this record was written.
 - signoff_24, the whole sign-off of nie_eco2 on eco_3, passed 29 checks and failed only on record, since
   runs/signoff.csv had no rows for the level. signoff_25 wrote them with SIGNOFF PASS (29 passed). Setup and hold at the worst corner are 35.1 and 6.2 ps, power 101.63
   mW. The frozen check (placement, base layers, clock tree, V7 to M9) and the goals of 0 cells added, removed, moved

@@ -69,3 +69,4 @@ eco_3,2026-12-22,89d57ce,eco,29.1,0.0,6.0,0,0,,,the used spare flip-flops keep t
 own_eco2_1,2026-12-22,39c37d0,checks,29.1,0.0,6.0,0,0,,,own checks of nie_eco2 on eco_3: flow gate and floorplan (on nie's placed DEF) and four-state reset and bus tracks (29%) and networks and clock tree and views and pin order (same) and model check (0.52 ps) and scan shift (17 chains 11485 bits) passed; footprint against 2.0's LEF equal in size and origin and all 1378 pins and their order with only the cell name differing (nie_eco2_top by design) so it fails as written; the project's own equivalence run ended INCONCLUSIVE (not a pass) while sign-off's equiv and rtl passed
 signoff_24,2026-12-22,ba2f61b,signoff,35.1,0.0,6.2,0,0,,,whole sign-off of nie_eco2 on eco_3: SIGNOFF FAIL on record alone (no rows for the level yet) with 29 passed; frozen with cells added and removed and moved and resized all 0 and layers V7 to M9 unchanged; equiv and rtl passed against the patched RTL; structure and constrained passed; power 101.63 mW; 25 minutes beside other runs
 signoff_25,2026-12-22,62911d4,signoff,35.1,0.0,6.2,0,0,,,record of nie_eco2: signoff run signoff/nie_eco2.toml --record on eco_3's database: SIGNOFF PASS (29 passed; 14 figures written to runs/signoff.csv; not compared); IR 1.13%; clock latency 232.7 ps and skew 21.0 ps at SS (2.0: 231.9 and 22.5 by make clock-tree); power 101.63 mW (2.0: 101.62); 24 minutes
+release_22a,2026-12-22,9fd5813,signoff,,,,,,,,release trial for 2.2: make signoff SIGNOFF_ARGS=--release from a clean clone with an empty HOME and build folder over three levels: nie SIGNOFF PASS (29 passed; record compared) with its own checks passed and nie_compact SIGNOFF PASS (29 passed; record compared) in the first hour; nie_eco2 had not been reached when this row was written; not a release

@@ -63,18 +63,41 @@ $(ECO_BUILD)/scan_chains.tsv: $(ECO_BASE)/final.odb
 $(ECO_BUILD)/spares.def: $(ECO_BASE)/spares.def
 	cp $< $@
 
+# The patch's four flip-flops are spares under their spare names in the routed netlist. The equivalence check pairs
+# registers by name first, so it reads a copy in which these four carry their registers' names from the patched RTL's
+# synthesis. Only instance names differ from the routed netlist; a wrong map leaves the check without a proof.
+ECO_REGISTERS := eco/control_registers.tsv eco/name_registers.py
+
+$(ECO_BUILD)/equiv_named.v: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v $(ECO_REGISTERS)
+	python3 eco/name_registers.py $< $(ECO_BUILD)/synth.v eco/control_registers.tsv $(ECO_BUILD)/reports/eco_spares.tsv $@
+
 # proof of the patch netlist before it is bound to spares
 # The patch is applied to nie's final netlist with new cells in place of spares, and the result is proved against the
 # patched RTL, register by register.
-.PHONY: eco-copy eco-prove eco-report
+.PHONY: eco-copy eco-prove eco-report eco-equiv-fault
 eco-copy: $(ECO_BUILD)/design.json
 
-$(ECO_BUILD)/prove/patched.v: $(ECO_BASE)/final.v $(ECO_PATCH) eco/patch_netlist.py
+$(ECO_BUILD)/prove/patched.v: $(ECO_BASE)/final.v $(ECO_BUILD)/synth.v $(ECO_PATCH) $(ECO_REGISTERS) eco/patch_netlist.py
 	@mkdir -p $(@D)
-	python3 eco/patch_netlist.py $< $(ECO_PATCH) $@
+	python3 eco/patch_netlist.py $< $(ECO_PATCH) $(@D)/patched_cells.v
+	python3 eco/name_registers.py $(@D)/patched_cells.v $(ECO_BUILD)/synth.v eco/control_registers.tsv - $@
 
 eco-prove: $(ECO_BUILD)/prove/patched.v
 	$(MAKE) LEVEL=$(ECO) equiv EQUIV_NETLIST=$< EQUIV_WORK=$(ECO_BUILD)/prove/equiv
+
+# the check on a bad input: the routed netlist with the tone's and the z-out's copies swapped in the map must not pass
+$(ECO_BUILD)/fault/swapped.v: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v $(ECO_REGISTERS)
+	@mkdir -p $(@D)
+	awk -F '\t' -v OFS='\t' '$$1 == "tone_bypass_q" { $$1 = "zout_bypass_q"; print; next } $$1 == "zout_bypass_q" { $$1 = "tone_bypass_q" } \
+	  { print }' eco/control_registers.tsv > $(@D)/swapped_registers.tsv
+	python3 eco/name_registers.py $< $(ECO_BUILD)/synth.v $(@D)/swapped_registers.tsv $(ECO_BUILD)/reports/eco_spares.tsv $@
+
+eco-equiv-fault: $(ECO_BUILD)/fault/swapped.v
+	@if $(MAKE) LEVEL=$(ECO) equiv EQUIV_NETLIST=$< EQUIV_WORK=$(ECO_BUILD)/fault/equiv; then \
+	  echo "eco-equiv-fault: the netlist with two registers swapped in the map passed"; exit 1; \
+	else \
+	  echo "eco-equiv-fault: the netlist with two registers swapped in the map fails the check"; \
+	fi
 
 # the stage's figures
 eco-report: $(ECO_BUILD)/final.odb

@@ -2,20 +2,14 @@
 
 usage: patch_netlist.py ROUTED.v PATCH.v PORTS.tsv OUT.v
 
-The patch's flip-flops get the patched RTL's register names (module path from the RTL, as synthesis writes them), so
-that the proof pairs registers by name. Their clock is core_clk and their scan enable scan_en.
+The patch's flip-flops keep their names from the patch netlist, and eco/name_registers.py then gives them their
+registers' names from the patched RTL's synthesis, as for the routed level, so that the proof pairs registers by name.
+Their clock is core_clk and their scan enable scan_en.
 """
 import re
 import sys
 
 routed_path, patch_path, ports_path, out_path = sys.argv[1:]
-REGISTERS = {
-    "bypass_q": "u_regs.bypass_q",
-    "tone_bypass_q": "u_front.tone_bypass_q",
-    "tail_bypass_q": "u_front.tail_bypass_q",
-    "zout_bypass_q": "u_front.zout_bypass_q",
-}
-
 text = open(routed_path).read()
 instance_re = re.compile(r"^ (\S+) (\\\S+ |\S+)\s*\((.*?)\);\n", re.M | re.S)
 pin_re = re.compile(r"\.(\w+)\((.*?)\)")
@@ -72,7 +66,7 @@ for master, name, connections in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\w+)\s*
             new_nets.add(mapped[pin])
     if master.startswith("SDFH"):
         mapped.update(CLK="core_clk", SE="scan_en", SI="1'b0")
-        cell_name = "\\" + REGISTERS[name] + "$_DFF_P_ "
+        cell_name = name
     else:
         for pin in {"AO21": ["B"], "AO22": ["B1", "B2"]}.get(master[:4], []):
             mapped.setdefault(pin, "1'b0")

@@ -163,7 +163,8 @@ FORCE:
 # sign-off
 # Each level is built as far as the stream and the views, then signed off in full and put through the project's own
 # checks on its final layout. Every check runs even when one before it fails, and the target fails if any did. The
-# memory clock enable check reads only the RTL and the bench, which the levels share, so it runs once. A level named on
+# memory clock enable check reads only the RTL and the bench, which the levels share, so it runs once. A level's own
+# further checks (LEVEL_CHECKS in its level.mk) follow the common ones. A level named on
 # the command line (make signoff LEVEL=nie_compact) is signed off alone.
 # SIGNOFF_ARGS takes the command's release bars (--release) or its recording (--record), each in a run of its own.
 SIGNOFF_ARGS ?=
@@ -176,7 +177,7 @@ OWN_CHECK_ARGS_networks := CHECK_STAGE=final
 OWN_CHECK_ARGS_flow-check := CHECK_STAGE=final
 OWN_CHECK_ARGS_equiv := CHECK_STAGE=final
 
-.PHONY: signoff levels
+.PHONY: signoff levels level-checks level-fault-checks level-base
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
 	@: > $(SIGNOFF_SUMMARY)
@@ -190,6 +191,11 @@ signoff:
 	    $(foreach check,$(OWN_CHECKS),echo "=== level $$level: $(check)"; \
 	    $(MAKE) LEVEL=$$level $(check) $(OWN_CHECK_ARGS_$(check)) || failed="$$failed $(check)"; \
 	    ) \
+	    checks=$$($(MAKE) -s --no-print-directory LEVEL=$$level level-checks) || failed="$$failed level-checks"; \
+	    for check in $$checks; do \
+	      echo "=== level $$level: $$check"; \
+	      $(MAKE) LEVEL=$$level $$check || failed="$$failed $$check"; \
+	    done; \
 	  else \
 	    failed=" gds views (the sign-off run and the own checks did not run)"; \
 	  fi; \
@@ -212,3 +218,14 @@ signoff:
 
 levels:
 	@echo $(LEVELS)
+
+# what a level's level.mk adds: its own checks beside the common ones (LEVEL_CHECKS), the runs that show those checks
+# failing on a bad input (LEVEL_FAULT_CHECKS, run by CI), and the level whose routed database it starts from
+level-checks:
+	@echo $(LEVEL_CHECKS)
+
+level-fault-checks:
+	@echo $(LEVEL_FAULT_CHECKS)
+
+level-base:
+	@echo $(LEVEL_BASE)

@@ -1,59 +1,62 @@
 #!/usr/bin/env bash
-# function checks beside the flows of both levels, then each level's gate, early constraint run and own checks
+# function checks beside the flows of the levels, then each level's gate, early constraint run and own checks
+#
+# The levels run in chains side by side: a level that starts from another's routed database (LEVEL_BASE in its
+# level.mk) follows that level in its chain, and every other level has a chain of its own. Each chain writes its own
+# log, printed whole when all have ended, and its results, one line per check with its exit and seconds. A check that
+# did not run counts as failed.
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+ci_start=$SECONDS
+chain=main
 
 record() {
-  if [ "$2" -eq 0 ]; then
-    echo "pass  $1"
-    passed=$((passed + 1))
+  if [ "$2" = 0 ]; then
+    echo "pass  $1 ($3 s)"
   else
-    echo "FAIL  $1 (exit $2, log $3)"
-    failed=$((failed + 1))
-    failures+=("$1")
+    echo "FAIL  $1 (exit $2 after $3 s, log build/ci/$1.log)"
   fi
+  printf '%s\t%s\t%s\n' "$1" "$2" "$3" >> "build/ci/results_$chain.tsv"
 }
 
 run() {
   local name=$1
   shift
+  local begin=$SECONDS
   echo "=== $name: $*"
   "$@" > "build/ci/$name.log" 2>&1
   local status=$?
   tail -15 "build/ci/$name.log"
-  record "$name" $status "build/ci/$name.log"
+  record "$name" $status $((SECONDS - begin))
   return $status
 }
 
 # a check that the flow did not reach fails
 not_run() {
   echo "FAIL  $1 (not run: $2)"
-  failed=$((failed + 1))
-  failures+=("$1")
+  printf '%s\t%s\t%s\n' "$1" "not-run" 0 >> "build/ci/results_$chain.tsv"
 }
 
-# cell models, shared by every simulation below
-run cell-models make build/cells/asap7_cells.v
+# Every level's pin order is compared with level nie's hand-off LEF, so a chain without nie waits for nie's views.
+wait_for_nie_views() {
+  local waited=0
+  while [ ! -f build/ci/nie-views.status ] && [ $waited -lt 1800 ]; do
+    sleep 5
+    waited=$((waited + 5))
+  done
+  [ -f build/ci/nie-views.status ] || echo "level nie's views did not end within $waited s"
+}
 
-# function checks and the memory clock enable check
-# Both levels share the RTL and the bench, so these run once, beside the flows.
-signoff run signoff/nie.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function > build/ci/function.log 2>&1 &
-function_job=$!
-make gate-check > build/ci/gate-check.log 2>&1 &
-gate_job=$!
-
-# each level's flow through detailed routing, one level at a time because each takes 8 threads
-levels=$(make -s --no-print-directory levels) || levels=""
-[ -n "$levels" ] || not_run levels "make levels named none"
-for level in $levels; do
-  stage=""
-  # the metal-only level starts from nie's routed database, so its flow is the patched RTL's synthesis and its own stages
-  targets="synth place cts route"
-  [ "$level" = nie_eco2 ] && targets="synth route"
+level_checks() {
+  local level=$1
+  local stage=""
+  # a level that starts from another's routed database has its own synthesis and its stages, and no placement
+  local base
+  base=$(make -s --no-print-directory LEVEL=$level level-base) || base=""
+  local targets="synth place cts route"
+  [ -n "$base" ] && targets="synth route"
   for target in $targets; do
     if run "$level-flow-$target" make LEVEL=$level "$target"; then
       stage=$target
@@ -62,18 +65,18 @@ for level in $levels; do
     fi
   done
 
+  local check_stage=""
   case $stage in
     place) check_stage=place_repair ;;
     cts) check_stage=cts ;;
     route) check_stage=final ;;
-    *) check_stage="" ;;
   esac
 
   if [ -n "$check_stage" ]; then
     run "$level-flow-gate" make LEVEL=$level flow-check CHECK_STAGE=$check_stage
     run "$level-floorplan-check" make LEVEL=$level check-floorplan
-    if [ "$level" = nie_eco2 ]; then
-      echo "skip  $level-early: the level has no placement of its own; nie's early run covers the same placement"
+    if [ -n "$base" ]; then
+      echo "skip  $level-early: the level has no placement of its own; level $base's early run covers the same placement"
     else
       run "$level-early" signoff run signoff/$level.toml --early build/$level/place_repair.def --out build/signoff/ci-early-$level
     fi
@@ -83,38 +86,102 @@ for level in $levels; do
       not_run "$level-$check" "the flow stopped before placement"
     done
   fi
+  local extra
+  extra=$(make -s --no-print-directory LEVEL=$level level-checks level-fault-checks | tr '\n' ' ') \
+    || { not_run "$level-level-checks" "make level-checks failed"; extra=""; }
   if [ "$stage" = route ]; then
     run "$level-xprop" make LEVEL=$level xprop XPROP_NETLIST=build/$level/final.v
     run "$level-bus-tracks" make LEVEL=$level bus-tracks
     run "$level-views" make LEVEL=$level views
-    run "$level-pin-order" make LEVEL=$level pin-order
+    [ "$level" = nie ] && echo "$?" > build/ci/nie-views.status
     run "$level-model-check" make LEVEL=$level model-check
     run "$level-clock-tree" make LEVEL=$level clock-tree
     run "$level-networks" make LEVEL=$level networks
     run "$level-equivalence" make LEVEL=$level equiv
-    if [ "$level" = nie_eco2 ]; then
-      run "$level-masks" make eco-masks
-      run "$level-masks-fault" make eco-masks-fault
-    fi
+    [ "$level" = nie ] || wait_for_nie_views
+    run "$level-pin-order" make LEVEL=$level pin-order
+    for check in $extra; do
+      run "$level-$check" make LEVEL=$level $check
+    done
   else
     [ -n "$stage" ] && run "$level-xprop" make LEVEL=$level xprop
-    for check in bus-tracks views pin-order model-check clock-tree networks equivalence; do
+    for check in bus-tracks views model-check clock-tree networks equivalence pin-order $extra; do
       not_run "$level-$check" "the flow stopped after ${stage:-nothing}"
     done
   fi
+  [ "$level" = nie ] && [ ! -f build/ci/nie-views.status ] && echo 1 > build/ci/nie-views.status
   echo "$level: flow reached ${stage:-nothing}"
+}
+
+# cell models, shared by every simulation below
+run cell-models make build/cells/asap7_cells.v
+
+# function checks and the memory clock enable check
+# The levels share the locked RTL and bench, so these run once, beside the flows.
+signoff run signoff/nie.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function > build/ci/function.log 2>&1 &
+function_job=$!
+function_start=$SECONDS
+make gate-check > build/ci/gate-check.log 2>&1 &
+gate_job=$!
+gate_start=$SECONDS
+
+# the chains
+levels=$(make -s --no-print-directory levels) || levels=""
+[ -n "$levels" ] || not_run levels "make levels named none"
+chains=()
+for level in $levels; do
+  base=$(make -s --no-print-directory LEVEL=$level level-base) || base=""
+  if [ -z "$base" ]; then
+    chains+=("$level")
+  fi
+done
+for level in $levels; do
+  base=$(make -s --no-print-directory LEVEL=$level level-base) || base=""
+  if [ -n "$base" ]; then
+    found=0
+    for index in "${!chains[@]}"; do
+      case " ${chains[$index]} " in
+        *" $base "*) chains[$index]="${chains[$index]} $level"; found=1 ;;
+      esac
+    done
+    [ $found = 1 ] || not_run "$level-chain" "its base level $base is not among the levels"
+  fi
+done
+
+chain_jobs=()
+for index in "${!chains[@]}"; do
+  (
+    chain=$index
+    : > "build/ci/results_$chain.tsv"
+    for level in ${chains[$index]}; do
+      level_checks "$level"
+    done
+  ) > "build/ci/chain_$index.log" 2>&1 &
+  chain_jobs+=($!)
+done
+for job in "${chain_jobs[@]}"; do
+  wait "$job"
+done
+for index in "${!chains[@]}"; do
+  echo "##### chain $index: ${chains[$index]}"
+  cat "build/ci/chain_$index.log"
 done
 
 wait $gate_job
 gate_status=$?
 tail -8 build/ci/gate-check.log
-record gate-check $gate_status build/ci/gate-check.log
+record gate-check $gate_status $((SECONDS - gate_start))
 
 wait $function_job
 function_status=$?
 tail -25 build/ci/function.log
-record function $function_status build/ci/function.log
+record function $function_status $((SECONDS - function_start))
 
-[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+# the sum of every chain's results
+cat build/ci/results_*.tsv > build/ci/results.tsv
+passed=$(awk -F '\t' '$2 == "0"' build/ci/results.tsv | wc -l)
+failed=$(awk -F '\t' '$2 != "0"' build/ci/results.tsv | wc -l)
+failures=$(awk -F '\t' '$2 != "0" { printf "%s ", $1 }' build/ci/results.tsv)
+[ "$failed" -eq 0 ] || echo "failed: $failures"
+echo "$passed passed, $failed failed, $((SECONDS - ci_start)) s in all"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -145,6 +145,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compare a LEF abstract's outline and pins with a reference's.")
     parser.add_argument("--pin-order", action="store_true",
                         help="compare pin names, edges, layers and order along each edge, but not positions or size")
+    parser.add_argument("--cell", help="the macro name that the new abstract must carry (the reference's if not given): "
+                        "a level with a hand-off cell of its own is compared under that name")
     parser.add_argument("reference")
     parser.add_argument("new")
     args = parser.parse_args()
@@ -163,7 +165,8 @@ def main():
         print("pin order: " + ("same" if not failures else f"{failures} difference" + "s" * (failures > 1)))
         return 1 if failures else 0
 
-    check(reference[0] == new[0], f"macro {new[0]} (reference {reference[0]})")
+    expected = args.cell or reference[0]
+    check(new[0] == expected, f"macro {new[0]} (expected {expected}, reference {reference[0]})")
     check(reference[1] == new[1], f"size {new[1][0]} x {new[1][1]} um (reference {reference[1][0]} x {reference[1][1]})")
     check(reference[2] == new[2], f"origin {new[2]} (reference {reference[2]})")
     missing = sorted(set(reference[3]) - set(new[3]))

@@ -36,11 +36,13 @@ $(HANDOFF)/readback.ok: $(VIEWS) scripts/views_check.tcl scripts/views_gds.py sc
 	[ $$status = 0 ] && touch $@
 
 # footprint against an earlier release's abstract
-# FOOTPRINT_REFERENCE names that release's LEF, built from its own checkout.
+# FOOTPRINT_REFERENCE names that release's LEF, built from its own checkout. The macro must carry the level's own
+# hand-off cell name, which is the reference's unless the level renames its cell.
 .PHONY: footprint
 footprint: $(HANDOFF)/$(HANDOFF_CELL).lef scripts/lef_footprint.py
 	@test -n "$(FOOTPRINT_REFERENCE)" || { echo "footprint: FOOTPRINT_REFERENCE names no LEF"; exit 1; }
-	python3 scripts/lef_footprint.py $(FOOTPRINT_REFERENCE) $<
+	@test -f "$(FOOTPRINT_REFERENCE)" || { echo "footprint: no reference LEF $(FOOTPRINT_REFERENCE)"; exit 1; }
+	python3 scripts/lef_footprint.py --cell $(HANDOFF_CELL) $(FOOTPRINT_REFERENCE) $<
 
 # pin edges and order against the released level's abstract
 # The positions may differ, so the check compares each pin's edge and layers and the order along each edge. The

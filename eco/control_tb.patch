@@ -4,8 +4,9 @@
         cfg resets of 6 cycles at points of a clear, a clear in the first access after each kind of reset
       - every counter 0 after a core reset, port events taken from the first ready cycle after it kept, the counters all
         cleared or all untouched after a cfg reset, no second clear, a write with bit 0 clear ignored after a cfg reset
-+   * - ``+test=control``
-+     - identity weights with s = 0 and medians brought near 2^16, tones above M x 2^t by a quarter with CONTROL.bypass
++   * - ``+test=config +control``
++     - after the config run's own cases, in the same run (release 2.2 only; a configuration names at most 12 runs):
++       identity weights with s = 0 and medians brought near 2^16, tones above M x 2^t by a quarter with CONTROL.bypass
 +       set and clear, a CONTROL write after a tone's first sample with the next tone right behind it, 13 writes whose
 +       execution falls 24 cycles before to 24 cycles after a first sample, readouts around and during bypassed tones,
 +       a counter clear, a cfg reset and two core resets
@@ -13,10 +14,8 @@
 +       0x0030 and 0x0038 leaving it, bypassed outliers in the record and in UPDATE_TONES with the median stepping,
 +       dropped and stray samples unchanged, the open tone keeping its value, both values taken by tones in flight,
 +       bypass kept by a counter clear and a cfg reset, and cleared by a core reset even right after a CONTROL write
-+       (release 2.2 only)
  
--All twelve runs take about 8 s together on the RTL. Fields that the block must ignore carry random values: the subband of
-+All thirteen runs take about 9 s together on the RTL. Fields that the block must ignore carry random values: the subband of
+ All twelve runs take about 8 s together on the RTL. Fields that the block must ignore carry random values: the subband of
  every sample after a tone's first, the data of the three valid/ready ports while valid is low (in every run but the
  workload), and the write data of a read.
  

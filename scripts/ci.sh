@@ -118,12 +118,20 @@ run cell-models make build/cells/asap7_cells.v
 
 # function checks and the memory clock enable check
 # The levels share the locked RTL and bench, so these run once, beside the flows.
-signoff run signoff/nie.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function > build/ci/function.log 2>&1 &
+# Each writes its own seconds, since the script collects it only after the chains.
+timed() {
+  local name=$1
+  shift
+  local begin=$SECONDS
+  "$@" > "build/ci/$name.log" 2>&1
+  local status=$?
+  echo $((SECONDS - begin)) > "build/ci/$name.seconds"
+  return $status
+}
+timed function signoff run signoff/nie.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function &
 function_job=$!
-function_start=$SECONDS
-make gate-check > build/ci/gate-check.log 2>&1 &
+timed gate-check make gate-check &
 gate_job=$!
-gate_start=$SECONDS
 
 # the chains
 levels=$(make -s --no-print-directory levels) || levels=""
@@ -170,12 +178,12 @@ done
 wait $gate_job
 gate_status=$?
 tail -8 build/ci/gate-check.log
-record gate-check $gate_status $((SECONDS - gate_start))
+record gate-check $gate_status "$(cat build/ci/gate-check.seconds 2>/dev/null || echo unknown)"
 
 wait $function_job
 function_status=$?
 tail -25 build/ci/function.log
-record function $function_status $((SECONDS - function_start))
+record function $function_status "$(cat build/ci/function.seconds 2>/dev/null || echo unknown)"
 
 # the sum of every chain's results
 cat build/ci/results_*.tsv > build/ci/results.tsv

@@ -74,7 +74,7 @@ $(ECO_BUILD)/equiv_named.v: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v $(ECO_REGI
 # proof of the patch netlist before it is bound to spares
 # The patch is applied to nie's final netlist with new cells in place of spares, and the result is proved against the
 # patched RTL, register by register.
-.PHONY: eco-copy eco-prove eco-report eco-equiv-fault
+.PHONY: eco-copy eco-prove eco-report eco-equiv-fault eco-wire-length
 eco-copy: $(ECO_BUILD)/design.json
 
 $(ECO_BUILD)/prove/patched.v: $(ECO_BASE)/final.v $(ECO_BUILD)/synth.v $(ECO_PATCH) $(ECO_REGISTERS) eco/patch_netlist.py
@@ -103,3 +103,8 @@ eco-equiv-fault: $(ECO_BUILD)/fault/swapped.v
 eco-report: $(ECO_BUILD)/final.odb
 	@cat $(ECO_BUILD)/reports/eco_edit.txt $(ECO_BUILD)/reports/eco_route.txt $(ECO_BUILD)/reports/eco_final.txt
 	@column -t -s "$$(printf '\t')" $(ECO_BUILD)/reports/eco_spares.tsv
+
+# wire length of the level against its start, in all and on the nets that the stage routed again
+eco-wire-length: $(ECO_BUILD)/final.def $(ECO_BASE)/final.def eco/wire_length.py
+	python3 eco/wire_length.py $(ECO_BASE)/final.def $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/eco_nets.txt \
+	  | tee $(ECO_BUILD)/reports/eco_wire_length.txt

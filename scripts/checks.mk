@@ -64,14 +64,15 @@ bus-tracks: $(BUILD)/final.def
 GATE_TESTS ?= workload random burst weights core_reset
 GATE_RTL ?= $(wildcard rtl/*.sv)
 GATE_BENCH ?= tb/nie_model.sv tb/nie_tb.sv
-GATE_SOURCES := tests/gate/nie_gate_check.sv $(GATE_BENCH) $(GATE_RTL) $(wildcard models/*.sv) $(CELL_MODELS)
+GATE_DIR ?= $(BUILD)/gate
+GATE_SOURCES = tests/gate/nie_gate_check.sv $(GATE_BENCH) $(GATE_RTL) $(wildcard models/*.sv) $(CELL_MODELS)
 gate-check: $(GATE_SOURCES)
-	@mkdir -p $(BUILD)/gate
+	@mkdir -p $(GATE_DIR)
 	@status=0; for test in $(GATE_TESTS); do \
-	  $(SIM_RUN) --top nie_gate_check $(GATE_SOURCES) +test=$$test +seed=1 > $(BUILD)/gate/$$test.log 2>&1; \
-	  if grep -q "^BENCH PASS" $(BUILD)/gate/$$test.log && grep -q "^GATE PASS" $(BUILD)/gate/$$test.log; then \
-	    echo "$$test: $$(grep -h '^GATE PASS' $(BUILD)/gate/$$test.log)"; \
+	  $(SIM_RUN) --top nie_gate_check $(GATE_SOURCES) +test=$$test +seed=1 > $(GATE_DIR)/$$test.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(GATE_DIR)/$$test.log && grep -q "^GATE PASS" $(GATE_DIR)/$$test.log; then \
+	    echo "$$test: $$(grep -h '^GATE PASS' $(GATE_DIR)/$$test.log)"; \
 	  else \
-	    echo "$$test: failed"; grep -h "BENCH FAIL\|GATE" $(BUILD)/gate/$$test.log | head -8; status=1; \
+	    echo "$$test: failed"; grep -h "BENCH FAIL\|GATE" $(GATE_DIR)/$$test.log | head -8; status=1; \
 	  fi; \
 	done; exit $$status

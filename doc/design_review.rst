@@ -385,7 +385,8 @@ These cases were raised by the plan of release 2.2 and by the first runs of its 
      - Without a hold loop on each copy's own enable, a CONTROL write lasts one cycle.
      - major
      - Each flip-flop has an AO22 hold mux on its stage's own enable and its complement, and an inverter on QN.
-     - patch proof (not concluded, see below), bench at gate level in sign-off
+     - ``make eco-prove`` (the patch netlist before binding) and ``make equiv`` on the routed level, both proved;
+       bench at gate level in sign-off
    * - MO-06
      - Gate simulation from all ones keeps bypass at 1 through reset unless the reset is in the register's logic.
      - major
@@ -441,3 +442,19 @@ These cases were raised by the plan of release 2.2 and by the first runs of its 
      - minor
      - None.
      - eco_3 path report, signoff_24 slack
+   * - M-07
+     - The project's own equivalence check pairs registers by name first. The four used spare flip-flops keep their
+       spare names in the routed netlist, so the check found no relation for them and ended without an answer, on the
+       routed level and on the patch netlist alike.
+     - major
+     - The check reads a copy of the netlist in which these four carry their registers' names from the patched RTL's
+       synthesis (``eco/control_registers.tsv`` and the stage's binding report). Only instance names change. A map
+       with the tone's and the z-out's copies swapped leaves the check without a proof.
+     - ``make equiv`` and ``make eco-prove`` on eco_3 (proved), ``make eco-equiv-fault`` (fails as it must)
+   * - M-08
+     - The router redraws wires of nets near the change to make way for the new ones, so more nets change in metal
+       than the 46 that the stage routes again.
+     - minor
+     - None. The clock nets are held, every change stays in M2 to M7 and V1 to V6, and sign-off times the result. With
+       every other net held as the clock nets are, the router left 42 violations (hold_1), so the stage keeps them free.
+     - ``make eco-wire-length`` on eco_3 (419 other nets, at most 7.7 um each), hold_1

@@ -909,9 +909,14 @@ adds ``CONTROL`` at 0x0034 (bit 0 ``bypass``, the Alder-NIE interface, Outlier b
 views name the block ``nie_eco2_top``.
 
 Nothing at the pins changes. The outline, the 1,378 pins with their shapes, layers and order, the supply straps on M8
-and M9 and every cell's place are those of 2.0 (``make footprint`` against 2.0's LEF differs only in the cell name, and
-sign-off's frozen check holds placement, base layers, the clock tree and V7 to M9). The chip can therefore keep 2.0's
-floorplan and top wiring and take the new views in place of 2.0's.
+and M9 and every cell's place are those of 2.0 (``make footprint`` against 2.0's LEF finds them equal under the level's
+cell name, and sign-off's frozen check holds placement, base layers, the clock tree and V7 to M9). The chip can therefore
+keep 2.0's floorplan and top wiring and take the new views in place of 2.0's.
+
+The clock nets keep their wires, but signal wires near them moved, so their extracted load changed a little: the
+register mean of core_clk's insertion is 230.6 / 167.8 / 131.9 ps at SS / TT / FF against 2.0's 231.9 / 168.7 / 132.7,
+and cfg_clk's 77.9 ps at SS against 78.9 (``make clock-tree`` on eco_3 and layout_20b). The memory branch is unchanged
+(186.7 ps at SS). The new Liberty views carry these figures.
 
 The masks that change are those of M2 to M7 and V1 to V6 (``make eco-masks``, run on eco_3). Every base layer and V7,
 M8, V8 and M9 are unchanged, so an order on wafers that hold 2.0's base layers needs only these twelve masks.

@@ -184,6 +184,48 @@ reach the grid only through the M5 straps that cross the channel. The cells with
 1.50 mV on VSS on average, against 0.85 mV on both rails around level nie's feed (signoff_21 and signoff_22 voltage maps).
 The rise on VSS beyond VDD's at the feed itself was not traced further.
 
+Reported figures of both levels
+-------------------------------
+
+These figures have no limit of their own and are kept for the chip team and for later levels. Level nie's come from
+layout_20b and the compact level's from layout_21a, each from the make target named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0, level nie
+     - 2.1, level nie_compact
+     - from
+   * - memory clock enables, routed, SS
+     - 85.0 ps into an enable register, 142.7 ps at a gate's enable
+     - 76.5 ps into an enable register, 125.3 ps at a gate's enable
+     - ``make networks``
+   * - counter clear, routed, SS
+     - 140.9 ps from a held register against the 625 ps bound, 63.9 ps from core_clk into a counter
+     - 73.4 ps from a held register, 54.1 ps from core_clk into a counter
+     - ``make networks``
+   * - core_clk insertion, register mean SS / TT / FF, and skew
+     - 231.9 / 168.7 / 132.7 ps, skew 22.5 / 19.6 / 19.0 ps
+     - 239.4 / 174.5 / 137.4 ps, skew 19.7 / 18.3 / 19.1 ps
+     - ``make clock-tree``
+   * - pass-through first stage's lead on the register mean, SS / TT / FF
+     - 3.9 / 0.2 / -1.9 ps
+     - 0.1 / -2.7 / -4.4 ps
+     - ``make clock-tree``
+   * - memory clock lead on the register mean, SS / TT / FF
+     - 45.2 / 30.0 / 20.2 ps
+     - 52.6 / 37.9 / 28.2 ps
+     - ``make clock-tree``
+   * - cfg_clk insertion, register mean SS / TT / FF, and skew
+     - 78.9 / 58.2 / 46.1 ps, skew 3.4 / 3.0 / 2.9 ps
+     - 85.7 / 62.7 / 49.4 ps, skew 2.9 / 2.5 / 2.4 ps
+     - ``make clock-tree``
+   * - utilization of the rows, without / with the spare cells, placed and routed
+     - 52.50% / 52.91% placed, 54.84% / 55.25% routed
+     - 63.54% / 63.99% placed, 66.57% / 67.02% routed
+     - ``make check-floorplan``, ``make flow-check``
+
 Not done
 --------
 

@@ -70,3 +70,9 @@ own_eco2_1,2026-12-22,39c37d0,checks,29.1,0.0,6.0,0,0,,,own checks of nie_eco2 o
 signoff_24,2026-12-22,ba2f61b,signoff,35.1,0.0,6.2,0,0,,,whole sign-off of nie_eco2 on eco_3: SIGNOFF FAIL on record alone (no rows for the level yet) with 29 passed; frozen with cells added and removed and moved and resized all 0 and layers V7 to M9 unchanged; equiv and rtl passed against the patched RTL; structure and constrained passed; power 101.63 mW; 25 minutes beside other runs
 signoff_25,2026-12-22,62911d4,signoff,35.1,0.0,6.2,0,0,,,record of nie_eco2: signoff run signoff/nie_eco2.toml --record on eco_3's database: SIGNOFF PASS (29 passed; 14 figures written to runs/signoff.csv; not compared); IR 1.13%; clock latency 232.7 ps and skew 21.0 ps at SS (2.0: 231.9 and 22.5 by make clock-tree); power 101.63 mW (2.0: 101.62); 24 minutes
 release_22a,2026-12-22,9fd5813,signoff,,,,,,,,release trial for 2.2: make signoff SIGNOFF_ARGS=--release from a clean clone with an empty HOME and build folder over three levels: nie SIGNOFF PASS (29 passed; record compared) with its own checks passed and nie_compact SIGNOFF PASS (29 passed; record compared) in the first hour; nie_eco2 had not been reached when this row was written; not a release
+prove_2,2026-12-22,91a0d0e,equiv,,,,,,,,make eco-prove: the patch netlist applied to layout_20b's netlist with its four flip-flops named as their registers in the patched RTL's synthesis: EQUIVALENT against the patched RTL in 6 s (prove_1 had ended INCONCLUSIVE because those four kept names that pair with nothing)
+own_eco2_2,2026-12-22,91a0d0e,checks,,,,,,,,own checks of nie_eco2 on eco_3 rebuilt from committed files (final DEF of layout_20b as start): make equiv EQUIVALENT in 7 s on the routed netlist with the four used spare flip-flops named as their registers; make footprint against 2.0's LEF equal under the cell name nie_eco2_top (size and origin and 1378 pins and order); make clock-tree core_clk register mean 230.6 / 167.8 / 131.9 ps (2.0: 231.9 / 168.7 / 132.7) with the memory branch unchanged; make eco-wire-length +618.4 um in all and +425.3 um on the 46 nets routed again with 419 other nets moved by the router; make networks as own_eco2_1
+equiv_fault_1,2026-12-22,91a0d0e,equiv,,,,,,,,make eco-equiv-fault: the routed netlist with the tone's and the z-out's copies swapped in the register map: INCONCLUSIVE after 65 s so the check fails as it must on a bad input
+hold_1,2026-12-22,91a0d0e,eco_route,,,,,42,,,probe not committed: eco/route.tcl with every net that has a wire held as the clock nets are (53947 nets) so that the router routes only the 46 changed nets: 42 violations left (26 end-of-line keep-out and 10 corner spacing and 6 end-of-line spacing) in 3 min 17 s; the stage keeps the other nets free
+gate_eco2_1,2026-12-22,46773a6,checks,,,,,,,,make gate-check LEVEL=nie_eco2 on the patched RTL and bench: five runs with each memory's clock enable equal to its access in every cycle
+ci_10,2026-12-22,91a0d0e,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 52 passed and 0 failed in 9 min 1 s on 15 cores with the levels in two chains side by side (nie then nie_eco2 beside nie_compact); nie_eco2 equivalence 8 s and masks 55 s and masks fault 54 s and equivalence fault 78 s; the lock check was not applicable in this clone since no lock stands beside it

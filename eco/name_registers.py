@@ -1,18 +1,7 @@
-"""Gives the patch's flip-flops in a copy of a netlist the names of their registers in the patched RTL's synthesis.
-
-usage: name_registers.py NETLIST.v SYNTH.v REGISTERS.tsv BINDING.tsv OUT.v
-
-The equivalence check pairs the registers of the RTL with those of the netlist by name first. In the routed netlist
-of the metal-only change the four registers of the patch are spare flip-flops that keep their spare names, so without
-this map the check finds no relation for them and ends without an answer. The map is not believed: a wrong one (two
-registers swapped) leaves the check without a proof, which is a failure.
-
-REGISTERS.tsv maps each flip-flop of the patch netlist to its register in the patched RTL. BINDING.tsv is the ECO
-stage's report of the spare that each patch cell took (columns patch_cell and spare), or '-' where the netlist holds
-the patch cells under their own names. The register's full name (with the suffix that synthesis gives a flip-flop)
-is read from the patched RTL's synthesized netlist, and exactly one instance there must carry it. Only instance names
-change; every connection stays as it is.
-"""
+# The equivalence check pairs registers by name first, and the patch's flip-flops are spares under spare names in the
+# routed netlist, so a copy gets their registers' names from the patched RTL's synthesis. The map is not believed: a
+# wrong one leaves the check without a proof.
+# usage: name_registers.py NETLIST.v SYNTH.v REGISTERS.tsv BINDING.tsv|- OUT.v
 import re
 import sys
 

@@ -1,11 +1,5 @@
-"""Routed wire length of two DEFs of one block, in all and on the nets that an ECO routed again.
-
-usage: wire_length.py BEFORE.def AFTER.def NETS.txt
-
-NETS.txt names one net a line (the ECO stage's eco_nets.txt). A wire's length is the sum of its segments' Manhattan
-lengths between consecutive points of each ROUTED or NEW statement in the NETS section; vias, patches (RECT) and
-special nets add nothing. A net listed but absent from either DEF, or a DEF without a NETS section, fails the script.
-"""
+# usage: wire_length.py BEFORE.def AFTER.def NETS.txt
+# Vias and patches add no length, and a listed net missing from the second DEF stops the script.
 import re
 import sys
 

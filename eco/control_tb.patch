@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -83,8 +83,18 @@
+@@ -83,6 +83,20 @@
         cfg resets of 6 cycles at points of a clear, a clear in the first access after each kind of reset
       - every counter 0 after a core reset, port events taken from the first ready cycle after it kept, the counters all
         cleared or all untouched after a cfg reset, no second clear, a write with bit 0 clear ignored after a cfg reset
@@ -9,17 +9,19 @@
 +       identity weights with s = 0 and medians brought near 2^16, tones above M x 2^t by a quarter with CONTROL.bypass
 +       set and clear, a CONTROL write after a tone's first sample with the next tone right behind it, 13 writes whose
 +       execution falls 24 cycles before to 24 cycles after a first sample, readouts around and during bypassed tones,
-+       a counter clear, a cfg reset and two core resets
++       a counter clear, a cfg reset and two core resets. Then 17 core resets meet CONTROL writes of 1 made with bypass
++       clear, whose execution falls 32 cycles before to 4 cycles after the reset's assertion or 8 cycles before to 4
++       cycles after its release, each followed by an outlier tone.
 +     - CONTROL reset value, read-back, bits 31 to 1 and address bits 1 and 0 ignored, writes to CONFIG, COUNTER_CLEAR,
 +       0x0030 and 0x0038 leaving it, bypassed outliers in the record and in UPDATE_TONES with the median stepping,
 +       dropped and stray samples unchanged, the open tone keeping its value, both values taken by tones in flight,
-+       bypass kept by a counter clear and a cfg reset, and cleared by a core reset even right after a CONTROL write
++       bypass kept by a counter clear and a cfg reset, and cleared by a core reset even right after a CONTROL write.
++       A write acknowledged during the reset must be lost and one acknowledged after it kept, with the outlier in
++       UPDATE_TONES, and the run fails unless both outcomes are seen.
  
  All twelve runs take about 8 s together on the RTL. Fields that the block must ignore carry random values: the subband of
  every sample after a tone's first, the data of the three valid/ready ports while valid is low (in every run but the
- workload), and the write data of a read.
- 
-@@ -136,6 +146,10 @@
+@@ -136,6 +150,10 @@
  - A CONFIG write is applied to the model when ``cfg_ack`` rises. The bench raises each write just after a tone's first
    sample, and a first sample taken while a CONFIG write that changes the fields is in flight fails the run, because that
    tone's fields would be unknown.
@@ -252,7 +254,7 @@
        if (errors == 0) $display("BENCH PASS");
        else $display("BENCH FAIL");
        $finish;
-@@ -2270,6 +2307,247 @@
+@@ -2270,6 +2307,308 @@
        finish_run(ENTRIES * 2, 150);
      endtask
  
@@ -342,12 +344,65 @@
 +      wait_readouts();
 +    endtask
 +
++    // a CONTROL write of 1 placed so that the port's timing puts its execution offset cycles after the cycle in which
++    // core_rst_n is seen low, or seen high again when at_release is set
++    task control_write_reset(int offset, bit at_release, inout int outcomes[3]);
++      longint execute_at;
++      longint acknowledged;
++      longint placed;
++      int outliers;
++      int updates;
++      int kind;
++      string outcome;
++      cfg_write_reg(ADDR_CONTROL, {31'(rand64()), 1'b0});
++      if (at_release) begin
++        core_reset_begin();
++        wait_cycles(100);
++        raise_write(ADDR_CONTROL, {31'(rand64()), 1'b1}, execute_at);
++        wait_until(execute_at - offset - 2);
++        core_reset_end();
++      end else begin
++        raise_write(ADDR_CONTROL, {31'(rand64()), 1'b1}, execute_at);
++        wait_until(execute_at - offset - 2);
++        core_reset_pulse(100);
++      end
++      wait_access();
++      acknowledged = last_ack_cycle;
++      placed = execute_at - (at_release ? reset_rise_cycle : reset_fall_cycle);
++      if (placed != offset)
++        fail($sformatf("CONTROL write placed %0d cycles from the reset's edge, wanted %0d", placed, offset));
++      wait_cycles(CLEAR_CYCLES + 20);
++      reg_check(ADDR_CONTROL);
++
++      kind = model.cfg_bypass ? 2 : (acknowledged >= reset_fall_cycle ? 1 : 0);
++      outcomes[kind]++;
++      outcome = "acknowledged before the reset";
++      if (kind == 1) outcome = "lost";
++      if (kind == 2) outcome = "kept";
++      $display("CONTROL write of 1 due %0d cycles from the reset's %s in cycle %0d, core_rst_n low in cycles %0d to %0d, acknowledged in cycle %0d: %s",
++               offset, at_release ? "release" : "assertion", execute_at, reset_fall_cycle, reset_rise_cycle - 1,
++               acknowledged, outcome);
++
++      control_setup();
++      outliers = model.outlier_tones;
++      updates = model.update_tones;
++      push_outlier(0);
++      wait_idle(300);
++      if (kind == 2) check_tone_counts(outliers, updates + 1, "outlier after a kept CONTROL write");
++      else check_tone_counts(outliers + 1, updates, "outlier after a CONTROL write cleared by a core reset");
++      push_request(0);
++      wait_readouts();
++    endtask
++
 +    task test_control();
 +      int offsets[] = '{-24, -14, -8, -4, -2, -1, 0, 1, 2, 4, 8, 14, 24};
++      int assertion_offsets[] = '{-32, -20, -12, -6, -4, -2, -1, 0, 1, 2, 4};
++      int release_offsets[] = '{-8, -1, 0, 1, 2, 4};
++      int reset_writes[3] = '{0, 0, 0};
 +      int outliers;
 +      int updates;
 +      int trial;
-+      watchdog_cycles = 150000;
++      watchdog_cycles = 300000;
 +      bring_up();
 +
 +      note("CONTROL reset value, read-back and unused bits");
@@ -494,13 +549,21 @@
 +      wait_idle(100);
 +      check_registers();
 +      reg_check(ADDR_CONTROL);
++
++      note("CONTROL writes met by a core reset's assertion and release");
++      foreach (assertion_offsets[n]) control_write_reset(assertion_offsets[n], 1'b0, reset_writes);
++      foreach (release_offsets[n]) control_write_reset(release_offsets[n], 1'b1, reset_writes);
++      $display("CONTROL writes met by a core reset: %0d acknowledged before it, %0d lost, %0d kept", reset_writes[0],
++               reset_writes[1], reset_writes[2]);
++      if (reset_writes[1] == 0 || reset_writes[2] == 0)
++        fail("the CONTROL writes met by a core reset were not both lost and kept");
 +      finish_run(ENTRIES * 30, 80);
 +    endtask
 +
    endclass
  
    bench_runs runs;
-@@ -2307,6 +2585,7 @@
+@@ -2307,6 +2646,7 @@
        "config": runs.test_config();
        "counter_clear": runs.test_counter_clear();
        "counter_clear_reset": runs.test_counter_clear_reset();

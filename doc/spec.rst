@@ -1433,4 +1433,9 @@ registers whose fields it travels with), then every gate near the cells it conne
 scan input, scan enable and clock, and its QN stays on its scan net, which then also carries the signal. The wires of
 every net that gained or lost a pin are removed and routed again, with the clock nets held as obstructions, and the
 stage stops if a clock net's wire changes. The report ``eco_spares.tsv`` lists each spare used with its cluster, kind,
-net and distance, and ``eco_nets.txt`` the nets routed again.
+net and distance, and ``eco_nets.txt`` the nets routed again. The router may also move wires of other nets near the change to make
+way, within the same metal and via layers.
+
+The used flip-flops keep their spare names in the routed netlist (``spare_03_flop`` and so on). The equivalence check
+pairs registers by name first, so it reads a copy of the netlist in which each carries its register's name from the
+patched RTL's synthesis, taken from ``eco/control_registers.tsv`` and the stage's binding report.

@@ -76,8 +76,7 @@ in the release records.
 - The memories have typical timing and power views only, so every figure that crosses them is an estimate, and timing
   derates them by 10%. The memory power carries the specification's fixed estimates (33 mW of 49.4 mW).
 - The hold margin at FF (6.2 ps on every level) is thin, and the IR figure is the block's own share of the drop.
-- Level nie_eco2: scan patterns must be made again, since the four used spare flip-flops now capture logic. A CONTROL
-  write met by a reset is not covered by the bench. @@ECO_OPEN@@
+- Level nie_eco2: scan patterns must be made again, since the four used spare flip-flops now capture logic. @@ECO_OPEN@@
 - Level nie_compact: the pass-through bus takes 68% of the M6 tracks in the fullest 5 um band over a weight memory (C-03);
   the drop rise on VSS was not traced (C-07); the weight memories end 0.030 um into the north margin row (C-05); the
   projection lanes are not fenced (C-01).

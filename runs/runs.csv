@@ -78,3 +78,4 @@ gate_eco2_1,2026-12-22,46773a6,checks,,,,,,,,make gate-check LEVEL=nie_eco2 on t
 ci_10,2026-12-22,91a0d0e,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 52 passed and 0 failed in 9 min 1 s on 15 cores with the levels in two chains side by side (nie then nie_eco2 beside nie_compact); nie_eco2 equivalence 8 s and masks 55 s and masks fault 54 s and equivalence fault 78 s; the lock check was not applicable in this clone since no lock stands beside it
 bench_eco2_2,2026-12-22,65bbbc6,bench,,,,,,,,level nie_eco2's bench with CONTROL writes met by a core reset: +test=config +control passes on the patched RTL for seeds 1 to 3 (1 write acknowledged before the reset and 4 lost and 12 kept) and the twelve runs without +control pass unchanged; hand mutants of the register's reset: a reset one cycle late fails only the new cases; write over reset (two forms) and no reset while a write is pending pass both benches (the first is the same logic and the reset outlasts the others)
 bench_eco2_3,2026-12-22,65bbbc6,signoff,,,,,,,,signoff run signoff/nie_eco2.toml --only design and bench and coverage and mutants with the new reset cases: 4 passed; lines 100% (719 of 719) and branches 98.8% (242 of 245); mutants 30 of 30 and 20 of 20 in control logic; 1 min 21 s
+ci_11,2026-12-22,2954e79,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the release run release_22c: 53 passed and 0 failed in 13 min 24 s on 15 cores; nie_eco2 adds the memory clock enable check on the patched RTL (7 s) and equivalence 16 s; the lock check was not applicable in this clone since no lock stands beside it

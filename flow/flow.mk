@@ -177,6 +177,12 @@ OWN_CHECK_ARGS_networks := CHECK_STAGE=final
 OWN_CHECK_ARGS_flow-check := CHECK_STAGE=final
 OWN_CHECK_ARGS_equiv := CHECK_STAGE=final
 
+# what the level's sign-off configuration reads beside the layout and its views: the synthesized netlist (and, on a
+# level with a patched RTL, its design description), which the layout of a metal-only level does not build
+SIGNOFF_INPUTS ?= $(BUILD)/synth.v
+.PHONY: signoff-inputs
+signoff-inputs: $(SIGNOFF_INPUTS)
+
 .PHONY: signoff levels level-checks level-fault-checks level-base
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
@@ -185,7 +191,7 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "=== level $$level: build"; \
 	  failed=""; \
-	  if $(MAKE) LEVEL=$$level gds views; then \
+	  if $(MAKE) LEVEL=$$level gds views signoff-inputs; then \
 	    echo "=== level $$level: signoff"; \
 	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level || failed="$$failed signoff"; \
 	    $(foreach check,$(OWN_CHECKS),echo "=== level $$level: $(check)"; \
@@ -197,7 +203,7 @@ signoff:
 	      $(MAKE) LEVEL=$$level $$check || failed="$$failed $$check"; \
 	    done; \
 	  else \
-	    failed=" gds views (the sign-off run and the own checks did not run)"; \
+	    failed=" gds views signoff-inputs (the sign-off run and the own checks did not run)"; \
 	  fi; \
 	  if [ -n "$$failed" ]; then \
 	    echo "level $$level: FAIL$$failed" >> $(SIGNOFF_SUMMARY); \

@@ -14,3 +14,5 @@ GATE_RTL := $(RTL_FILES)
 GATE_BENCH := build/nie_eco2/tb/nie_model.sv build/nie_eco2/tb/nie_tb.sv
 # the level whose routed database is the start
 LEVEL_BASE := nie
+# the sign-off configuration reads the patched copy's design description and its synthesis, which the stages do not build
+SIGNOFF_INPUTS := build/nie_eco2/design.json build/nie_eco2/synth.v

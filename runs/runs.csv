@@ -79,3 +79,4 @@ ci_10,2026-12-22,91a0d0e,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: 
 bench_eco2_2,2026-12-22,65bbbc6,bench,,,,,,,,level nie_eco2's bench with CONTROL writes met by a core reset: +test=config +control passes on the patched RTL for seeds 1 to 3 (1 write acknowledged before the reset and 4 lost and 12 kept) and the twelve runs without +control pass unchanged; hand mutants of the register's reset: a reset one cycle late fails only the new cases; write over reset (two forms) and no reset while a write is pending pass both benches (the first is the same logic and the reset outlasts the others)
 bench_eco2_3,2026-12-22,65bbbc6,signoff,,,,,,,,signoff run signoff/nie_eco2.toml --only design and bench and coverage and mutants with the new reset cases: 4 passed; lines 100% (719 of 719) and branches 98.8% (242 of 245); mutants 30 of 30 and 20 of 20 in control logic; 1 min 21 s
 ci_11,2026-12-22,2954e79,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the release run release_22c: 53 passed and 0 failed in 13 min 24 s on 15 cores; nie_eco2 adds the memory clock enable check on the patched RTL (7 s) and equivalence 16 s; the lock check was not applicable in this clone since no lock stands beside it
+release_22c,2026-12-22,2954e79,signoff,,,,,,,,release trial for 2.2 from a clean clone with an empty HOME and build folder beside the lock: nie and nie_compact SIGNOFF PASS (29 passed each; record compared) with every own check passed; nie_eco2 SIGNOFF FAIL with 30 checks unable to run because build/nie_eco2/design.json and synth.v were not built (its stages do not need them and earlier runs had them from CI's synthesis) and check-floorplan failing on the missing synth.v; its other own checks passed; 33 min 47 s; not a release

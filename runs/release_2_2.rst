@@ -29,7 +29,10 @@ layers above, and sign-off times the result.
 
    * - figure
      - 2.0 (layout_20b, signoff_14)
-     - nie_eco2 (eco_3, @@ECO_SIGNOFF@@)
+     - nie_eco2 (eco_3, signoff_28)
+   * - port register skew at SS
+     - 13.2 ps
+     - 13.1 ps
    * - spares used / left
      - 0 / 528
      - 23 / 505, in clusters 03, 04, 10, 11, 17, 18 and 25
@@ -41,22 +44,22 @@ layers above, and sign-off times the result.
      - 435,236.0 um (+618.4 um, of which +193.2 um on 419 nets that the router moved)
    * - setup slack, func, SS / TT / FF
      - 35.7 / 105.7 / 137.8 ps
-     - @@SETUP@@
+     - 35.1 / 105.1 / 138.4 ps
    * - hold slack, func, SS / TT / FF
      - 20.2 / 11.9 / 6.2 ps
-     - @@HOLD@@
+     - 20.2 / 11.9 / 6.2 ps
    * - hold slack at FF into the four used flip-flops
      - not applicable
      - at least 13.4 ps (flow extraction)
    * - setup and hold slack, shift
      - 6,663 and 6.2 ps
-     - @@SHIFT@@
+     - 6,659 and 6.2 ps
    * - power at TT, workload
      - 101.62 mW
-     - @@POWER@@
+     - 101.63 mW
    * - static drop, VDD / VSS
      - 1.13% / 0.95%
-     - @@IR@@
+     - 1.13% / 0.95%
    * - stall network, broadcast, worst setup slack at SS
      - 108.0 ps, 39.2 ps
      - 108.0 ps, 39.2 ps
@@ -142,7 +145,36 @@ answer and fails (``make eco-equiv-fault``, equiv_fault_1).
 Release run
 -----------
 
-@@RELEASE@@
+Release 2.2 was signed off by one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit c5e78e4 with an
+empty build folder and an empty HOME, beside the lock, in 42 minutes 16 seconds (release_22d). It built the three levels
+from the RTL, level nie_eco2 from level nie's routed database by its stages, signed each off with the release bars and
+ran every own check on each, the level's own (footprint, masks and the memory clock enable check on the patched RTL)
+included:
+
+::
+
+    SIGNOFF PASS nie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nie_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nie_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    level nie: pass, sign-off and every own check
+    level nie_compact: pass, sign-off and every own check
+    level nie_eco2: pass, sign-off and every own check
+    gate-check: pass
+
+The record of each level was compared (16 of 16 items each). The runs are signoff_26 (nie), signoff_27 (nie_compact) and
+signoff_28 (nie_eco2). The final DEFs are layout_20b's (sha256 5c18c751...), layout_21a's (0ae5310d...) and eco_3's
+(12eb6b5d..., the same as the working build's). On nie_eco2 the frozen check found 0 changes in all 11 of its items, and
+the goals 0 cells added, removed, moved and resized, 24,447 um2 and 101.63 mW.
+
+Two trials came before it. release_22a (9fd5813) passed nie and nie_compact and was stopped before nie_eco2.
+release_22c (2954e79) passed nie and nie_compact, but nie_eco2's sign-off could not run: its stages do not need the
+patched copy's design description or its synthesis, and ``make signoff`` built only the layout and the views. The
+target now also builds what each level's configuration reads (``signoff-inputs``).
+
+The test command, ``.ci/run`` in a fresh clone with an empty HOME, took the three levels with their gates and own checks
+and the function and memory clock enable checks through 53 checks with none failed, in 13 minutes 24 seconds beside
+release_22c (ci_11, 2954e79), and in 9 minutes 1 second alone with 52 checks (ci_10, 91a0d0e). The levels run in two
+chains side by side, nie then nie_eco2 beside nie_compact.
 
 Open
 ----

@@ -80,3 +80,7 @@ bench_eco2_2,2026-12-22,65bbbc6,bench,,,,,,,,level nie_eco2's bench with CONTROL
 bench_eco2_3,2026-12-22,65bbbc6,signoff,,,,,,,,signoff run signoff/nie_eco2.toml --only design and bench and coverage and mutants with the new reset cases: 4 passed; lines 100% (719 of 719) and branches 98.8% (242 of 245); mutants 30 of 30 and 20 of 20 in control logic; 1 min 21 s
 ci_11,2026-12-22,2954e79,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the release run release_22c: 53 passed and 0 failed in 13 min 24 s on 15 cores; nie_eco2 adds the memory clock enable check on the patched RTL (7 s) and equivalence 16 s; the lock check was not applicable in this clone since no lock stands beside it
 release_22c,2026-12-22,2954e79,signoff,,,,,,,,release trial for 2.2 from a clean clone with an empty HOME and build folder beside the lock: nie and nie_compact SIGNOFF PASS (29 passed each; record compared) with every own check passed; nie_eco2 SIGNOFF FAIL with 30 checks unable to run because build/nie_eco2/design.json and synth.v were not built (its stages do not need them and earlier runs had them from CI's synthesis) and check-floorplan failing on the missing synth.v; its other own checks passed; 33 min 47 s; not a release
+signoff_26,2026-12-22,c5e78e4,signoff,35.7,0.0,6.2,0,0,24446.8,,release 2.2 (release_22d) level nie with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); final DEF sha256 5c18c751 (layout_20b); every own check passed
+signoff_27,2026-12-22,c5e78e4,signoff,36.0,0.0,6.2,0,0,21767.8,,release 2.2 (release_22d) level nie_compact with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); final DEF sha256 0ae5310d (layout_21a); every own check passed
+signoff_28,2026-12-22,c5e78e4,signoff,35.1,0.0,6.2,0,0,24446.8,,release 2.2 (release_22d) level nie_eco2 with --release: SIGNOFF PASS (30 passed; record compared 16 of 16; frozen 11 of 11 with 0 changes; goals 0 cells added and removed and moved and resized); setup SS / TT / FF 35.1 / 105.1 / 138.4 ps and hold 20.2 / 11.9 / 6.2 ps; shift 6659 and 6.2 ps; IR 1.13% / 0.95%; power 101.63 mW; port register skew 13.1 ps; final DEF sha256 12eb6b5d (eco_3); every own check passed with footprint and masks and the memory clock enable check on the patched RTL
+release_22d,2026-12-22,c5e78e4,signoff,,,,,,,,release 2.2: one make signoff SIGNOFF_ARGS=--release from a clean clone with an empty HOME and build folder beside the lock: SIGNOFF PASS on nie and nie_compact and nie_eco2 (signoff_26 to signoff_28) with every own check passed on each and gate-check passed; 42 min 16 s

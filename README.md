@@ -13,7 +13,7 @@ compact derivative of 186.624 x 116.640 um, [picture](doc/layout_compact.png)) a
 layout with one register added in the metal and via layers alone, [picture with the used spares](doc/layout_eco2.png)).
 **The register `CONTROL` (0x0034, bit 0 `bypass`) exists on level `nie_eco2` only.**
 
-**Status:** @@STATUS@@
+**Status:** release 2.2 is signed off on all three levels. One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of c5e78e4, with an empty build folder and HOME, gave SIGNOFF PASS on nie, nie_compact and nie_eco2 with every own check passing, in 42 minutes (release_22d). Levels nie and nie_compact are 2.0's and 2.1's layouts unchanged: their final DEFs are layout_20b's and layout_21a's byte for byte.
 
 ## Releases
 
@@ -24,7 +24,7 @@ layout with one register added in the metal and via layers alone, [picture with 
 | 1.2 | 0022f1e | signoff_12, the same; the ECO's record was renewed before it by signoff_11 | check out 0022f1e and run `make signoff`, which builds 1.1's database and then the ECO's |
 | 2.0 | 4bc3e85 | signoff_17, the same; the record was renewed before it by signoff_15 | check out 4bc3e85 and run `make signoff` |
 | 2.1 | 229634e | signoff_21 (nie) and signoff_22 (nie_compact), one release run over both levels; nie_compact's record was written before it by signoff_19 | check out 229634e and run `make signoff` |
-@@RELEASE_ROW@@
+| 2.2 | c5e78e4 | signoff_26 (nie), signoff_27 (nie_compact) and signoff_28 (nie_eco2), one release run over the three levels (release_22d); nie_eco2's record was written before it by signoff_25 | check out c5e78e4 and run `make signoff`, which builds nie and then nie_eco2 from its routed database |
 
 Each release was signed off beside the limits and bench locked at its time (1.0 beside the limits alone, 1.1 and 1.2 beside
 1.1's bench, 2.0 to 2.2 beside 1.2's, which has the counter clear). A level is `signoff/LEVEL.toml` on
@@ -38,18 +38,18 @@ per-level detail, are `runs/release_2_0.rst` (2.0 against 1.2), `runs/release_2_
 
 Each level signs off the routed block in both modes (func at 625 ps and 200 MHz, shift at 10 ns) at SS, TT and FF. The
 figures of nie are those of signoff_14 on layout_20b, of nie_compact those of signoff_19 on layout_21a, and of nie_eco2
-@@ECO_RUNS@@. A row that names a make target comes from that target on the same layout.
+those of signoff_28 in the release run, on eco_3's layout rebuilt from committed files (final DEF sha256 12eb6b5d...), with the own checks' figures from own_eco2_1 and own_eco2_2. A row that names a make target comes from that target on the same layout.
 
 | target | limit | nie (2.0) | nie_compact (2.1) | nie_eco2 (2.2) | check |
 |---|---|---|---|---|---|
 | core_clk period | at most 625 ps (the project's goal; level nie's locked limits allow 678 ps) | 625 ps | 625 ps | 625 ps | goals |
-| setup slack, func, SS / TT / FF | at least 0 | 35.7 / 105.7 / 137.8 ps | 36.0 / 101.8 / 135.1 ps | @@SETUP@@ | slack |
-| hold slack, func, SS / TT / FF | at least 0 | 20.2 / 11.9 / 6.2 ps | 20.0 / 11.1 / 6.2 ps | @@HOLD@@ | slack |
-| setup and hold slack, shift at 10 ns | at least 0 | 6,663 and 6.2 ps | 6,618 and 6.2 ps | @@SHIFT@@ | slack |
+| setup slack, func, SS / TT / FF | at least 0 | 35.7 / 105.7 / 137.8 ps | 36.0 / 101.8 / 135.1 ps | 35.1 / 105.1 / 138.4 ps | slack |
+| hold slack, func, SS / TT / FF | at least 0 | 20.2 / 11.9 / 6.2 ps | 20.0 / 11.1 / 6.2 ps | 20.2 / 11.9 / 6.2 ps | slack |
+| setup and hold slack, shift at 10 ns | at least 0 | 6,663 and 6.2 ps | 6,618 and 6.2 ps | 6,659 and 6.2 ps | slack |
 | port budgets, uncertainty 20 / 8 ps, OCV 5% (memories 10%) | met | met | met | met | sdc, slack |
-| port register skew | within 31.25 ps of the mean | 13.2 ps | 10.5 ps | @@SKEW@@ | clocks |
-| static IR drop, VDD / VSS | at most 2% | 1.13% / 0.95% | 1.29% / 1.24% | @@IR@@ | ir |
-| power at TT, workload (the project's goal) | at most 115 mW | 101.62 mW | 102.58 mW | @@POWER@@ | power |
+| port register skew | within 31.25 ps of the mean | 13.2 ps | 10.5 ps | 13.1 ps | clocks |
+| static IR drop, VDD / VSS | at most 2% | 1.13% / 0.95% | 1.29% / 1.24% | 1.13% / 0.95% | ir |
+| power at TT, workload (the project's goal) | at most 115 mW | 101.62 mW | 102.58 mW | 101.63 mW | power |
 | DRC, LVS, router markers, overflow | none | none | none | none | drc, lvs, routing |
 | tone cycles (FIGURE tone_cycles) | at most 128 | 103.95 | 103.95 | 103.95 | bench |
 | readout, request to first entry | at most 6 cycles | 5, 6 from a low-ready cycle | the same RTL | the same | bench `+test=burst` |
@@ -76,7 +76,7 @@ in the release records.
 - The memories have typical timing and power views only, so every figure that crosses them is an estimate, and timing
   derates them by 10%. The memory power carries the specification's fixed estimates (33 mW of 49.4 mW).
 - The hold margin at FF (6.2 ps on every level) is thin, and the IR figure is the block's own share of the drop.
-- Level nie_eco2: scan patterns must be made again, since the four used spare flip-flops now capture logic. @@ECO_OPEN@@
+- Level nie_eco2: scan patterns must be made again, since the four used spare flip-flops now capture logic. Its new paths are met but thin (M-06).
 - Level nie_compact: the pass-through bus takes 68% of the M6 tracks in the fullest 5 um band over a weight memory (C-03);
   the drop rise on VSS was not traced (C-07); the weight memories end 0.030 um into the north margin row (C-05); the
   projection lanes are not fenced (C-01).

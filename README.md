@@ -13,7 +13,10 @@ compact derivative of 186.624 x 116.640 um, [picture](doc/layout_compact.png)) a
 layout with one register added in the metal and via layers alone, [picture with the used spares](doc/layout_eco2.png)).
 **The register `CONTROL` (0x0034, bit 0 `bypass`) exists on level `nie_eco2` only.**
 
-**Status:** release 2.2 is signed off on all three levels. One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of c5e78e4, with an empty build folder and HOME, gave SIGNOFF PASS on nie, nie_compact and nie_eco2 with every own check passing, in 42 minutes (release_22d). Levels nie and nie_compact are 2.0's and 2.1's layouts unchanged: their final DEFs are layout_20b's and layout_21a's byte for byte.
+**Status:** release 2.2 is signed off on all three levels. One `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of c5e78e4, with an empty build folder and HOME, gave SIGNOFF PASS on nie, nie_compact and nie_eco2 with every
+own check passing, in 42 minutes (release_22d). Levels nie and nie_compact are 2.0's and 2.1's layouts unchanged: their
+final DEFs are layout_20b's and layout_21a's byte for byte.
 
 ## Releases
 

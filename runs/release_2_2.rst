@@ -161,6 +161,20 @@ included:
     level nie_eco2: pass, sign-off and every own check
     gate-check: pass
 
+The end of signoff_28's summary, with its figures:
+
+::
+
+    PASS  frozen       11 of 11 items passed, 142 s
+    PASS  lvs          7 of 7 items passed, 218 s
+    PASS  rtl          6 of 6 items passed, 234 s
+    PASS  gatesim      24 of 24 items passed, 292 s
+    PASS  power        4 of 4 items passed, 315 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_tone_cycles=103.95 synth_cells=41847 die_area_um2=24447 core_area_um2=24340 cell_area_um2=7967.6
+      wire_length_um=4.3524e+05 power_mw=101.63 period_ns=0.625 setup_slack_ns=0.035094 hold_slack_ns=0.006155
+
 The record of each level was compared (16 of 16 items each). The runs are signoff_26 (nie), signoff_27 (nie_compact) and
 signoff_28 (nie_eco2). The final DEFs are layout_20b's (sha256 5c18c751...), layout_21a's (0ae5310d...) and eco_3's
 (12eb6b5d..., the same as the working build's). On nie_eco2 the frozen check found 0 changes in all 11 of its items, and

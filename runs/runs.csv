@@ -84,3 +84,4 @@ signoff_26,2026-12-22,c5e78e4,signoff,35.7,0.0,6.2,0,0,24446.8,,release 2.2 (rel
 signoff_27,2026-12-22,c5e78e4,signoff,36.0,0.0,6.2,0,0,21767.8,,release 2.2 (release_22d) level nie_compact with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); final DEF sha256 0ae5310d (layout_21a); every own check passed
 signoff_28,2026-12-22,c5e78e4,signoff,35.1,0.0,6.2,0,0,24446.8,,release 2.2 (release_22d) level nie_eco2 with --release: SIGNOFF PASS (30 passed; record compared 16 of 16; frozen 11 of 11 with 0 changes; goals 0 cells added and removed and moved and resized); setup SS / TT / FF 35.1 / 105.1 / 138.4 ps and hold 20.2 / 11.9 / 6.2 ps; shift 6659 and 6.2 ps; IR 1.13% / 0.95%; power 101.63 mW; port register skew 13.1 ps; final DEF sha256 12eb6b5d (eco_3); every own check passed with footprint and masks and the memory clock enable check on the patched RTL
 release_22d,2026-12-22,c5e78e4,signoff,,,,,,,,release 2.2: one make signoff SIGNOFF_ARGS=--release from a clean clone with an empty HOME and build folder beside the lock: SIGNOFF PASS on nie and nie_compact and nie_eco2 (signoff_26 to signoff_28) with every own check passed on each and gate-check passed; 42 min 16 s
+ci_12,2026-12-22,6758632,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME after the release: 53 passed and 0 failed in 10 min 28 s on 15 cores; the lock check was not applicable in this clone since no lock stands beside it

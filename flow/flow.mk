@@ -1,7 +1,9 @@
 # The level names the layout, its build folder, its floorplan settings and its sign-off configuration: nie, the
-# released outline, nie_compact, the compact derivative, or nie_eco2, a metal-only change on nie's routed database.
-# The first two are built from the same RTL and constraints, and the third from a patched copy of the RTL.
-LEVELS := nie nie_compact nie_eco2
+# released outline, nie_compact, the compact derivative, nie_eco2, a metal-only change on nie's routed database, or
+# nie_w128, the derivative with its weights in 128-word memories. The first two are built from the same RTL and
+# constraints, the third from a patched copy of the RTL, and the fourth from its own design description, which swaps
+# the weight store, and from copies of the constraints that name its memories (its level.mk).
+LEVELS := nie nie_compact nie_eco2 nie_w128
 LEVEL ?= nie
 DESIGN := $(LEVEL)
 TOP := nie_top
@@ -12,14 +14,17 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 RTL_FILES := $(sort $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
 -include $(LEVEL_DIR)/level.mk
-MEMORIES := fakeregfile_128x64 fakeram7_64x256
+MEMORIES ?= fakeregfile_128x64 fakeram7_64x256
+DESIGN_JSON ?= design.json
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 
 LAYOUT_STAGES := floorplan grid scan_replace place_global scan_stitch place_detail place_repair spares cts route_global route_detail \
   eco final
 COMMON_INPUTS := flow/settings.tcl $(LEVEL_DIR)/settings.tcl $(LEVEL_INPUTS) flow/libraries.tcl $(TOOL_FILES)
-TIMED_INPUTS := flow/constraints.tcl constraints/func.sdc
+TIMED_INPUTS := flow/constraints.tcl $(FUNC_SDC)
 
-INPUTS_synth := $(RTL_FILES) design.json constraints/func.sdc $(TOOL_FILES)
+INPUTS_synth := $(RTL_FILES) $(DESIGN_JSON) $(FUNC_SDC) $(TOOL_FILES)
 INPUTS_floorplan := flow/floorplan.tcl $(LEVEL_DIR)/memories.tcl $(LEVEL_DIR)/pins.tcl $(COMMON_INPUTS) $(BUILD)/synth.v
 INPUTS_grid := flow/grid.tcl $(COMMON_INPUTS) $(BUILD)/floorplan.odb
 INPUTS_scan_replace := flow/scan_replace.tcl $(COMMON_INPUTS) $(BUILD)/grid.odb
@@ -55,7 +60,7 @@ $(foreach stage,synth $(LAYOUT_STAGES) extract,$(eval $(STAMPS)/$(stage).sum: $(
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS) $(BUILD)/reports
-	SYNTH_TOP=$(TOP) SYNTH_PARAMS="BEAMS=$(BEAMS)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_TOP=$(TOP) SYNTH_PARAMS="BEAMS=$(BEAMS)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_MACROS="$(MEMORIES)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	SYNTH_ARGS="$(SYNTH_ARGS)" SYNTH_REPORTS=$(BUILD)/reports SYNTH_NETLIST=$@ \
 	$(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
@@ -74,7 +79,7 @@ $(BUILD)/final.fast.spef: $(BUILD)/final.slow.spef ;
 # the layout stream, with the kit's cells merged in by KLayout
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py
-	$(KLAYOUT_PYTHON) flow/stream.py $< $@ > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/stream.py $< $@ $(MEMORIES) > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
 
 # hand-off views
 # The views name the block by the level's hand-off cell. The LEF, constraints, netlist, parasitics and stream are
@@ -91,7 +96,7 @@ VIEW_INPUTS := flow/views.tcl $(COMMON_INPUTS) $(BUILD)/final.odb $(BUILD)/final
 VIEWS := $(addprefix $(HANDOFF)/$(HANDOFF_CELL),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 views: $(VIEWS) $(HANDOFF)/readback.ok
 
-$(BUILD)/views/func.sdc: constraints/func.sdc
+$(BUILD)/views/func.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -100,14 +105,18 @@ $(HANDOFF)/$(HANDOFF_CELL)_%.lib: $(VIEW_INPUTS) $(BUILD)/views/func.sdc
 	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/views/func.sdc VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
 	  > $(LOGS)/view_$*_lib.log 2>&1 || { tail -20 $(LOGS)/view_$*_lib.log; exit 1; }
 
-$(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc: $(BUILD)/views/$(TOP)_%.sdc: $(VIEW_INPUTS) constraints/%.sdc
+SDC_func = $(FUNC_SDC)
+SDC_shift = $(SHIFT_SDC)
+$(BUILD)/views/$(TOP)_func.sdc: $(FUNC_SDC)
+$(BUILD)/views/$(TOP)_shift.sdc: $(SHIFT_SDC)
+$(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc: $(BUILD)/views/$(TOP)_%.sdc: $(VIEW_INPUTS)
 	@mkdir -p $(@D)
-	VIEW_CORNER=slow VIEW_SDC=constraints/$*.sdc VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
+	VIEW_CORNER=slow VIEW_SDC=$(SDC_$*) VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
 	  > $(LOGS)/view_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/view_$*_sdc.log; exit 1; }
 
-$(BUILD)/views/$(TOP).lef: $(VIEW_INPUTS) constraints/func.sdc
+$(BUILD)/views/$(TOP).lef: $(VIEW_INPUTS) $(FUNC_SDC)
 	@mkdir -p $(@D)
-	VIEW_CORNER=slow VIEW_SDC=constraints/func.sdc VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
+	VIEW_CORNER=slow VIEW_SDC=$(FUNC_SDC) VIEW_OUTPUT=$@ FLOW_BUILD=$(BUILD) $(PNR_RUN) flow/views.tcl \
 	  > $(LOGS)/view_lef.log 2>&1 || { tail -20 $(LOGS)/view_lef.log; exit 1; }
 
 $(HANDOFF)/$(HANDOFF_CELL)_%.sdc: $(BUILD)/views/$(TOP)_%.sdc flow/handoff_copy.py
@@ -138,8 +147,9 @@ outline: $(BUILD)/synth.v
 # The picture is cut to 16 colours, which leaves it unchanged to the eye at a sixth of the size.
 PICTURE_nie := doc/layout.png
 PICTURE_nie_compact := doc/layout_compact.png
+PICTURE_nie_w128 := doc/layout_w128.png
 image: $(BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/layout.png openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(BUILD)/layout.png IMAGE_MEMORIES='$(MEMORIES)' openroad -exit -no_init flow/image.tcl > $(LOGS)/image.log 2>&1
 	convert $(BUILD)/layout.png -colors 16 PNG8:$(PICTURE_$(LEVEL))
 
 # routing demand of the global route, as a map of its gcells, beside the picture of the placement
@@ -148,7 +158,7 @@ congestion: $(BUILD)/route_global.odb $(BUILD)/route_global.def scripts/write_gu
 	  || { tail -20 $(LOGS)/guides.log; exit 1; }
 	python3 scripts/congestion_map.py $(BUILD)/reports/route_global.guide $(BUILD)/route_global.def $(BUILD)/congestion.png \
 	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(MEMORIES))) | tee $(BUILD)/reports/congestion.txt
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/route_global.def IMAGE_PNG=$(BUILD)/route_global.png openroad -exit -no_init \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/route_global.def IMAGE_PNG=$(BUILD)/route_global.png IMAGE_MEMORIES='$(MEMORIES)' openroad -exit -no_init \
 	  flow/image.tcl > $(LOGS)/image_route_global.log 2>&1
 
 # where each unit's registers stand, and the broadcast's reach from its group registers to the lanes
@@ -183,7 +193,7 @@ SIGNOFF_INPUTS ?= $(BUILD)/synth.v
 .PHONY: signoff-inputs
 signoff-inputs: $(SIGNOFF_INPUTS)
 
-.PHONY: signoff levels level-checks level-fault-checks level-base
+.PHONY: signoff levels level-checks level-fault-checks level-base level-function
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_SUMMARY))
 	@: > $(SIGNOFF_SUMMARY)
@@ -235,3 +245,7 @@ level-fault-checks:
 
 level-base:
 	@echo $(LEVEL_BASE)
+
+# the sign-off groups that CI runs on a level with a design description of its own, beside level nie's function checks
+level-function:
+	@echo $(LEVEL_FUNCTION)

@@ -3,7 +3,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach memory {fakeregfile_128x64 fakeram7_64x256} {
+foreach memory $::env(IMAGE_MEMORIES) {
   read_lef $platform/lef/$memory.lef
 }
 read_def $::env(IMAGE_DEF)

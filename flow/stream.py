@@ -4,6 +4,9 @@ import sys
 import klayout.db as db
 
 definition, output = sys.argv[1:3]
+memories = sys.argv[3:]
+if not memories:
+    sys.exit("usage: stream.py DEF GDS MEMORY...")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 thresholds = ("R", "L", "SL")
 
@@ -14,7 +17,7 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in thresholds
-] + [os.path.join(platform, "lef", f"{memory}.lef") for memory in ("fakeregfile_128x64", "fakeram7_64x256")]
+] + [os.path.join(platform, "lef", f"{memory}.lef") for memory in memories]
 config.read_lef_with_def = False
 
 # cells
@@ -28,7 +31,7 @@ layout.read(definition, options)
 
 top = layout.top_cell()
 empty = sorted(cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty())
-missing = [name for name in empty if name not in ("fakeregfile_128x64", "fakeram7_64x256")]
+missing = [name for name in empty if name not in memories]
 if missing:
     sys.exit(f"no layout for {', '.join(missing[:10])}")
 print(f"top {top.name}, {layout.cells()} cells, empty: {', '.join(empty)}")

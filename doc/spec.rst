@@ -11,7 +11,8 @@ This document specifies release 2.0, the 1.6 GHz grade. It is built from the RTL
 releases 1.1 and 1.2, so the chip's floorplan takes it unchanged. The counter clear of 1.2 is part of its RTL, and its layout
 carries spare cells so that a later fix can be made in metal alone.
 It also specifies the compact derivative, the layout level ``nie_compact``, which hardens the same netlist on a die of at
-most 21,845 um2 (see Compact level).
+most 21,845 um2 (see Compact level), and the level ``nie_w128``, which keeps both weight sets in four 128-word memories on
+a die of at most 21,975 um2 (see Weights in 128-word memories).
 
 What is visible at the ports and registers, with every arithmetic rule, is in the Alder-NIE interface document. This document
 describes how the block implements it.
@@ -1439,3 +1440,274 @@ way, within the same metal and via layers.
 The used flip-flops keep their spare names in the routed netlist (``spare_03_flop`` and so on). The equivalence check
 pairs registers by name first, so it reads a copy of the netlist in which each carries its register's name from the
 patched RTL's synthesis, taken from ``eco/control_registers.tsv`` and the stage's binding report.
+
+Weights in 128-word memories
+----------------------------
+
+Level ``nie_w128`` (release 2.3) is release 2.0 with other weight memories. Both weight sets live in four single-port
+fakeram7_128x64, each holding one 64-bit quarter of every 256-bit word, set A at words 0 to 63 and set B at words 64 to 127.
+They hold the same 32,768 bits as 2.0's two fakeram7_64x256 in 1,444.6 um2 instead of 3,111.6 um2. The function, ports,
+clocks, modes, budgets and the 625 ps clock are 2.0's, at full size (BEAMS = 16, eight projection lanes, eighteen record
+memories). Its sign-off limits are 2.0's, with each fakeram7_128x64 at 1.5 mW and the die at 21,975 um2 or less.
+
+The weight store and its memory wrapper are the level's own (``rtl/nie_w128``); every other unit is 2.0's RTL. The level
+has its own design description, ``rtl/nie_w128/design.json``, so the ``rtl/*.sv`` set that the other levels read is
+unchanged. Its hand-off views carry the cell name ``nie_w128_top``.
+
+Weight store schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+A single-port memory cannot read and write in one cycle. The port takes at most one beat every two cycles (``wgt_ready`` is
+high at most every other cycle), so a word is complete at most every four cycles, and the front end reads the active set at
+most once every two cycles, once for each sample.
+
+The read keeps its cycle, because the broadcast's timing rests on it. A word is due for writing in the cycle after its
+second beat is taken, from the registers that hold the second beat, the address and the set (``second_q``,
+``write_address_q``, ``write_set_q``). When a read falls in that cycle, the write waits one cycle in those registers
+(``held_q``). Reads come at most every other cycle, so the next cycle has no read, and the held write lands there. The next
+second beat can reach the registers four cycles after the last one at the earliest, so a held write is never overwritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - beats and reads
+     - memory access
+   * - n
+     - second beat taken (``write``), registers loaded at the end of the cycle
+     - read, if the front end reads
+   * - n + 1
+     - word due (``write_q``)
+     - the write, or the read if the front end reads, with the write held
+   * - n + 2
+     - held write (``held_q``), never a read
+     - the held write
+
+The first beat (``half_q``) is not held. It loads when a word's first beat is taken, and the earliest next first beat is
+taken in cycle n + 2 and loads on the edge that ends that cycle, which is the edge that writes a held word. The memory
+samples its data on that edge, so the word is written whole, with no cycle of margin. The level's testbench asserts that
+``half_q`` changes during a held write only on the write's edge.
+
+The set written is the one that ``write_set_q`` latched with the word's second beat. A swap can come at a slot boundary
+between a word's last beat and its write, but it changes only the active set, not that register, so the word cannot go to
+the active set. A core reset clears ``write_q`` and ``held_q``, so a word due or held when the reset starts is dropped. The
+load it belonged to is cleared by the same reset, which leaves no set loaded.
+
+The memories' data output changes on every enabled edge, writes included (the project's model of the macro makes it
+unknown after a write). The broadcast word register (``bcast_weight_q``, 256 flip-flops) therefore loads only in the cycle
+after a read and holds while the lanes take both beams from it. Its enable is a copy of the read, registered four times
+(``loaded_word_q[3:0]``), each copy serving the 64 flip-flops of one quarter. In 2.0 the register loaded every cycle from
+the set's own memory, which no write could disturb.
+
+The weight port's ready follows 2.0's rule in every cycle. No memory access holds it low, because a write never waits more
+than one cycle.
+
+Memory clocks of the weight store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four weight memories each have their own clock gate (``u_wgt.u_ram.g_quarter[q].u_gate``), all four enabled by one
+register, ``enable_q``, so the level has 22 memory clock gates. The register is loaded with the access of the next cycle:
+
+.. code-block:: text
+
+   enable_q <= rd_valid_next || write || (write_q && rd_valid)
+
+The terms are the front end's read in the next cycle, a word due in the next cycle, and a word held behind this cycle's
+read, which is written in the next. The enable is 0 in every cycle without an access, so the memories see no edge then.
+A held write keeps the gate open for two cycles in a row, the read's and the write's.
+
+Model of the memory
+~~~~~~~~~~~~~~~~~~~
+
+``models/fakeram7_128x64.sv`` is the project's model of the macro, for simulation and the gate-level runs. On an enabled
+edge with ``ce_in`` high, a write stores ``wd_in`` at ``addr_in`` and makes ``rd_out`` unknown, and a read loads ``rd_out``
+from the word. Without an enabled edge the output holds. A design that reads the output after a write, or relies on it
+holding across one, sees unknown data in simulation.
+
+Outline of the level
+~~~~~~~~~~~~~~~~~~~~
+
+The bound comes from 62% starting utilization, by the measure that gives 62.55% on 2.0's outline: the synthesized standard
+cells with every flip-flop counted as its scan twin, with the memories, over the die.
+
+.. code-block:: text
+
+   standard cells of 2.0, flip-flops as scan twins     7,123 um2
+   memories (18 x 8.36 x 33.6, 4 x 16.72 x 21.6)        6,500.7 um2
+   total                                               13,623.7 um2
+   at 62%                                              13,623.7 / 0.62 = 21,973.7 um2, bound 21,975 um2
+
+The outline is 1.6:1, long side east-west, on whole rows and sites. 432 placement rows of 0.27 um and one margin row at the
+south and north edges give the height. The width is 1.6 times it, a whole number of 0.054 um sites.
+
+.. code-block:: text
+
+   height   (432 + 2) x 0.27       = 117.180 um
+   width    1.6 x 117.180          = 187.488 um = 3,472 sites
+   die      187.488 x 117.180      = 21,969.8 um2
+   core     187.488 x 116.640      = 21,868.7 um2
+
+One more row would give 187.920 x 117.450 um (22,071.2 um2), above the bound. The weight store's own cells put the level a
+little above 62% (see First layout of the level).
+
+Widths and heights
+~~~~~~~~~~~~~~~~~~
+
+The record memories keep 2.0's arrangement: each lane has a row of five at the south edge and a row of four above it, in
+pairs whose pin edges face a shared channel, lane 1 the mirror image of lane 0. At 2.0's spacings (15 um edge strips and 15
+um pair channels) each lane's group takes 15 + 5 x 8.36 + 2 x 15 = 86.8 um, and two leave a centre channel of 13.9 um. A
+facing pair would then stand closer than the floorplan check's 14 um, and the 184 south pins would stand 0.064 um apart.
+The level's widths are therefore set before placement:
+
+.. code-block:: text
+
+   lane group     14 + 5 x 8.36 + 2 x 14    =  83.8 um
+   both lanes     2 x 83.8                   = 167.6 um
+   centre channel 187.488 - 167.6            =  19.9 um, 17.9 um between the memories' 1 um halos
+
+In height, a lane's two rows take 2 x 33.6 + 1.08 = 68.3 um above the south margin row. The weight memories stand as two
+facing pairs, one above the other, 2 x 21.6 + 1.08 = 44.3 um below the north margin row. At the centre columns that is
+112.6 um of the 116.6 um core, with 4.1 um between the weight memories and the register files' upper row. That gap is under
+14 um where they overlap, so it is kept empty by a placement blockage, like the gaps between the register files' rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - x (um)
+     - y (um)
+     - orientation
+   * - lane 0, row 0, columns 0 to 4
+     - 14.00, 36.36, 44.72, 67.08, 75.44
+     - 0.27
+     - MY, R0, MY, R0, MY
+   * - lane 0, row 1, columns 0 to 3
+     - 14.00, 36.36, 44.72, 67.08
+     - 34.95
+     - MY, R0, MY, R0
+   * - lane 1
+     - mirror image about x = 93.744
+     - as lane 0
+     - mirrored
+   * - weight memories, west column (quarters 0 and 1)
+     - 62.024
+     - 95.31 and 72.63
+     - MY
+   * - weight memories, east column (quarters 2 and 3)
+     - 108.744
+     - 95.31 and 72.63
+     - R0
+
+Memory arrangement of the level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement follows the data flow of 2.0. The weight port's pins are at the north centre, so the four weight memories
+stand there, below them, in a west and an east column with their pin edges (all pins are on the macro's left edge, on M4)
+facing the 30 um weight channel between the columns. The channel holds the beat registers, the write registers, the
+broadcast word register and the front end, so the 256 write data bits and the 256 read data bits run across the channel
+only. Quarters 0 and 1 (bits 0 to 127 of the word) stand in the west column and quarters 2 and 3 in the east. Lanes 0 to 3
+take their weights from bits 0 to 127 and lanes 4 to 7 from bits 128 to 255, so each half of the broadcast leaves from the
+side of the channel nearest its projection lanes, which stand four on each side of the weight memories, above the update
+lanes' memories. Energy and median lie on the centre line, and the readout and the register port at the south centre,
+in the centre channel beside their pins.
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Pair channels of 14 um between facing register files, the floorplan check's minimum, and edge strips of 14 um at the west
+  and east edges, which hold the pass-through columns (6 um) and the port registers' rows.
+- A placement blockage over every gap of less than 14 um between two memories, one above the other: the 1.08 um gaps
+  between the register files' rows and between the two weight memories of a column, and the 4.1 um gap between a weight
+  memory and the register file below it.
+- An M5 obstruction strip along every register file's pin edge, as on 2.0, so their pins are entered along M4. The weight
+  memories' pins need none, as on 2.0.
+- A halo of 1 um around every memory.
+
+Pins of the level
+~~~~~~~~~~~~~~~~~
+
+Every pin is on 2.0's edge, in 2.0's order on that edge and on 2.0's layers. The positions follow the new outline: the
+north pins in the weight channel between the weight columns' halos, the south pins in the centre channel, and the west and
+east pins over 90% of the edge height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span (um)
+     - pitch (um)
+     - same-layer pitch in tracks
+   * - north (M5, M7)
+     - 166 in three spans
+     - 28.0
+     - 0.167
+     - 6.9 M5 tracks, 5.2 M7 tracks
+   * - south (M5, M7)
+     - 184 in three spans
+     - 17.9
+     - 0.096
+     - 4.0 M5 tracks, 3.0 M7 tracks
+   * - west (M4, M6)
+     - 513
+     - 105.5
+     - 0.206
+     - 8.6 M4 tracks, 6.4 M6 tracks
+   * - east (M4, M6)
+     - 513
+     - 105.5
+     - 0.206
+     - 8.6 M4 tracks, 6.4 M6 tracks
+
+The tracks are the kit's (M4 and M5 at 0.048 um, M6 and M7 at 0.064 um), and the pins alternate between the two layers of
+their edge, so each layer has a pin at twice the pitch. The south edge is the tightest, with three free M7 tracks between
+two M7 pins, against 2.0's 0.145 um pitch.
+
+Pass-through bus over the level's memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit crosses the die once, from the west column to the east column at the height of its pins, on M4 and M6, and over a
+memory on M6 alone, because the memories' obstructions cover M1 to M4 and M5 and M7 are vertical. At most half of a memory's
+M6 tracks may carry the bus. The pins span 105.5 um, so a straight crossing puts 513 x 33.6 / 105.5 = 163 bits over a
+register file, 31% of its 525 M6 tracks, and 513 x 21.6 / 105.5 = 105 bits over a weight memory, 31% of its 337 M6
+tracks.
+
+Grid and IR drop of the level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level keeps 2.0's grid: M1 and M2 rails, M5 straps at 2.7 um (1.44 um over the memories), M8 at 5.4 um and M9 at
+10.8 um, the M9 straps being the supply pins. The die is 187.5 um wide, so each supply has 17 M9 pin straps, as on the
+compact level. The weight memories' fixed estimate is 1.5 mW each, 6 mW in all as on 2.0, but in 1,444.6 um2 instead of
+3,111.6 um2, about 2.15 times the density. The four stand within about 63 x 44 um at the north centre, where the M5 straps
+over them run at 1.44 um and reach the M8 and M9 straps above. The drop there is read from sign-off's map at the first
+run (see First layout of the level).
+
+Clock tree of the level
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the north edge in the weight channel's last span, after the sample and weight ports, as on 2.0. The
+register tree is built by the tree builder, and the memory branch apart from it, as on 2.0: a root buffer below the pin, a
+trunk to a feed buffer for each group (lane 0, lane 1, the weight memories), each feed at the mean of its group's clock pins,
+and each memory's gate beside its clock pins. The weight group now has four clock pins, one on each weight memory's pin
+edge, all facing the weight channel, so its feed stands in the channel between them.
+
+Constraints and flow inputs of the level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+2.0's constraints give the memories, which have typical views only, a derate of 10% by naming their library cells. On this
+level that list would name fakeram7_64x256, which the level does not hold, and leave fakeram7_128x64 with the cells' 5%. The
+level therefore reads copies of ``constraints/func.sdc`` and ``constraints/shift.sdc`` in which the list names its own
+memories, written into its build folder by ``scripts/level_sdc.py``, which refuses a file whose list does not stand where
+expected. Its settings make every read of the constraints in its stages read those copies, and its sign-off
+configuration names them.
+
+No input of a stage of levels ``nie``, ``nie_compact`` and ``nie_eco2`` changes: the level's memory list, derate, outline,
+memory placement and checks' memory counts come from its own settings and ``level.mk``. Make compares the three levels'
+final DEFs with those of release 2.2 (``make def-compare``).
+
+Power of the level
+~~~~~~~~~~~~~~~~~~
+
+Each weight read clocks four memories instead of one, and the kit's views charge each fakeram7_128x64 access about as much
+as a fakeram7_64x256 access, so the weight memories draw about four times 2.0's power for reads, about 6 mW more on the
+workload. The level keeps the goal of at most 115 mW at TT.

@@ -4,20 +4,47 @@ The limit holds the share over each whole memory. The share of each band of a me
 any remainder under half a band) is reported beside it, since bits crowded into one part of a memory are not seen in the
 whole memory's figure.
 """
+import argparse
+import os
 import re
 import sys
 
-def_path = sys.argv[1]
-limit = float(sys.argv[2]) if len(sys.argv) > 2 else 50.0
+parser = argparse.ArgumentParser()
+parser.add_argument("def_path")
+parser.add_argument("limit", type=float, nargs="?", default=50.0)
+parser.add_argument("--lef-dir", required=True, help="folder of the memories' LEF views")
+parser.add_argument("--memories", nargs="+", required=True, metavar="KIND:COUNT")
+args = parser.parse_args()
+def_path = args.def_path
+limit = args.limit
+
+expected = {}
+for entry in args.memories:
+    kind, _, count = entry.partition(":")
+    if not count.isdigit():
+        sys.exit(f"unread memory count: {entry}")
+    expected[kind] = int(count)
+sizes = {}
+for kind in expected:
+    lef = open(os.path.join(args.lef_dir, f"{kind}.lef")).read()
+    size = re.search(rf"^MACRO {kind}\b.*?^\s*SIZE ([0-9.]+) BY ([0-9.]+)", lef, re.M | re.S)
+    if not size:
+        sys.exit(f"no SIZE of {kind} in its LEF")
+    sizes[kind] = (float(size[1]), float(size[2]))
+
 d=open(def_path).read()
 units=int(re.search(r"UNITS DISTANCE MICRONS (\d+)",d)[1])
-sizes={'fakeregfile_128x64':(8.36,33.6),'fakeram7_64x256':(33.25,46.8)}
 macros=[]
-for m in re.finditer(r"^\s*- (\S+) (fakeregfile_128x64|fakeram7_64x256) .*?\( (-?\d+) (-?\d+) \) (\w+)",d,re.M):
+kinds = "|".join(re.escape(kind) for kind in expected)
+for m in re.finditer(rf"^\s*- (\S+) ({kinds}) .*?\( (-?\d+) (-?\d+) \) (\w+)",d,re.M):
     name,master,x,y,o=m.groups(); w,h=sizes[master]
     if o in ('E','W','FE','FW'): w,h=h,w
     x=int(x)/units; y=int(y)/units
     macros.append((name,x,y,x+w,y+h))
+found = {kind: sum(1 for m in re.finditer(rf"^\s*- \S+ {re.escape(kind)} ", d, re.M)) for kind in expected}
+if found != expected:
+    sys.exit("memories in the DEF: " + ", ".join(f"{found[kind]} {kind}" for kind in expected) + "; expected "
+             + ", ".join(f"{count} {kind}" for kind, count in expected.items()))
 nets=d[d.index("\nNETS "):d.index("END NETS")]
 blocks={}
 pins={}

@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
 if {[llength $argv] != 3} {
-  puts stderr "usage: check_floorplan.tcl PLACED.def SETTINGS.tcl SYNTH.v"
+  puts stderr "usage: MEMORY_COUNTS='KIND:COUNT ...' check_floorplan.tcl PLACED.def SETTINGS.tcl SYNTH.v"
   exit 2
 }
 lassign $argv def_file settings_file netlist_file
@@ -143,10 +143,29 @@ proc pin_side {name} {
   if {$orient ni {N FS S FN}} { return turned }
   dict get {N west FS west S east FN east} $orient
 }
-set covariance [lsort -dictionary [dict keys [dict filter $instances script {name value} { expr {[lindex $value 0] eq "fakeregfile_128x64"} }]]]
-set weights [lsort -dictionary [dict keys [dict filter $instances script {name value} { expr {[lindex $value 0] eq "fakeram7_64x256"} }]]]
+# The level's make include names each kind with its count, the covariance memories first and the weight memories
+# second, and the kinds must be those of the level's settings.
+if {![info exists ::env(MEMORY_COUNTS)]} {
+  error "MEMORY_COUNTS is not set: the level's memory kinds and counts come from its make include"
+}
+set expected {}
+foreach entry $::env(MEMORY_COUNTS) {
+  if {![regexp {^(\w+):(\d+)$} $entry -> kind count]} { error "unread memory count: $entry" }
+  dict set expected $kind $count
+}
+if {[dict size $expected] != 2 || [lsort [dict keys $expected]] ne [lsort $memories]} {
+  error "MEMORY_COUNTS ($::env(MEMORY_COUNTS)) does not name the level's two memories ($memories)"
+}
+lassign [dict keys $expected] covariance_kind weight_kind
+proc instances_of {kind} {
+  lsort -dictionary [dict keys [dict filter $::instances script {name value} { expr {[lindex $value 0] eq $kind} }]]
+}
+set covariance [instances_of $covariance_kind]
+set weights [instances_of $weight_kind]
 set memory_names [concat $covariance $weights]
-check {[llength $covariance] == 18 && [llength $weights] == 2} "memories: [llength $covariance] fakeregfile_128x64, [llength $weights] fakeram7_64x256"
+set counted "memories: [llength $covariance] $covariance_kind, [llength $weights] $weight_kind"
+set wanted "memories: [dict get $expected $covariance_kind] $covariance_kind, [dict get $expected $weight_kind] $weight_kind"
+check {$counted eq $wanted} [expr {$counted eq $wanted ? $counted : "$counted (expected [string range $wanted 10 end])"}]
 set unplaced [lmap name $memory_names { if {[lindex [dict get $instances $name] 4]} continue else { set name } }]
 check {![llength $unplaced]} "memories placed ([llength $unplaced] not)"
 set turned [lmap name $memory_names { if {[lindex [dict get $instances $name] 3] in {N FS S FN}} continue else { set name } }]
@@ -199,17 +218,45 @@ foreach name $covariance {
 }
 check {![llength $unpaired]} "covariance memories in facing pairs across channels of 14 um or more ([join $unpaired {, }])"
 
-lassign [box [lindex $weights 0]] ax0 ay0 ax1 ay1
-lassign [box [lindex $weights 1]] bx0 by0 bx1 by1
-if {$ax0 > $bx0} {
-  lassign [list [lindex $weights 1] [lindex $weights 0]] left right
-  lassign [list $bx0 $by0 $bx1 $by1 $ax0 $ay0 $ax1 $ay1] ax0 ay0 ax1 ay1 bx0 by0 bx1 by1
-} else {
-  lassign $weights left right
+# weight memories
+# They stand in two columns about the centre line, in pairs whose pin edges face the channel between the columns, the
+# pairs one above another below the north edge.
+set west_column {}
+set east_column {}
+foreach name $weights {
+  lassign [box $name] x0 y0 x1 y1
+  if {($x0 + $x1) / 2 < $die_width / 2} { lappend west_column $name } else { lappend east_column $name }
 }
-check {$die_height - max($ay1, $by1) < 1 && abs(($ax0 + $bx1) / 2 - $die_width / 2) < 1} "weight memories at the north centre"
-check {[pin_side $left] eq "east" && [pin_side $right] eq "west" && [span $ax1 $bx0] >= 14} \
-  [format "weight memories face a channel of %.1f um" [span $ax1 $bx0]]
+proc top_down {names} {
+  lmap entry [lsort -real -decreasing -index 1 [lmap name $names { list $name [lindex [box $name] 1] }]] { lindex $entry 0 }
+}
+set west_column [top_down $west_column]
+set east_column [top_down $east_column]
+set pairs [expr {min([llength $west_column], [llength $east_column])}]
+set north_centre [expr {$pairs > 0 && [llength $west_column] == [llength $east_column]}]
+set facing $north_centre
+set channel 1e9
+set previous {}
+for {set index 0} {$index < $pairs} {incr index} {
+  set left [lindex $west_column $index]
+  set right [lindex $east_column $index]
+  lassign [box $left] ax0 ay0 ax1 ay1
+  lassign [box $right] bx0 by0 bx1 by1
+  if {$index == 0 && ($die_height - max($ay1, $by1) >= 1)} { set north_centre 0 }
+  if {abs(($ax0 + $bx1) / 2 - $die_width / 2) >= 1} { set north_centre 0 }
+  set channel [expr {min($channel, [span $ax1 $bx0])}]
+  if {[pin_side $left] ne "east" || [pin_side $right] ne "west" || [span $ay0 $by0] != 0} { set facing 0 }
+  # each pair stands wholly below the one above it, in the same columns
+  if {[llength $previous]} {
+    lassign $previous px0 py0 qx0 qy0
+    if {[span $ax0 $px0] != 0 || [span $bx0 $qx0] != 0 || $ay1 > $py0 + 0.01 || $by1 > $qy0 + 0.01} { set facing 0 }
+  }
+  set previous [list $ax0 $ay0 $bx0 $by0]
+}
+if {!$pairs} { set channel 0 }
+check {$north_centre} "weight memories at the north centre"
+check {$facing && $channel >= 14} [format "weight memories face a channel of %.1f um%s" $channel \
+  [expr {$pairs > 1 ? " in $pairs pairs, one above another" : ""}]]
 
 # keep-outs: a gap under 14 um beside a memory holds no rows of cells unless a blockage covers it
 proc covered {x0 y0 x1 y1} {

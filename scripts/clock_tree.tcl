@@ -36,19 +36,37 @@ proc summary {times} {
 }
 
 # memory clock pins
-# two on each register file and one on each fakeram, 38 in all
+# The level's make include gives each kind's count and the clock pins in all (two on a register file, one on a
+# fakeram).
+set expected {}
+foreach entry $::env(MEMORY_COUNTS) {
+  if {![regexp {^(\w+):(\d+)$} $entry -> kind count]} {
+    error "unread memory count: $entry"
+  }
+  dict set expected $kind $count
+}
+set expected_pins $::env(MEMORY_CLOCK_PINS)
+if {[lsort [dict keys $expected]] ne [lsort $memories]} {
+  error "MEMORY_COUNTS names [dict keys $expected], the level's settings $memories"
+}
 set memory_pins {}
 set memory_count 0
+set found {}
 foreach memory $memories {
-  foreach cell [get_cells -hierarchical -filter "ref_name == $memory"] {
+  set cells [get_cells -quiet -hierarchical -filter "ref_name == $memory"]
+  dict set found $memory [llength $cells]
+  foreach cell $cells {
     incr memory_count
     foreach name {clk rclk wclk} {
       lappend memory_pins {*}[get_pins -quiet [get_full_name $cell]/$name]
     }
   }
 }
-if {$memory_count != 20 || [llength $memory_pins] != 38} {
-  error "found $memory_count memories with [llength $memory_pins] clock pins, expected 20 with 38"
+set expected_count [tcl::mathop::+ {*}[dict values $expected]]
+set short [dict filter $expected script {kind count} { expr {[dict get $found $kind] != $count} }]
+if {[dict size $short] || [llength $memory_pins] != $expected_pins} {
+  error "found $memory_count memories ([join [lmap {kind count} $found { string cat "$count $kind" }] {, }]) with\
+    [llength $memory_pins] clock pins, expected $expected_count with $expected_pins"
 }
 
 # register clock pins

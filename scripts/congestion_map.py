@@ -6,6 +6,7 @@ they cover. A gcell's load is the larger of its horizontal and vertical demand o
 open there (the memories close M1 to M4). Guide boxes of a single gcell (pin and via landings) are not counted.
 """
 import argparse
+import os
 import re
 import struct
 import sys
@@ -83,10 +84,26 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scale", type=int, default=3)
+    parser.add_argument("--memories", nargs="+", metavar="KIND:COUNT", default=os.environ.get("MEMORY_COUNTS", "").split(),
+                        help="the level's memories with their counts (default: MEMORY_COUNTS from the environment)")
     args = parser.parse_args()
+    if not args.memories:
+        sys.exit("no memory counts given (--memories or MEMORY_COUNTS)")
 
     dbu, die, memories = read_def(args.def_file)
     sizes = macro_sizes(args.lef)
+    expected = {}
+    for entry in args.memories:
+        kind, _, count = entry.partition(":")
+        if not count.isdigit():
+            sys.exit(f"unread memory count: {entry}")
+        expected[kind] = int(count)
+    found = {kind: 0 for kind in expected}
+    for master, _, _ in memories:
+        found[master] = found.get(master, 0) + 1
+    if found != expected:
+        sys.exit("memories in the DEF: " + ", ".join(f"{count} {kind}" for kind, count in found.items()) + "; expected "
+                 + ", ".join(f"{count} {kind}" for kind, count in expected.items()))
     boxes = list(read_guides(args.guides))
     if not boxes:
         sys.exit(f"no guides in {args.guides}")

@@ -18,7 +18,10 @@ check_setup -verbose
 puts "CHECK end check_setup"
 
 # inputs that the constraints bound by set_max_delay alone, and the endpoints they reach
-set text [read [open constraints/func.sdc]]
+# The level's functional constraints are named by make, since a level may read a copy of constraints/func.sdc.
+set channel [open $::env(CHECK_SDC)]
+set text [read $channel]
+close $channel
 foreach {match port} [regexp -all -inline {set_max_delay[^\n]*-from \[get_ports ([^\]]+)\]} $text] {
   puts "BOUND port $port"
   foreach pin [get_fanout -from [get_ports $port] -endpoints_only] {

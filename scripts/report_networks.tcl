@@ -50,8 +50,9 @@ proc leaf_loads {pin} {
   return $loads
 }
 
-file delete $build/reports/networks_${stage}_paths.txt
-set report [open $build/reports/networks_$stage.txt w]
+set reports [expr {[info exists ::env(NETWORK_REPORTS)] ? $::env(NETWORK_REPORTS) : "$build/reports"}]
+file delete $reports/networks_${stage}_paths.txt
+set report [open $reports/networks_$stage.txt w]
 puts $report "stage $stage, slow corner, $source"
 foreach {group pattern} {stall *stall_q* broadcast *bcast_*} {
   set registers [get_cells -hierarchical $pattern -filter "is_sequential == 1"]
@@ -85,19 +86,29 @@ foreach {group pattern} {stall *stall_q* broadcast *bcast_*} {
   }
   puts $report [format "%-9s registers %5d  worst setup slack %8.1f ps (%s)  largest fanout %4d (%s)" \
     $group [llength $registers] $worst_slack $worst_register $largest $largest_register]
-  report_checks -from [get_cells $worst_register] -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
+  report_checks -from [get_cells $worst_register] -path_delay max -fields {fanout cap slew} -digits 1 >> $reports/networks_${stage}_paths.txt
 }
 
 # memory clock enables
 # Each memory's enable register is reached from the stall registers in one cycle and drives its gate's enable pin.
 set stalls [get_cells -hierarchical *stall_q* -filter "is_sequential == 1"]
-set enables [get_cells -hierarchical {*memory_enable_q* *enable_a_q* *enable_b_q*} -filter "is_sequential == 1"]
-if {[llength $enables] != 20} {
-  error "found [llength $enables] memory enable registers, expected 20"
+# The enable registers' names and count, and the memories, each with a gate of its own, come from the level's make
+# include.
+set enable_count $::env(MEMORY_ENABLE_COUNT)
+set enables [get_cells -quiet -hierarchical $::env(MEMORY_ENABLE_REGISTERS) -filter "is_sequential == 1"]
+if {[llength $enables] != $enable_count} {
+  error "found [llength $enables] memory enable registers, expected $enable_count"
 }
-set gates [get_cells -hierarchical *g_memory.u_icg]
-if {[llength $gates] != 20} {
-  error "found [llength $gates] memory clock gates, expected 20"
+set memory_count 0
+foreach entry $::env(MEMORY_COUNTS) {
+  if {![regexp {^\w+:(\d+)$} $entry -> count]} {
+    error "unread memory count: $entry"
+  }
+  incr memory_count $count
+}
+set gates [get_cells -quiet -hierarchical *g_memory.u_icg]
+if {[llength $gates] != $memory_count} {
+  error "found [llength $gates] memory clock gates, expected $memory_count"
 }
 set gate_pins [lmap gate $gates { get_pins "[get_full_name $gate]/ENA" }]
 proc worst_path {args} {
@@ -120,8 +131,60 @@ lassign [worst_path -to $enables] slack path
 puts $report [format "%-9s worst setup slack into an enable register %8.1f ps (%s)" gates $slack $path]
 lassign [worst_path -through $gate_pins] slack path
 puts $report [format "%-9s worst setup slack at a gate's enable %8.1f ps on %d gate pins (%s)" gates $slack [llength $gate_pins] $path]
-report_checks -to $enables -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
-report_checks -through $gate_pins -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
+report_checks -to $enables -path_delay max -fields {fanout cap slew} -digits 1 >> $reports/networks_${stage}_paths.txt
+report_checks -through $gate_pins -path_delay max -fields {fanout cap slew} -digits 1 >> $reports/networks_${stage}_paths.txt
+
+# broadcast word enable
+# Each copy of the word register's enable loads its own share of the word's flip-flops, and reaches no other.
+if {$::env(BROADCAST_ENABLE) ne ""} {
+  lassign [split $::env(BROADCAST_ENABLE) :] enable_name copies
+  lassign [split $::env(BROADCAST_WORD) :] word_name word_bits
+  set copy_registers [lsort -dictionary [lmap cell [get_cells -quiet -hierarchical $enable_name* -filter "is_sequential == 1"] {
+    get_full_name $cell
+  }]]
+  if {[llength $copy_registers] != $copies} {
+    error "found [llength $copy_registers] $enable_name registers, expected $copies"
+  }
+  set share [expr {$word_bits / $copies}]
+  set loaded {}
+  set worst_slack 1e9
+  set worst_register ""
+  set lines {}
+  foreach register $copy_registers {
+    set cell [get_cells $register]
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    set fanout [leaf_loads $out]
+    set word_registers {}
+    foreach pin [get_fanout -from $out -endpoints_only] {
+      set name [get_full_name $pin]
+      if {[string match $word_name* $name] && [string match */D $name]} {
+        lappend word_registers [string range $name 0 end-2]
+      }
+    }
+    set word_registers [lsort -unique $word_registers]
+    if {[llength $word_registers] != $share} {
+      error "$register loads [llength $word_registers] of the $word_name flip-flops, expected $share"
+    }
+    lappend loaded {*}$word_registers
+    set slack 1e9
+    foreach path [find_timing_paths -from $cell -path_delay max -group_path_count 1] {
+      set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    if {$slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_register $register
+    }
+    lappend lines [format "%-9s %s: %d of the %d %s flip-flops, fanout %d, worst setup slack %.1f ps" enable $register \
+      [llength $word_registers] $word_bits $word_name $fanout $slack]
+  }
+  if {[llength [lsort -unique $loaded]] != $word_bits} {
+    error "the $enable_name copies load [llength [lsort -unique $loaded]] distinct $word_name flip-flops, expected $word_bits"
+  }
+  puts $report [format "%-9s registers %5d  worst setup slack %8.1f ps (%s)" enable $copies $worst_slack $worst_register]
+  puts $report [join $lines \n]
+  report_checks -from [get_cells $worst_register] -path_delay max -fields {fanout cap slew} -digits 1 \
+    >> $reports/networks_${stage}_paths.txt
+}
 
 # counter clear
 # The write to COUNTER_CLEAR is decoded from the held registers and the core side's execute condition into the
@@ -140,6 +203,6 @@ puts $report [format "%-9s registers %5d  worst setup slack %8.1f ps from a held
   $slack $path]
 lassign [worst_path -from [get_clocks core_clk] -to $counters] slack path
 puts $report [format "%-9s worst setup slack from core_clk into a counter %8.1f ps (%s)" clear $slack $path]
-report_checks -from $held -to $counters -path_delay max -fields {fanout cap slew} -digits 1 >> $build/reports/networks_${stage}_paths.txt
+report_checks -from $held -to $counters -path_delay max -fields {fanout cap slew} -digits 1 >> $reports/networks_${stage}_paths.txt
 close $report
-puts [exec cat $build/reports/networks_$stage.txt]
+puts [exec cat $reports/networks_$stage.txt]

@@ -133,8 +133,19 @@ function_job=$!
 timed gate-check make gate-check &
 gate_job=$!
 
-# the chains
+# A level with a design description of its own (LEVEL_FUNCTION in its level.mk) also has its own function checks.
 levels=$(make -s --no-print-directory levels) || levels=""
+level_function_names=()
+level_function_jobs=()
+for level in $levels; do
+  groups=$(make -s --no-print-directory LEVEL=$level level-function) || groups="unknown"
+  [ -n "$groups" ] || continue
+  timed "function-$level" signoff run signoff/$level.toml --only "$groups" --out "build/signoff/ci-function-$level" &
+  level_function_jobs+=($!)
+  level_function_names+=("function-$level")
+done
+
+# the chains
 [ -n "$levels" ] || not_run levels "make levels named none"
 chains=()
 for level in $levels; do
@@ -184,6 +195,18 @@ wait $function_job
 function_status=$?
 tail -25 build/ci/function.log
 record function $function_status "$(cat build/ci/function.seconds 2>/dev/null || echo unknown)"
+
+for index in "${!level_function_jobs[@]}"; do
+  name=${level_function_names[$index]}
+  wait "${level_function_jobs[$index]}"
+  status=$?
+  tail -25 "build/ci/$name.log"
+  record "$name" $status "$(cat build/ci/$name.seconds 2>/dev/null || echo unknown)"
+done
+
+# the released levels' final DEFs, once every chain has ended, and the comparison on a changed DEF
+run def-compare make def-compare
+run def-compare-fault make def-compare-fault
 
 # the sum of every chain's results
 cat build/ci/results_*.tsv > build/ci/results.tsv

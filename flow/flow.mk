@@ -246,6 +246,10 @@ level-fault-checks:
 level-base:
 	@echo $(LEVEL_BASE)
 
-# the sign-off groups that CI runs on a level with a design description of its own, beside level nie's function checks
+# the sign-off groups that CI runs on a level with a design description of its own, beside level nie's function checks,
+# and the constraints that its design description names
 level-function:
 	@echo $(LEVEL_FUNCTION)
+
+.PHONY: constraints
+constraints: $(FUNC_SDC) $(SHIFT_SDC)

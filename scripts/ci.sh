@@ -140,6 +140,8 @@ level_function_jobs=()
 for level in $levels; do
   groups=$(make -s --no-print-directory LEVEL=$level level-function) || groups="unknown"
   [ -n "$groups" ] || continue
+  make -s --no-print-directory LEVEL=$level constraints > "build/ci/constraints-$level.log" 2>&1 \
+    || { not_run "function-$level" "its constraints were not built"; continue; }
   timed "function-$level" signoff run signoff/$level.toml --only "$groups" --out "build/signoff/ci-function-$level" &
   level_function_jobs+=($!)
   level_function_names+=("function-$level")

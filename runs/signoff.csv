@@ -41,3 +41,17 @@ nie_eco2,setup_slack_ns,0.035094
 nie_eco2,synth_cells,41847
 nie_eco2,timed_endpoints,45208
 nie_eco2,wire_length_um,435236
+nie_w128,bench_tone_cycles,103.95
+nie_w128,cell_area_um2,8044.75
+nie_w128,core_area_um2,21868.6
+nie_w128,die_area_um2,21969.8
+nie_w128,excepted_endpoints,844
+nie_w128,exceptions,18
+nie_w128,hold_slack_ns,0.006878
+nie_w128,max_delays_ns,15.625
+nie_w128,period_ns,0.625
+nie_w128,power_mw,108.048
+nie_w128,setup_slack_ns,0.014176
+nie_w128,synth_cells,40705
+nie_w128,timed_endpoints,44744
+nie_w128,wire_length_um,417900

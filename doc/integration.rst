@@ -923,3 +923,102 @@ M8, V8 and M9 are unchanged, so an order on wafers that hold 2.0's base layers n
 
 The used spare flip-flops stay in their scan chains, so shift is unchanged, but they now capture logic, and scan
 patterns must be made again for this level.
+
+Weights in 128-word memories
+----------------------------
+
+Level ``nie_w128`` (release 2.3) is release 2.0 with both weight sets in four fakeram7_128x64 instead of two
+fakeram7_64x256, on an outline of its own about 10% smaller than 2.0's. Its ports, port budgets, clocks, modes, resets and
+registers are 2.0's, so the chip's connections and timing budgets carry over. It is built with ``make gds views
+LEVEL=nie_w128`` into ``build/nie_w128``, and its views are written to ``build/nie_w128/handoff`` under the cell name
+``nie_w128_top``, with the file names and block names of the compact level's table above, ``nie_compact_top`` read as
+``nie_w128_top``. The figures here come from layout_23a, the flow's first layout of the level, and from signoff_29, the
+whole sign-off on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 2.0
+     - nie_w128
+   * - outline
+     - 197.694 x 123.660 um, 24,446.8 um2
+     - 187.488 x 117.180 um, 21,969.8 um2, 89.9% of 2.0's area
+   * - core rows
+     - 456
+     - 432
+   * - cell name in the views
+     - ``nie_top``
+     - ``nie_w128_top``
+   * - memories
+     - 18 fakeregfile_128x64, 2 fakeram7_64x256
+     - 18 fakeregfile_128x64, 4 fakeram7_128x64
+   * - memory area
+     - 8,168.3 um2
+     - 6,500.7 um2
+   * - power at TT on the workload (memories' share)
+     - 101.62 mW
+     - 108.05 mW (55.51 mW)
+   * - static drop at TT, VDD / VSS
+     - 1.13% / 0.95%
+     - 1.00% / 1.19%
+   * - spare cells
+     - 528 in 44 clusters
+     - 528 in 44 clusters
+   * - core_clk chains
+     - 16 of 636 flip-flops
+     - 13 of 636 and 3 of 637 flip-flops
+
+Every pin keeps its edge, layers and place in the order along the edge (``make pin-order`` against 2.0's LEF: all 1,378
+pins equal in these, the largest move 7.200 um, ``scan_out[16]``). The pins stand here, counted from the block's lower
+left corner along x on the north and south edges and along y on the west and east edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - 2.0, first and last centre (um)
+     - nie_w128, first and last centre (um)
+   * - samples
+     - north
+     - 84.828, 90.204
+     - 79.740, 85.068
+   * - weights
+     - north
+     - 90.492, 112.188
+     - 85.404, 107.100
+   * - core clock and reset
+     - north
+     - 112.524, 112.656
+     - 107.388, 107.600
+   * - readout
+     - south
+     - 87.804, 95.312
+     - 84.780, 90.832
+   * - register port, cfg clock and reset
+     - south
+     - 95.532, 105.516
+     - 91.068, 99.132
+   * - scan
+     - south
+     - 105.756, 109.788
+     - 99.324, 102.588
+   * - pass-through in and out
+     - west and east
+     - 6.204, 117.468
+     - 5.868, 111.324
+
+The supply straps keep their layers, width, pitch and offsets. The outline holds 17 M9 straps of each rail (VDD at x =
+7.2 + 10.8 k um, VSS at x = 4.6 + 10.8 k um, k = 0 to 16, from y 0.261 to 116.919 um), 21 M8 straps of VDD and 22 of
+VSS. The chip's grid must join them as for the compact level. The drop within the block peaks on VDD at the north edge
+above the west column of weight memories (60.7, 116.6 um) and on VSS at lane 1's memory clock feed buffer.
+
+The memories differ. Each fakeram7_128x64 takes 1.5 mW in the fixed estimate for the grid, as a register file of the
+same size, so the weight memories still take 6 mW in all, now within about 63 x 44 um at the north centre. Each weight
+read clocks all four, so the block draws about 6 mW more on the workload than 2.0. A chip that replaces the memories'
+views with the foundry's must time and power the level with those views, as for 2.0.
+
+The scan chains hold the same 528 spare flip-flops, but their lengths differ from 2.0's, so shift patterns and test
+programs must be generated for the level. To replace 2.0 with this level, the chip follows the steps for the compact
+level above with ``nie_w128_top`` and its files.

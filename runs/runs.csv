@@ -85,3 +85,9 @@ signoff_27,2026-12-22,c5e78e4,signoff,36.0,0.0,6.2,0,0,21767.8,,release 2.2 (rel
 signoff_28,2026-12-22,c5e78e4,signoff,35.1,0.0,6.2,0,0,24446.8,,release 2.2 (release_22d) level nie_eco2 with --release: SIGNOFF PASS (30 passed; record compared 16 of 16; frozen 11 of 11 with 0 changes; goals 0 cells added and removed and moved and resized); setup SS / TT / FF 35.1 / 105.1 / 138.4 ps and hold 20.2 / 11.9 / 6.2 ps; shift 6659 and 6.2 ps; IR 1.13% / 0.95%; power 101.63 mW; port register skew 13.1 ps; final DEF sha256 12eb6b5d (eco_3); every own check passed with footprint and masks and the memory clock enable check on the patched RTL
 release_22d,2026-12-22,c5e78e4,signoff,,,,,,,,release 2.2: one make signoff SIGNOFF_ARGS=--release from a clean clone with an empty HOME and build folder beside the lock: SIGNOFF PASS on nie and nie_compact and nie_eco2 (signoff_26 to signoff_28) with every own check passed on each and gate-check passed; 42 min 16 s
 ci_12,2026-12-22,6758632,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME after the release: 53 passed and 0 failed in 10 min 28 s on 15 cores; the lock check was not applicable in this clone since no lock stands beside it
+layout_23a,2026-12-23,3a7c89d,final,13.2,0.0,7.0,0,0,21970,50513,level nie_w128 first floorplan (187.488 x 117.180 um; 2.0's memory arrangement at 14 um strips and channels with the four weight memories as two facing pairs at the north centre): synthesis 40727 cells in 18 s; placed setup 39.8 ps at SS; global route 0 overflow and 521528 um of wire (nie 539144); routed flow extraction setup 13.2 ps SS and hold 7.0 ps FF; 0 router markers; ECO stage 0 rounds; 528 spares 1.14%; starting utilization 62.05%; placed utilization 55.43/55.86% without/with spares
+signoff_29,2026-12-23,3a7c89d,signoff,14.2,0.0,6.9,0,0,21969.8,40705,whole sign-off of nie_w128 on layout_23a: 28 passed and failed only the record (no rows for the level yet); setup SS / TT / FF 14.2 / 90.6 / 125.2 ps (pt_in_data[418] at SS) and hold 12.7 / 12.3 / 6.9 ps; shift 6673 and 6.9 ps; IR 1.00% / 1.19%; power 108.05 mW (memories 55.51 mW); port register skew 8.0 ps; coverage 100% / 98.8%; mutants 30 of 30 and 20 of 20; 12 min 30 s
+own_w128_1,2026-12-23,51c62c0,checks,13.2,0.0,7.0,0,0,,,own checks of nie_w128 on layout_23a with each level's memory counts: floorplan (62.05% starting) and clock tree (40 memory clock pins and lead 57.0 ps at SS) and bus tracks (38% and fullest band 80%) and networks (broadcast 29.2 ps and enable 127.1 ps) and flow gate and views read-back under nie_w128_top and model check (0.46 ps) and pin order (same and largest move 7.2 um) passed; memory derate 1.10 on all four weight memories (2.0's file gives 1.00 and 1.05 and fails); reports of nie and nie_eco2 byte-identical before and after; every fault target failed its bad input as it must
+bench_w128_1,2026-12-23,7d1c094,bench,,,,,,,,level testbench nie_w128_tb on the twelve runs (make LEVEL=nie_w128 level-bench): 12 passed in 15 s; workload holds 478 of 576 writes behind a read with 7 of 9 loads at full rate; burst 123 of 192 with 1 of 3; memory clock enable check over 22 memories passed on five runs; eleven broken copies each caught (make bench-assert-fault); signoff --only design and bench and coverage and mutants on the level: coverage 100% / 98.8% and mutants 30 of 30 and 20 of 20 in 76 s
+signoff_30,2026-12-23,0b3d19e,signoff,14.2,0.0,6.9,0,0,21969.8,40705,signoff run signoff/nie_w128.toml --record on layout_23a: SIGNOFF PASS with 28 passed and 14 figures written to runs/signoff.csv; figures as signoff_29
+ci_13,2026-12-23,a8492ae,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the lock and beside signoff_30: 81 passed and 1 failed in 14 min 14 s on 15 cores with four levels in three chains; the failure was nie_w128's function run whose design check found the level's constraint copies not yet built (fixed in 045b07d); def-compare passed on all three released levels

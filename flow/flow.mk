@@ -173,8 +173,9 @@ FORCE:
 # sign-off
 # Each level is built as far as the stream and the views, then signed off in full and put through the project's own
 # checks on its final layout. Every check runs even when one before it fails, and the target fails if any did. The
-# memory clock enable check reads only the RTL and the bench, which the levels share, so it runs once. A level's own
-# further checks (LEVEL_CHECKS in its level.mk) follow the common ones. A level named on
+# memory clock enable check reads only the RTL and the bench of the levels that share them, so it runs once. A level's own
+# further checks (LEVEL_CHECKS in its level.mk) follow the common ones. With every level built, the released levels' final
+# DEFs are compared with release 2.2's. A level named on
 # the command line (make signoff LEVEL=nie_compact) is signed off alone.
 # SIGNOFF_ARGS takes the command's release bars (--release) or its recording (--record), each in a run of its own.
 SIGNOFF_ARGS ?=
@@ -228,6 +229,15 @@ signoff:
 	else \
 	  echo "gate-check: FAIL" >> $(SIGNOFF_SUMMARY); \
 	  status=1; \
+	fi; \
+	if [ "$(SIGNOFF_LEVELS)" = "$(LEVELS)" ]; then \
+	  echo "=== def-compare"; \
+	  if $(MAKE) def-compare; then \
+	    echo "def-compare: pass" >> $(SIGNOFF_SUMMARY); \
+	  else \
+	    echo "def-compare: FAIL" >> $(SIGNOFF_SUMMARY); \
+	    status=1; \
+	  fi; \
 	fi; \
 	cat $(SIGNOFF_SUMMARY); \
 	exit $$status

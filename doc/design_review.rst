@@ -6,7 +6,9 @@ second reading of the plan later added R-01 to R-04, and a review of the memory 
 G-04, a review of the counter clear ECO of release 1.2 added E-01 to E-04, and a review of the plan of release 2.0 (the
 1.6 GHz grade and its spare cells), from the requirements, the specification and the change alone, added S-01 to S-09. A
 review of the compact level's plan (the Compact level section of the specification), from the requirements, the locked
-limits, the specification and the change alone, added C-01 to C-08. Each
+limits, the specification and the change alone, added C-01 to C-08. The plan of release 2.3 (the Weights in 128-word
+memories section of the specification) was read against the requirements, which gave W-01 to W-09, and then reviewed by
+working cases through its RTL and its first routed layout, which added X-01 to X-07. Each
 row gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME``) or layout
 run that covers it.
 
@@ -458,3 +460,186 @@ These cases were raised by the plan of release 2.2 and by the first runs of its 
      - None. The clock nets are held, every change stays in M2 to M7 and V1 to V6, and sign-off times the result. With
        every other net held as the clock nets are, the router left 42 violations (hold_1), so the stage keeps them free.
      - ``make eco-wire-length`` on eco_3 (419 other nets, at most 7.7 um each), hold_1
+
+Weights in 128-word memories
+----------------------------
+
+The plan of level nie_w128 was read with the level's weight store and memory wrapper against 2.0's, the rest of the RTL
+(the front end for the read timing, the projection lane for the beams), the project's model of fakeram7_128x64, the level's
+settings, memory placement, pin plan, clock tree and constraint copies, the interface and the locked limits. Eight cases
+were worked through cycle by cycle on the RTL: samples every other cycle during back-to-back loads, a core reset with a
+write due or held, a swap at a slot boundary, scan shift, gate-level starts before reset, the read path, the write data
+fan-out and the south centre channel. The first routed layout (layout_23a) was read with timing runs on its extraction
+and with counts taken from its DEF, none of which changes the build. A directed simulation of the level's weight store,
+made for this review and not one of the project's checks, ran back-to-back loads against reads every second, third and
+fourth cycle in both phases. It compared 2,232 beams with the words written, across 235 held writes, and found no miss.
+The same run with the broadcast word register loading in every cycle, as on 2.0, gave 470 wrong beam-1 words.
+
+The swap, scan and gate-level cases found no fault. A swap needs a ripe set, nine cycles after the final beat, by which
+time the last word has been written, and no beat is taken while a set waits, so no swap falls between a word's last beat
+and its write. Words written with garbage in shift or before the reset acts are never read, because no set is active after
+a core reset until a complete load has rewritten all 64 words of set A. After capture the held-write registers can hold a
+pending write, which the core reset that follows scan test either makes in its first cycle or clears, and which is
+harmless for the same reason. The scan and gate-level cases were traced on the RTL only and not simulated here, and shift
+timing was not checked.
+
+The read path and the write data keep wide margins on layout_23a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup at SS
+     - hold at FF
+   * - ``g_quarter[3]`` ``rd_out`` to ``bcast_weight_q[218]`` (clock to output 239.8 ps, load multiplexer 45.1 ps,
+       setup 33.0 ps)
+     - 319.8 ps
+     - 133.2 ps
+   * - ``half_q`` to ``wd_in``
+     - 231.3 ps
+     - 24.5 ps
+   * - ``held_q`` and ``rd_valid_q`` to ``we_in``
+     - 231.0 ps
+     - 41.2 ps
+
+The write data registers stand in the weight channel, ``half_q`` (which feeds the west column) at a median x of 94.4 um
+and ``second_q`` (which feeds the east column) at 101.7 um, where the port registers stand at 97.1 um, so each of the 256
+write data bits crosses at most the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W-01
+     - With a sample every other cycle during back-to-back loads, each write falls in the cycle after a read. The macro
+       reloads its read data on every enabled edge, writes included. 2.0's broadcast word register loads in every cycle
+       and each lane takes beam 1 from it a cycle after beam 0, so beam 1 of every lane would come from the output left
+       by the write, for the sample read just before it.
+     - serious
+     - The broadcast word register loads only in the cycle after a read and holds while the lanes take both beams. The
+       project's model of the macro makes its read data unknown after a write.
+     - locked bench on the level, bit-exact, and sign-off's gate-level runs (signoff_29). The level's testbench checks
+       the broadcast word against a shadow of both sets (bench_w128_1, 478 of 576 writes held behind a read in
+       ``workload``).
+   * - W-02
+     - The constraints derate the memories by 10% by naming 2.0's two memory cells. On this level fakeram7_64x256 matches
+       nothing and fakeram7_128x64 would get only the cells' 5%. Adding its name to the shared files would change the
+       other levels.
+     - serious
+     - The level reads copies of both constraint files in which the list names its own memories. A copy is refused
+       unless 2.0's list stands where expected.
+     - ``make memory-derate`` (each weight memory's read arc 239.8 ps at SS, 1.10 times 218.0 ps), ``make def-compare``
+       in CI (ci_13)
+   * - W-03
+     - At 2.0's 15 um strips and channels the two lanes' groups leave a centre channel of 13.9 um on this die, under the
+       floorplan check's 14 um, with the south pins 0.064 um apart.
+     - serious
+     - Strips and pair channels of 14 um, derived in the specification, leave a centre channel of 19.9 um.
+     - ``make check-floorplan`` (62.05% starting utilization, every facing pair 14 um or more apart), congestion map and
+       picture of layout_23a
+   * - W-04
+     - Levels nie, nie_compact and nie_eco2 must keep their final DEFs byte for byte, while this level's design
+       description, memory list and memory counts differ.
+     - serious
+     - Each level's design description, memories, constraint copies and memory counts come from its make include, with
+       2.0's as the default.
+     - ``make def-compare`` in CI (ci_13), the own checks on 22 memories with unchanged reports on nie and nie_eco2
+       (own_w128_1)
+   * - W-05
+     - A library that holds this level and level nie would have two cells named ``nie_top``.
+     - minor
+     - The hand-off views name the cell ``nie_w128_top``.
+     - ``make views`` read-back and ``make pin-order`` (own_w128_1)
+   * - W-06
+     - The broadcast word register's new enable drives 256 flip-flops.
+     - minor
+     - The enable is registered in four copies, one for each quarter of the word, and its fanout and slack are reported.
+     - ``make networks`` at SS on layout_23a (fanout 165 to 185, 127.1 ps)
+   * - W-07
+     - The first beat register is not held with a delayed write. The word is written whole only because the next first
+       beat loads on the edge that writes the held word, with no cycle of margin.
+     - minor
+     - The timing is stated in the specification and asserted in the level's testbench. The hold path from ``half_q`` to
+       the memories' data pins is timed at FF.
+     - level's testbench (bench_w128_1), hold from ``half_q`` to ``wd_in`` 24.5 ps at FF on layout_23a. The level's
+       testbench runs as a project check, so its checks count for neither coverage nor mutants.
+   * - W-08
+     - The weight memories' 6 mW estimate stands in 1,444.6 um2 instead of 3,111.6 um2, and every read clocks four
+       memories, about 6 mW more.
+     - minor
+     - The drop at the north centre is read at the first grid run. The 115 mW goal is kept.
+     - signoff_29 power (108.05 mW, of which 6.11 mW more in the memories than on 2.0) and IR (1.00% on VDD over the west
+       weight column)
+   * - W-09
+     - A check that no memory reads and writes in one cycle fires in gate-level runs started from all ones or random
+       values, before the reset has acted.
+     - minor
+     - Every check of the level's testbench is judged from the first core reset on.
+     - sign-off's gate-level runs (signoff_29), ``make level-bench`` (bench_w128_1)
+   * - X-01
+     - The plan says that a word due or held when a core reset starts is dropped. The reset is synchronous, so the first
+       reset cycle still makes the access decided before it. A held word, or a due word that meets no read, is written in
+       that cycle. Only a due word that meets a read, or one whose second beat is taken in that cycle, is lost.
+     - minor
+     - Wording, in line with the reset paragraph of the specification's Memory clocks section. No RTL change, because the
+       reset also ends the load and no set is active until a complete load has rewritten set A.
+     - level's testbench ``core_reset`` (bench_w128_1), whose shadow follows the memory pins through reset cycles. The
+       directed simulation put the reset at each of the four points and the next load read back exactly.
+   * - X-02
+     - The plan has the 256 read data bits run across the weight channel only and budgets M6 over the weight memories for
+       the pass-through bus alone. Lanes 0 to 3 stand west of the west column and lanes 4 to 7 east of the east column,
+       so 128 weight bits must cross each column. On layout_23a the broadcast word register's halves stand outside the
+       columns (median x of 58.1 and 131.0 um), and 117 of the 256 read data nets cross a weight memory on M6. Counting
+       every net, 249 have M6 wire over the upper west memory and 226 over the upper east one, each of which has 337 M6
+       tracks, while the bus alone takes at most 38% of them.
+     - major
+     - No layout change, since routing left no marker and the crossing moves to the group registers' wires wherever the
+       register stands. The specification states where the weight bits cross the columns and counts them with the bus,
+       and ``make bus-tracks`` reports every net over each weight memory beside the bus's share.
+     - ``make bus-tracks``, which now reports every net over each memory (263 and 234 of 337 M6 tracks over the upper
+       west and east weight memories on layout_23a, the bus 127 and 125)
+   * - X-03
+     - The address, chip enable and write enable of all four memories now depend on the front end's ``rd_valid_q``,
+       which suppresses the write (``mem_write``), where 2.0 selected the address from a local register. That is the
+       worst path into the weight memories, 104.6 ps at SS to ``g_quarter[2]`` ``addr_in``, and one OR2x2 drives the four
+       ``ce_in`` pins with a 223 ps slew at its output.
+     - minor
+     - None at 625 ps. If the path must shrink, the access is decided a cycle ahead from ``rd_valid_next`` and registered,
+       one copy for each column.
+     - timing of layout_23a's extraction at SS and FF, signoff_29 slack and electrical
+   * - X-04
+     - The plan puts the register port in the centre channel and the projection lanes above the update lanes' memories,
+       but no region holds either. The placer put 94 of the register port's 147 registers in lane 0's second pair channel
+       (x from 54.2 to 64.4 um), so their nets cross two register files on M6, and lanes 2 and 6 among the register files
+       (down to y = 38.6 and 1.1 um).
+     - minor
+     - Wording. The register port's paths run on cfg_clk or are bounded at 625 ps, the broadcast reaches every lane
+       within 47.8 um with 29.2 ps at SS, and routing left no marker.
+     - ``make unit-placement`` and ``make networks`` on layout_23a
+   * - X-05
+     - The plan compares the south pitch of 0.096 um with 2.0's 0.145 um, where the specification's pin table and 2.0's
+       DEF give 0.119 um. It also says three M7 tracks are free between two M7 pins. Pins on one layer stand 0.192 um
+       apart, three M7 tracks, so two are free.
+     - minor
+     - Wording.
+     - ``make pin-order`` (own_w128_1), south pins of layout_23a from 84.780 to 102.588 um and of layout_20b from
+       87.804 to 109.788 um
+   * - X-06
+     - The plan's memory table gives y = 0.27, 34.95, 72.63 and 95.31 um. Placement snaps the memories up to the M4 grid
+       (0.288, 34.992, 72.672 and 95.328 um), so the upper weight memories end 0.018 um into the north margin row, the
+       two weight memories of a column stand 1.056 um apart, and 4.080 um separates them from the register files.
+     - minor
+     - Table corrected to the placed positions. No layout change, as for C-05.
+     - signoff_29 macros, grid, drc and lvs
+   * - X-07
+     - The plan refers twice to a section First layout of the level, for the utilization and for the drop at the north
+       centre, and the specification has no such section.
+     - minor
+     - The references point to the release 2.3 record (First floorplan, and 2.0 against nie_w128), where the figures
+       stand.
+     - none (wording)

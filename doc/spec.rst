@@ -1490,8 +1490,10 @@ samples its data on that edge, so the word is written whole, with no cycle of ma
 
 The set written is the one that ``write_set_q`` latched with the word's second beat. A swap can come at a slot boundary
 between a word's last beat and its write, but it changes only the active set, not that register, so the word cannot go to
-the active set. A core reset clears ``write_q`` and ``held_q``, so a word due or held when the reset starts is dropped. The
-load it belonged to is cleared by the same reset, which leaves no set loaded.
+the active set. The core reset is synchronous, so its first cycle still makes the access decided before it: a held word,
+or a due word that meets no read, is written in that cycle. A due word that meets a read, or a word whose second beat is
+taken in that cycle, is dropped, because the reset then clears ``write_q`` and ``held_q``. The load it belonged to is
+cleared by the same reset, and no set is active until a complete load has rewritten all 64 words of set A.
 
 The memories' data output changes on every enabled edge, writes included (the project's model of the macro makes it
 unknown after a write). The broadcast word register (``bcast_weight_q``, 256 flip-flops) therefore loads only in the cycle
@@ -1548,7 +1550,7 @@ south and north edges give the height. The width is 1.6 times it, a whole number
    core     187.488 x 116.640      = 21,868.7 um2
 
 One more row would give 187.920 x 117.450 um (22,071.2 um2), above the bound. The weight store's own cells put the level a
-little above 62% (see First layout of the level).
+little above 62%: ``make check-floorplan`` gives 62.05% on layout_23a (the run record Release 2.3, First floorplan).
 
 Widths and heights
 ~~~~~~~~~~~~~~~~~~
@@ -1579,11 +1581,11 @@ facing pairs, one above the other, 2 x 21.6 + 1.08 = 44.3 um below the north mar
      - orientation
    * - lane 0, row 0, columns 0 to 4
      - 14.00, 36.36, 44.72, 67.08, 75.44
-     - 0.27
+     - 0.288
      - MY, R0, MY, R0, MY
    * - lane 0, row 1, columns 0 to 3
      - 14.00, 36.36, 44.72, 67.08
-     - 34.95
+     - 34.992
      - MY, R0, MY, R0
    * - lane 1
      - mirror image about x = 93.744
@@ -1591,25 +1593,38 @@ facing pairs, one above the other, 2 x 21.6 + 1.08 = 44.3 um below the north mar
      - mirrored
    * - weight memories, west column (quarters 0 and 1)
      - 62.024
-     - 95.31 and 72.63
+     - 95.328 and 72.672
      - MY
    * - weight memories, east column (quarters 2 and 3)
      - 108.744
-     - 95.31 and 72.63
+     - 95.328 and 72.672
      - R0
+
+The memory placement asks for y = 0.27, 34.95, 72.63 and 95.31 um, and placement snaps each memory up to the M4 grid, to
+the positions in the table. The upper weight memories therefore end 0.018 um into the north margin row, as the compact
+level's weight memories end 0.030 um into theirs, the two weight memories of a column stand 1.056 um apart, and 4.080 um
+separates them from the register files below.
 
 Memory arrangement of the level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The arrangement follows the data flow of 2.0. The weight port's pins are at the north centre, so the four weight memories
 stand there, below them, in a west and an east column with their pin edges (all pins are on the macro's left edge, on M4)
-facing the 30 um weight channel between the columns. The channel holds the beat registers, the write registers, the
-broadcast word register and the front end, so the 256 write data bits and the 256 read data bits run across the channel
-only. Quarters 0 and 1 (bits 0 to 127 of the word) stand in the west column and quarters 2 and 3 in the east. Lanes 0 to 3
-take their weights from bits 0 to 127 and lanes 4 to 7 from bits 128 to 255, so each half of the broadcast leaves from the
-side of the channel nearest its projection lanes, which stand four on each side of the weight memories, above the update
-lanes' memories. Energy and median lie on the centre line, and the readout and the register port at the south centre,
-in the centre channel beside their pins.
+facing the 30 um weight channel between the columns. The channel holds the beat registers, the write registers and the
+front end, so the 256 write data bits run across the channel only. Quarters 0 and 1 (bits 0 to 127 of the word) stand in
+the west column and quarters 2 and 3 in the east. Lanes 0 to 3 take their weights from bits 0 to 127 and lanes 4 to 7 from
+bits 128 to 255, so each half of the broadcast leaves from the side of the channel nearest its projection lanes, which
+stand four on each side of the weight memories. Those lanes stand outside the columns, so each half of the weight word
+must cross its column on the way: the broadcast word register's halves are placed beside their lanes, west and east of the
+columns (median x of 58.1 and 131.0 um on layout_23a), and the read data cross the memories on M6, beside the
+pass-through bus. ``make bus-tracks`` counts every net with M6 wire over each memory beside the bus's share. On layout_23a
+263 of the 337 M6 tracks over the upper west memory and 234 over the upper east one carry some net, against the bus's 127
+and 125, and routing left no marker.
+
+Nothing fences the units other than the pass-through stages. The placer puts energy and median near the centre line and
+most of the readout at the south centre, but it put most of the register port's registers in lane 0's second pair
+channel, and two projection lanes partly among the register files (``make unit-placement``). Their paths are met with
+margin (see the run record Release 2.3).
 
 Channels and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1660,8 +1675,8 @@ east pins over 90% of the edge height.
      - 8.6 M4 tracks, 6.4 M6 tracks
 
 The tracks are the kit's (M4 and M5 at 0.048 um, M6 and M7 at 0.064 um), and the pins alternate between the two layers of
-their edge, so each layer has a pin at twice the pitch. The south edge is the tightest, with three free M7 tracks between
-two M7 pins, against 2.0's 0.145 um pitch.
+their edge, so each layer has a pin at twice the pitch. The south edge is the tightest: two M7 pins stand three tracks
+apart, with two free tracks between them, against 2.0's south pitch of 0.119 um.
 
 Pass-through bus over the level's memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1670,7 +1685,8 @@ Each bit crosses the die once, from the west column to the east column at the he
 memory on M6 alone, because the memories' obstructions cover M1 to M4 and M5 and M7 are vertical. At most half of a memory's
 M6 tracks may carry the bus. The pins span 105.5 um, so a straight crossing puts 513 x 33.6 / 105.5 = 163 bits over a
 register file, 31% of its 525 M6 tracks, and 513 x 21.6 / 105.5 = 105 bits over a weight memory, 31% of its 337 M6
-tracks.
+tracks. On layout_23a the largest share is 38% (125 to 127 bits over the upper weight memories, which also take the
+bits that pass above the register files' rows) and the fullest 5 um band 80%, at the top of the upper east weight memory.
 
 Grid and IR drop of the level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1679,8 +1695,9 @@ The level keeps 2.0's grid: M1 and M2 rails, M5 straps at 2.7 um (1.44 um over t
 10.8 um, the M9 straps being the supply pins. The die is 187.5 um wide, so each supply has 17 M9 pin straps, as on the
 compact level. The weight memories' fixed estimate is 1.5 mW each, 6 mW in all as on 2.0, but in 1,444.6 um2 instead of
 3,111.6 um2, about 2.15 times the density. The four stand within about 63 x 44 um at the north centre, where the M5 straps
-over them run at 1.44 um and reach the M8 and M9 straps above. The drop there is read from sign-off's map at the first
-run (see First layout of the level).
+over them run at 1.44 um and reach the M8 and M9 straps above. The drop there was read at the first sign-off run
+(signoff_29): VDD peaks at 1.00% at the north edge above the west weight column (60.7, 116.6 um), and VSS at 1.19% at lane
+1's memory clock feed, both within the 2% limit (the run record Release 2.3, 2.0 against nie_w128).
 
 Clock tree of the level
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@
 
 The limit holds the share over each whole memory. The share of each band of a memory's height (5 um, the last band taking
 any remainder under half a band) is reported beside it, since bits crowded into one part of a memory are not seen in the
-whole memory's figure.
+whole memory's figure. Every net with M6 wire over a memory, the bus's and others, is counted and reported too.
 """
 import argparse
 import os
@@ -82,6 +82,15 @@ for n in bus:
                 for k,(b0,b1) in enumerate(bands(my0,my1)):
                     if b0<=y1<b1:
                         busb[(mn,k)].add(n)
+# every net with M6 wire over each memory, bus or not, reported beside the bus's share
+alln={m[0]:set() for m in macros}
+for n,block in blocks.items():
+    for seg in re.finditer(r"(?:ROUTED|NEW) M6 (?:\S+ )*?\( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\S+) (\S+)(?: -?\d+)? \)",block):
+        x1,y1,x2,y2=seg.groups(); x1=int(x1)/units; y1=int(y1)/units
+        x2=x1 if x2=='*' else int(x2)/units; y2=y1 if y2=='*' else int(y2)/units
+        for mn,mx0,my0,mx1,my1 in macros:
+            if min(x1,x2)<mx1 and max(x1,x2)>mx0 and my0<y1<my1:
+                alln[mn].add(n)
 worst=0
 worst_band=(0,"",0,0,0,0)
 for mn,mx0,my0,mx1,my1 in macros:
@@ -95,7 +104,8 @@ for mn,mx0,my0,mx1,my1 in macros:
         if band_share>worst_band[0]:
             worst_band=(band_share,mn.replace(chr(92),''),b0,b1,len(busb[(mn,k)]),band_tracks)
     print(f"{mn.replace(chr(92),''):32s} M6 tracks {tracks:4d}  bus nets over it {len(busm[mn]):4d} ({share:.0f}%)  "
-          f"fullest {band_height:.0f} um band {max(band_shares):.0f}%")
+          f"fullest {band_height:.0f} um band {max(band_shares):.0f}%  all nets {len(alln[mn]):4d} "
+          f"({100*len(alln[mn])/tracks:.0f}%)")
 if not macros or not bus:
     sys.exit("no memory or no pass-through net found in the DEF")
 share,mn,b0,b1,count,tracks=worst_band

@@ -335,7 +335,8 @@ figures below for layout_20b, with 1.1's (on the layout of signoff_7) beside the
 from the clock port, midway between early and late. Registers are the flip-flops (10,176 on core_clk, the spares included,
 and 99 on cfg_clk), without clock gates and memories. The pass-through stages are the 512 data registers of the bus's first
 stage (``u_pass.west_data_q``) and of its second (``u_pass.east_data_q``), which are counted among the registers too.
-Memories are the 38 clock pins of the 20 macros (read and write clock of each register file, clock of each RAM). A lead is
+Memories are the 38 clock pins of the 20 macros (read and write clock of each register file, clock of each RAM), and the
+40 of nie_w128's 22. A lead is
 the registers' mean less the group's mean, and skew is the spread of arrivals over all register clock pins. 1.1 was
 measured before the report gave the pass-through stages, so its columns are empty there.
 
@@ -627,7 +628,7 @@ Floorplan check
 any of these:
 
 - starting utilization outside 61 to 63%, or an aspect ratio off 1.6;
-- memory count other than 18 and 2, an unplaced, turned or misplaced memory, a covariance memory whose pins do not face
+- memory count other than the level's (``MEMORY_COUNTS``: 18 and 2 on 2.0's memories, 18 and 4 on nie_w128), an unplaced, turned or misplaced memory, a covariance memory whose pins do not face
   another's across at least 14 um, weight memories off the north centre or not facing their channel;
 - an open gap under 14 um beside a memory, or a cell inside a memory's halo;
 - a pin off its edge or layer, an interface split over two spans, a bus out of bit order, a pass-through bit that leaves at

@@ -214,6 +214,44 @@ memory's M6 tracks taken by the bus is 38% (upper east weight memory ``g_quarter
 half. Its fullest 5 um band is 80% full, at the top of that memory, where the bus's upper bits pass over its north edge on
 M6. The band has no limit, and it is listed below.
 
+Release run
+-----------
+
+release_23c is the release run: one ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of 512ba01, with an empty
+build folder and HOME, beside the locked limits and bench, on a machine replaced since the layouts were made. It gave
+SIGNOFF PASS on the four levels (signoff_35 to signoff_38), each record compared 16 of 16, every own check passing on each
+level, the gate check and the DEF comparison passing, in 69 min 4 s beside a CI run (ci_15, 82 passed, 0 failed). 512ba01
+differs from 55568e7 only in the README. The four final DEFs equal layout_20b's, layout_21a's, eco_3's and layout_23a's
+(sha256 5c18c751..., 0ae5310d..., 12eb6b5d... and 34f29d20...), so nie_w128 rebuilds byte for byte from committed files.
+
+An earlier release run on 55568e7 (release_23b, signoff_31 to signoff_34) also passed on the four levels, in 55 min 58 s,
+but its log and reports were lost with the machine before they were committed; release_23c repeats it. A trial on bc47d3d
+(release_23a) was stopped before its end and decided nothing.
+
+Excerpt of release_23c, level nie_w128::
+
+    PASS  slack        36 of 36 items passed, 137 s
+    PASS  corners      11 of 11 items passed, 138 s
+    PASS  lvs          7 of 7 items passed, 214 s
+    PASS  routing      6 of 6 items passed, 327 s
+    PASS  power        4 of 4 items passed, 340 s
+    PASS  gatesim      24 of 24 items passed, 345 s
+    PASS  drc          3 of 3 items passed, 381 s
+    PASS  ir           2 of 2 items passed, 413 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_tone_cycles=103.95 synth_cells=40705 die_area_um2=21970 core_area_um2=21869 cell_area_um2=8044.7
+      wire_length_um=4.179e+05 power_mw=108.05 period_ns=0.625 setup_slack_ns=0.014176 hold_slack_ns=0.006878
+    SIGNOFF PASS nie_w128: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and its summary::
+
+    level nie: pass, sign-off and every own check
+    level nie_compact: pass, sign-off and every own check
+    level nie_eco2: pass, sign-off and every own check
+    level nie_w128: pass, sign-off and every own check
+    gate-check: pass
+    def-compare: pass
+
 Open items of the level
 -----------------------
 

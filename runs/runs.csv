@@ -91,3 +91,16 @@ own_w128_1,2026-12-23,51c62c0,checks,13.2,0.0,7.0,0,0,,,own checks of nie_w128 o
 bench_w128_1,2026-12-23,7d1c094,bench,,,,,,,,level testbench nie_w128_tb on the twelve runs (make LEVEL=nie_w128 level-bench): 12 passed in 15 s; workload holds 478 of 576 writes behind a read with 7 of 9 loads at full rate; burst 123 of 192 with 1 of 3; memory clock enable check over 22 memories passed on five runs; eleven broken copies each caught (make bench-assert-fault); signoff --only design and bench and coverage and mutants on the level: coverage 100% / 98.8% and mutants 30 of 30 and 20 of 20 in 76 s
 signoff_30,2026-12-23,0b3d19e,signoff,14.2,0.0,6.9,0,0,21969.8,40705,signoff run signoff/nie_w128.toml --record on layout_23a: SIGNOFF PASS with 28 passed and 14 figures written to runs/signoff.csv; figures as signoff_29
 ci_13,2026-12-23,a8492ae,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the lock and beside signoff_30: 81 passed and 1 failed in 14 min 14 s on 15 cores with four levels in three chains; the failure was nie_w128's function run whose design check found the level's constraint copies not yet built (fixed in 045b07d); def-compare passed on all three released levels
+ci_14,2026-12-23,55568e7,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the lock: 82 passed and 0 failed in 13 min 25 s on 15 cores beside release_23b; def-compare passed on the three released levels
+release_23a,2026-12-23,bc47d3d,signoff,,,,,,,,trial release run of release 2.3 from a clean clone: stopped before its end since the specification corrections and the bus-track report of 55568e7 were to go in first; decided nothing
+signoff_31,2026-12-23,55568e7,signoff,,,,,,24446.8,,release 2.3 (release_23b) level nie with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); every own check passed; the run's log and reports were lost when the machine was replaced
+signoff_32,2026-12-23,55568e7,signoff,,,,,,21767.8,,release 2.3 (release_23b) level nie_compact with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); every own check passed; log lost with the machine
+signoff_33,2026-12-23,55568e7,signoff,,,,,,24446.8,,release 2.3 (release_23b) level nie_eco2 with --release: SIGNOFF PASS (30 passed; record compared 16 of 16); every own check passed; log lost with the machine
+signoff_34,2026-12-23,55568e7,signoff,,,,,,21969.8,,release 2.3 (release_23b) level nie_w128 with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); every own check passed; log lost with the machine
+release_23b,2026-12-23,55568e7,signoff,,,,,,,,release 2.3: one make signoff SIGNOFF_ARGS=--release from a clean clone with an empty HOME and build folder beside the lock: SIGNOFF PASS on the four levels (signoff_31 to signoff_34) with every own check and gate-check and def-compare passed; 55 min 58 s; its log and reports were lost when the machine was replaced before they were committed so release_23c repeats it
+signoff_35,2026-12-23,512ba01,signoff,35.7,0.0,6.2,0,0,24446.8,40784,release 2.3 (release_23c) level nie with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); power 101.62 mW; final DEF sha256 5c18c751 (layout_20b); every own check passed
+signoff_36,2026-12-23,512ba01,signoff,36.0,0.0,6.2,0,0,21767.8,40784,release 2.3 (release_23c) level nie_compact with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); power 102.58 mW; final DEF sha256 0ae5310d (layout_21a); every own check passed
+signoff_37,2026-12-23,512ba01,signoff,35.1,0.0,6.2,0,0,24446.8,41847,release 2.3 (release_23c) level nie_eco2 with --release: SIGNOFF PASS (30 passed; record compared 16 of 16; frozen passed); power 101.63 mW; final DEF sha256 12eb6b5d (eco_3); every own check passed
+signoff_38,2026-12-23,512ba01,signoff,14.2,0.0,6.9,0,0,21969.8,40705,release 2.3 (release_23c) level nie_w128 with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); power 108.05 mW; wire 417900 um; final DEF sha256 34f29d20 (layout_23a); every own check passed
+release_23c,2026-12-23,512ba01,signoff,,,,,,,,release 2.3: one make signoff SIGNOFF_ARGS=--release from a clean clone of 512ba01 (55568e7 and the README) with an empty HOME and build folder beside the lock on a replaced machine: SIGNOFF PASS on the four levels (signoff_35 to signoff_38) with every own check and gate-check and def-compare passed; 69 min 4 s beside ci_15
+ci_15,2026-12-23,512ba01,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the lock on a replaced machine: 82 passed and 0 failed in 18 min 27 s on 15 cores beside release_23c; def-compare passed on the three released levels

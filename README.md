@@ -15,10 +15,10 @@ and `nie_w128` (release 2.3, 2.0 with both weight sets in four 128-word memories
 [picture](doc/layout_w128.png)).
 **The register `CONTROL` (0x0034, bit 0 `bypass`) exists on level `nie_eco2` only.**
 
-**Status:** release 2.2 is signed off on all three levels. One `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of c5e78e4, with an empty build folder and HOME, gave SIGNOFF PASS on nie, nie_compact and nie_eco2 with every
-own check passing, in 42 minutes (release_22d). Levels nie and nie_compact are 2.0's and 2.1's layouts unchanged: their
-final DEFs are layout_20b's and layout_21a's byte for byte.
+**Status:** release 2.3 is signed off on all four levels. One `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of 512ba01, with an empty build folder and HOME, gave SIGNOFF PASS on nie, nie_compact, nie_eco2 and nie_w128
+with every own check passing, in 69 minutes (release_23c). Levels nie, nie_compact and nie_eco2 are releases 2.0 to 2.2
+unchanged: their final DEFs equal release 2.2's byte for byte (`make def-compare`).
 
 ## Releases
 
@@ -30,9 +30,10 @@ final DEFs are layout_20b's and layout_21a's byte for byte.
 | 2.0 | 4bc3e85 | signoff_17, the same; the record was renewed before it by signoff_15 | check out 4bc3e85 and run `make signoff` |
 | 2.1 | 229634e | signoff_21 (nie) and signoff_22 (nie_compact), one release run over both levels; nie_compact's record was written before it by signoff_19 | check out 229634e and run `make signoff` |
 | 2.2 | c5e78e4 | signoff_26 (nie), signoff_27 (nie_compact) and signoff_28 (nie_eco2), one release run over the three levels (release_22d); nie_eco2's record was written before it by signoff_25 | check out c5e78e4 and run `make signoff`, which builds nie and then nie_eco2 from its routed database |
+| 2.3 | 512ba01 | signoff_35 (nie), signoff_36 (nie_compact), signoff_37 (nie_eco2) and signoff_38 (nie_w128), one release run over the four levels (release_23c); nie_w128's record was written before it by signoff_30 | check out 512ba01 and run `make signoff` |
 
 Each release was signed off beside the limits and bench locked at its time (1.0 beside the limits alone, 1.1 and 1.2 beside
-1.1's bench, 2.0 to 2.2 beside 1.2's, which has the counter clear). A level is `signoff/LEVEL.toml` on
+1.1's bench, 2.0 to 2.3 beside 1.2's, which has the counter clear). A level is `signoff/LEVEL.toml` on
 `build/LEVEL/final.*`; levels nie and nie_compact are built by the flow from `rtl/` with the settings in
 `flow/levels/LEVEL`, and level nie_eco2 by the stages in `eco/` from level nie's routed database and a patched copy of
 `rtl/`, and level nie_w128 by the flow from its own design description, `rtl/nie_w128/design.json`, which swaps the weight

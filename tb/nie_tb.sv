@@ -1468,6 +1468,8 @@ module nie_tb;
 
     task test_burst();
       longint offset;
+      longint span;
+      int requests;
       int first;
       int swaps;
       int trial;
@@ -1531,6 +1533,28 @@ module nie_tb;
       $display("requests before, at and after the tone's last sample: %p", request_bins);
       if (request_bins[0] == 0 || request_bins[1] == 0 || request_bins[2] == 0)
         fail("readout requests did not meet a tone's last sample before, at and after it");
+
+      note("readouts of the subband that the tones update, each requested once the one before has ended");
+      wait_cycles(SETTLE_CYCLES);
+      first = tone_starts.size();
+      requests = 0;
+      for (int n = 0; n < 40; n++) begin
+        fill_random(700);
+        push_tone(14, 1'b0);
+      end
+      while (sample_queue.size() > 0) begin
+        if (request_queue.size() == 0 && !request_offering && !readout_pending && !readout_streaming) begin
+          push_request(14);
+          requests++;
+        end
+        @(core_tick);
+      end
+      span = last_sample_cycle - tone_starts[first] + 2;
+      $display("40 tones of one subband with %0d readouts of it: %0d cycles", requests, span);
+      if (span > 40 * 128 + 70 * requests)
+        fail($sformatf("40 tones of subband 14 with %0d readouts of it took %0d cycles, more than 128 a tone and 70 a readout",
+                       requests, span));
+      wait_readouts();
 
       note("idle requests from any cycle");
       wait_cycles(SETTLE_CYCLES);
@@ -1790,8 +1814,57 @@ module nie_tb;
       wait_cycles(1500);
     endtask
 
+    // a core reset that starts delay cycles after the core executed a CONFIG access and is held for low_cycles: the
+    // read returns the value before the reset, and the write is cleared by the reset
+    task reset_after_execution(bit write, int delay, int low_cycles);
+      logic [31:0] old_value;
+      logic [31:0] value;
+      logic [31:0] rdata;
+      logic [31:0] expect_req;
+      logic [31:0] expect_ack;
+      int outcome;
+      int raised;
+      longint execute_at;
+      bit done;
+      do old_value = config_word(rand_int(0, 15), rand_int(1, 8), rand_int(1, 15), rand_int(0, 15));
+      while (normal_config(old_value) == CONFIG_RESET);
+      cfg_write_reg(ADDR_CONFIG, old_value);
+      do value = config_word(rand_int(0, 15), rand_int(1, 8), rand_int(1, 15), rand_int(0, 15));
+      while (normal_config(value) == CONFIG_RESET || normal_config(value) == normal_config(old_value));
+      wait_cycles(rand_int(0, 7));
+      done = 1'b0;
+      raised = accesses_raised;
+      fork
+        begin
+          cfg_access(write, ADDR_CONFIG, value, rdata, outcome, expect_req, expect_ack);
+          done = 1'b1;
+        end
+      join_none
+      while (accesses_raised == raised) @(cfg_tick);
+      execute_at = access_predicted;
+      wait_until(execute_at + delay);
+      core_reset_begin();
+      wait_cycles(low_cycles);
+      core_reset_end();
+      while (!done) @(cfg_tick);
+      wait_cycles(CLEAR_CYCLES + 20);
+      if (!write) begin
+        if (rdata !== normal_config(old_value))
+          fail($sformatf("read executed in cycle %0d, core reset from cycle %0d for %0d cycles: 0x%08h, expected the value before the reset 0x%08h",
+                         execute_at, reset_fall_cycle, low_cycles, rdata, normal_config(old_value)));
+        else reads_compared++;
+      end else begin
+        cfg_access(1'b0, ADDR_CONFIG, '0, rdata, outcome, expect_req, expect_ack);
+        if (rdata !== CONFIG_RESET)
+          fail($sformatf("write of 0x%08h executed in cycle %0d, core reset from cycle %0d for %0d cycles: CONFIG reads 0x%08h after it, expected 0x%08h",
+                         normal_config(value), execute_at, reset_fall_cycle, low_cycles, rdata, CONFIG_RESET));
+        else reads_compared++;
+      end
+    endtask
+
     task test_core_reset();
-      watchdog_cycles = 90000;
+      int lengths[4] = '{4, 6, 9, 13};
+      watchdog_cycles = 180000;
       bring_up();
       cfg_write_reg(ADDR_CONFIG, config_word(9, 3, 4, 4));
       activate_set(WEIGHTS_RANDOM, 0, 400);
@@ -1805,6 +1878,12 @@ module nie_tb;
       traffic_on = 1'b0;
       drain_loads();
       wait_idle();
+
+      note("short core resets 0 to 20 cycles after the core executed an access");
+      for (int write = 0; write < 2; write++)
+        foreach (lengths[n])
+          for (int delay = 0; delay <= 20; delay++) reset_after_execution(write, delay, lengths[n]);
+      cfg_write_reg(ADDR_CONFIG, config_word(9, 3, 4, 4));
       for (int m = 0; m < 4; m++) push_request(m);
       wait_idle(100);
       check_registers();

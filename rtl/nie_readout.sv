@@ -19,8 +19,8 @@ module nie_readout #(
   input  logic [3:0]  zout_subband,
   input  logic        zout_done,
 
-  input  logic [1:0]  lane_tone_busy,
-  input  logic [7:0]  lane_tone_subband,
+  input  logic        lane0_tone_busy,
+  input  logic [3:0]  lane0_tone_subband,
   input  logic [1:0]  lane_cleared,
   input  logic [95:0] lane_rd_data,
   output logic [1:0]  lane_claim,
@@ -79,7 +79,7 @@ module nie_readout #(
   logic       zout_marked;
   logic       tail_pending;
   logic       zout_pending;
-  logic [1:0] lane_pending;
+  logic       lane0_pending;
   logic       remaining;
   logic       start;
 
@@ -90,13 +90,15 @@ module nie_readout #(
   assign tail_pending = handshake ? tail_valid & (tail_subband == subband) : mark_tail_q;
   assign zout_pending = zout_valid & ~zout_done & (handshake ? zout_subband == subband : zout_marked);
 
-  // A lane's last writes of a tone are not waited for. The readout reads the entries in the lane's own
-  // order and reaches each one at least HALF - 3 cycles after its write.
-  for (genvar l = 0; l < 2; l++) begin : g_lane_pending
-    assign lane_pending[l] = lane_tone_busy[l] & (lane_tone_subband[4*l +: 4] == subband);
-  end
+  // Lane 0 must have issued its half of every tone of the snapshot; its last writes are not waited for, since the
+  // readout reads the entries in the lane's own order and reaches each one at least HALF - 3 cycles after its write.
+  // A tone that lane 1 has taken is not waited for: lane 1 issues an entry in every cycle until the readout claims it,
+  // which is HALF + 1 cycles after the start, by when the tone's last entry has been issued, and the readout reads each
+  // entry of that half at least HALF - 4 cycles after its write. A tone of the snapshot that lane 1 has not yet taken
+  // is still in z_out and is waited for there.
+  assign lane0_pending = lane0_tone_busy & (lane0_tone_subband == subband);
 
-  assign remaining = tail_pending | zout_pending | |lane_pending;
+  assign remaining = tail_pending | zout_pending | lane0_pending;
   assign start = (handshake | waiting_q) & ~remaining;
 
   always_ff @(posedge clk) begin

@@ -109,13 +109,15 @@ module nie_regs #(
     .q   (req_seen)
   );
 
-  // nothing executes in reset, or the read-data hold register would take the cleared registers
+  // Nothing executes in reset, or the read-data hold register would take the cleared registers. A request that is
+  // pending when the reset starts executes after it.
   assign execute = req_seen && !ack_level_q && !rst;
 
+  // The acknowledge level has no reset: it stays high through a core reset for as long as the synchronized request
+  // does, so a request that executed before the reset is not executed again after it, and the read-data hold register
+  // is not loaded while the cfg side may copy it. The level falls once the request has, in reset or not.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ack_level_q <= 1'b0;
-    end else if (execute) begin
+    if (execute) begin
       ack_level_q <= 1'b1;
     end else if (!req_seen) begin
       ack_level_q <= 1'b0;

@@ -95,8 +95,8 @@ module nie_top #(
   logic [1:0]            copy_ready;
   logic [1:0]            copy_take;
   logic                  zout_done;
-  logic [1:0]            lane_tone_busy;
-  logic [7:0]            lane_tone_subband;
+  logic                  lane0_tone_busy;
+  logic [3:0]            lane0_tone_subband;
   logic [1:0]            lane_cleared;
   logic [95:0]           lane_rd_data;
   logic [1:0]            lane_claim;
@@ -306,8 +306,8 @@ module nie_top #(
     .rdo_word     (lane_word),
     .rdo_bank_next(lane_bank_next),
     .rd_data      (lane_rd_data[47:0]),
-    .tone_busy    (lane_tone_busy[0]),
-    .tone_subband (lane_tone_subband[3:0]),
+    .tone_busy    (lane0_tone_busy),
+    .tone_subband (lane0_tone_subband),
     .cleared      (lane_cleared[0])
   );
 
@@ -326,8 +326,8 @@ module nie_top #(
     .rdo_word     (lane_word),
     .rdo_bank_next(lane_bank_next),
     .rd_data      (lane_rd_data[95:48]),
-    .tone_busy    (lane_tone_busy[1]),
-    .tone_subband (lane_tone_subband[7:4]),
+    .tone_busy    (),
+    .tone_subband (),
     .cleared      (lane_cleared[1])
   );
 
@@ -347,8 +347,8 @@ module nie_top #(
     .zout_valid        (zout_valid),
     .zout_subband      (zout_subband),
     .zout_done         (zout_done),
-    .lane_tone_busy    (lane_tone_busy),
-    .lane_tone_subband (lane_tone_subband),
+    .lane0_tone_busy   (lane0_tone_busy),
+    .lane0_tone_subband(lane0_tone_subband),
     .lane_cleared      (lane_cleared),
     .lane_rd_data      (lane_rd_data),
     .lane_claim        (lane_claim),

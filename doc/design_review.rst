@@ -106,8 +106,11 @@ run that covers it.
    * - DR-15
      - The pin count was 1,377 (1,376), and a held subband can idle a lane for about 132 cycles, not 70.
      - minor
-     - Counts corrected. The two-deep z buffer absorbs a held lane.
-     - ``workload`` (readouts of the subband being fed)
+     - Counts corrected. A readout waits for the tones of its snapshot in the projection, in z_out and in lane 0, and not
+       for one that lane 1 has taken, which lane 1 writes before the readout reaches its half. A readout of the subband
+       being updated, requested as soon as the one before has ended, then costs about 14 cycles of throughput.
+     - ``workload`` (readouts of the subband being fed), ``burst`` (40 tones of one subband with a readout of it after each
+       readout's end, at most 128 cycles a tone and 70 a readout)
    * - DR-16
      - The step max(M >> p, 1) differs from M >> p. The literal rule never moves a median below 2^p, so such a median can never
        rise and the records stop updating.
@@ -124,9 +127,12 @@ run that covers it.
        which then clears the register, so the write is lost without notice. A read in that window could return data that the
        reset is clearing.
      - minor
-     - The read-data hold register has no reset. The interface states that an access acknowledged up to three cfg_clk cycles
-       before a core reset may be lost, and that the configuration is written again after any core reset.
-     - ``core_reset`` (accesses in each handshake phase around the reset)
+     - The read-data hold register and the core's acknowledge level have no reset. The acknowledge level stays high through
+       a core reset while the synchronized request is, so the core executes each access once: an access executed before
+       the reset completes at the port, its write cleared by the reset and its read returning the data from before it. The
+       interface states this, and that the configuration is written again after any core reset.
+     - ``core_reset`` (accesses in each handshake phase around 100-cycle resets, and resets of 4 to 13 cycles starting 0 to
+       20 cycles after the core executed a read or a write)
    * - R-02
      - An idle ``rdo_req_ready`` is high only in every other cycle, so a request raised in a low cycle is taken one cycle later,
        and six cycles after the handshake make seven from the request.

@@ -332,7 +332,7 @@ Register port
 -------------
 
 The register port is a four-phase handshake on ``cfg_clk`` (the Alder-NIE interface, Register port). Every access crosses to
-core_clk and back inside the block and takes about six cfg_clk cycles. The crossings are constrained inside the block, so the
+core_clk and back inside the block: ``cfg_ack`` is high from the fifth rising cfg_clk edge at which ``cfg_req`` is high. The crossings are constrained inside the block, so the
 top sees only ordinary cfg_clk budgets.
 
 ``COUNTER_CLEAR`` at 0x000C is part of the RTL of 2.0, with the address, bit and behaviour that release 1.2 gave it. A write

@@ -186,7 +186,8 @@ Register port (south edge, cfg_clk)
 The port is a four-phase handshake. The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and holds all
 four until ``cfg_ack`` rises. The block then holds ``cfg_ack`` and ``cfg_rdata`` until ``cfg_req`` falls. ``cfg_ack`` falls once
 the block is ready for the next request, so the master raises ``cfg_req`` again only after it has seen ``cfg_ack`` low. Every
-access crosses to core_clk and back, and takes about 6 cfg_clk cycles at 200 MHz.
+access crosses to core_clk and back: ``cfg_ack`` is high from the fifth rising cfg_clk edge at which ``cfg_req`` is high, and
+low from the fifth at which it is low.
 
 Pass-through (west and east edges)
 ----------------------------------
@@ -335,8 +336,14 @@ the stalls. Tones of other subbands are not held.
 
 When no tone of m whose last sample was taken by cycle h is still being processed, entry 0 is on the outputs in cycle h + 5, and
 entry 135 in cycle h + 140. Because ``rdo_req_ready`` is high in every other idle cycle, a request raised in any cycle of an idle
-block gets its first entry within six cycles. When such a tone is still in flight, the readout waits until it has been written.
-``rdo_req_ready`` stays low from the cycle after the handshake until ``rdo_last`` has been sent.
+block gets its first entry within six cycles. A tone of m whose last sample was taken in cycle c is still being processed up to
+cycle c + 104: a readout of m taken in a cycle from c to c + 104 waits for it and starts as if taken in cycle c + 105, with
+entry 0 in cycle c + 110. Other readouts can hold the tone longer. A readout of another subband that reads the first half of
+its entries while the tone is processed, which takes 70 cycles, moves that cycle later by up to 70 cycles. A readout of m
+taken before cycle c holds the tone until it has read the first half of its entries, 70 cycles after it starts, and the tone
+then needs 70 cycles more.
+``rdo_req_ready`` stays low from the cycle after the handshake until ``rdo_last`` has been sent, and is high in the cycle after
+``rdo_last``.
 
 Throughput
 ----------
@@ -377,7 +384,11 @@ Addresses are byte addresses of 32-bit registers. Unlisted addresses read as 0 a
      - RO
      - 0 ready, 1 set active, 2 active set (0 A, 1 B), 3 set waiting, 4 readout active
      - 0
-     - ready rises when the memories have been cleared after a core reset
+     - ready rises when the memories have been cleared after a core reset. Set waiting is 1 from cycle c + 2, after the last
+       beat of a load in cycle c, to cycle d + 2, after the first sample in cycle d that makes the loaded set active; set
+       active and active set take their new values in cycle d + 3. Readout active is 1 from cycle h + 2, after a readout's
+       handshake in cycle h, to the cycle of its ``rdo_last``. A read returns the bits of the cycle before the edge at which
+       the core executes it.
    * - 0x000C
      - ``COUNTER_CLEAR``
      - WO
@@ -446,8 +457,9 @@ Addresses are byte addresses of 32-bit registers. Unlisted addresses read as 0 a
      - median energy of subband n, n = 0 to 15
 
 Counters saturate at 0xFFFF and clear on a core reset and, from release 1.2, on a write of ``COUNTER_CLEAR`` with bit 0 set.
-A counter or median counts a tone once the block has decided it, a few cycles to about 140 cycles after its last sample, so a
-read during traffic returns a value from some cycle of the access.
+``OUTLIER_TONES``, ``UPDATE_TONES`` and the subband's median take a complete tone at the 35th core_clk edge after the edge
+that takes its last sample, and the port counters count at the edges that the Counter clear section gives. A read returns the
+values of the cycle before the edge at which the core executes it.
 A write takes effect for every tone whose first sample is taken after the core executes it, and a tone whose first sample is
 taken while the write is in flight may see either value. A tone's fields never change after its first sample.
 
@@ -466,8 +478,8 @@ high (an edge of core_clk at the same instant as that cfg_clk edge does not coun
 silicon the request level can change within the setup and hold window of the synchronizer's first flip-flop, and the access
 then executes one core_clk edge later. cfg_clk is asynchronous to core_clk even where the chip derives both from one source,
 such as 5 ns as eight periods of 625 ps. ``NOSET_TONES``, ``FRAME_ERRORS``,
-``STRAY_SAMPLES`` and ``SLOT_ERRORS`` count at the second core_clk edge after the handshake of the sample that decides the
-event, and ``WGT_SHORT`` and ``WGT_LONG`` at the second core_clk edge after the handshake of the beat with ``wgt_last``.
+``STRAY_SAMPLES`` and ``SLOT_ERRORS`` count at the second core_clk edge after the edge that takes the sample that decides the
+event, and ``WGT_SHORT`` and ``WGT_LONG`` at the second core_clk edge after the edge that takes the beat with ``wgt_last``.
 
 An event whose count falls on the clear's edge is lost, and every event counted at a later edge is kept. A sample with
 ``smp_first`` and ``smp_last`` while a tone is open drops two tones, which ``FRAME_ERRORS`` adds at one edge, so both are
@@ -534,14 +546,15 @@ Resets
 
 A core reset ends every transfer in the core domain, clears the configuration and status registers, both weight sets' state,
 the counters, the medians (to 2^28 - 1) and, in the 128 cycles after it ends, every covariance entry. The sample, weight and
-readout ports take nothing until STATUS.ready is set. The pass-through is unaffected.
+readout ports take nothing until STATUS.ready is set. The port readies are first high 130 cycles after the internal reset
+ends, and STATUS.ready is set one cycle earlier. The pass-through is unaffected.
 
-A register access that is pending when a core reset starts is executed after the reset ends and acknowledged only then, so a
-write may be applied twice, which no register can show. A counter clear that is pending then is executed a few cycles after
-the reset ends, before any port takes a transfer, so every counter reads 0 after it as after the reset alone. An access that the core had acknowledged up to three cfg_clk cycles
-before the core reset starts can still complete at the port during the reset, and its write is then cleared by the reset. Read
-data are not cleared by a core reset, so such a read returns what was read before the reset. After any core reset the
-configuration is written again.
+The core executes each register access once, whatever a core reset does during its handshake. An access that the core has
+not executed when a core reset starts is executed after the reset ends and acknowledged only then. A counter clear that is
+pending then is executed a few cycles after the reset ends, before any port takes a transfer, so every counter reads 0 after
+it as after the reset alone. An access that the core executed before the core reset starts is not executed again: it
+completes at the port during or after the reset, its write is cleared by the reset, and a read returns what was read before
+the reset, since read data are not cleared by a core reset. After any core reset the configuration is written again.
 
 A cfg reset drops the request that crosses to the core and ``cfg_ack``, and leaves the core domain running with its registers
 as they were. An access in flight during a cfg reset may or may not take effect. A master that holds ``cfg_req`` through the

@@ -38,7 +38,7 @@ Names
    * - size parameter
      - ``BEAMS`` of ``nie_top``, default 16, even values 8 to 16
    * - throughput figure
-     - ``FIGURE tone_cycles N`` from the workload run
+     - cycles a tone, less 70 for each readout (``FIGURE tone_cycles N``, from the workload run)
    * - spare cells
      - ``spare_NN_KIND`` (cluster NN, such as ``spare_07_nand2``), tie net ``spare_NN_lo``
 
@@ -179,13 +179,20 @@ Readout
 The readout port registers the request. A readout of subband m marks every tone of m that is in flight when the request is taken
 (in the projection after its last sample, in z_out, or in either lane) as part of the snapshot; tones of m that arrive later are
 not marked. A lane does not take an unmarked tone of m from z_out until its own half of the readout has been read. The readout
-starts once no marked tone remains, reads lane 0's 68 entries and then lane 1's, one a cycle, and has priority on each lane's
-read port for those cycles. Its own capture register, the output register of ``rdo_i`` and ``rdo_q``, takes the memory's output.
+starts once no marked tone is left in the projection or z_out and lane 0 has issued every entry of its marked tones, reads
+lane 0's 68 entries and then lane 1's, one a cycle, and has priority on each lane's read port for those cycles. Its own
+capture register, the output register of ``rdo_i`` and ``rdo_q``, takes the memory's output.
+
+The start does not wait for a marked tone that lane 1 has taken. Lane 1 issues an entry of that tone in every cycle until the
+readout claims its read port, 69 cycles after the start, by when the tone's 68 entries have all been issued, and the readout
+reads each of them more than 60 cycles after its write. A marked tone that lane 1 has not yet taken is still in z_out, and the
+readout waits for it there. So a readout of the subband that the tones update waits only for lane 0's half of the tone before
+it, and costs about 14 cycles of throughput in the burst run's 40 readouts (run so_after), well within the 70 that the requirements allow.
 
 From the handshake in cycle h: the request register in h + 1, the start decision in h + 2, the read address at the memory and
 the lane's stall register in h + 3 (the memory registers the address at the end of h + 3), the memory's output in h + 4, and
 the output register shows entry 0 in h + 5. The lane's stall covers exactly the 68 cycles in which the readout reads it.
-The readout reads the entries in the lane's own order, so it can start while the lane still writes the last entries of a tone
+The readout reads the entries in the lane's own order, so it can start while lane 0 still writes the last entries of a tone
 of the snapshot: each entry is read at least 65 cycles after its write.
 
 The entry saturation is built as the arithmetic defines it, although it cannot act. The median's clamps are not built,
@@ -201,6 +208,12 @@ registers the read data, which has been stable for two cycles, raises ``cfg_ack`
 falls. The core drops its acknowledge when it sees the request level low, and ``cfg_ack`` falls when the cfg side sees that.
 Address, write flag, write data and read data are qualified crossings: they are stable whenever the level that qualifies them
 changes.
+
+The core executes an access when its synchronized request level is high and its acknowledge level low, and never during a
+core reset. The acknowledge level has no reset: it stays high through a core reset for as long as the synchronized request
+level does, and falls once that level has fallen, in reset or not. So an access executed before a core reset is not executed
+again after it, the read-data hold register is not loaded while the cfg side may copy it, and an access not yet executed when
+the reset starts executes once after it.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -301,7 +314,8 @@ the interface document.
 
 Each reset acts on its own domain only. The resets are synchronized in their domains by ``nie_sync`` and then act
 synchronously. Registers that need no reset have none: the pass-through, the datapath registers behind valid bits, and the
-read-data hold register of the register port, which keeps a read that completes across a core reset correct.
+read-data hold register of the register port, which keeps a read that completes across a core reset correct, and the register
+port's acknowledge level, which a core reset must not clear while the request it answers is still high (Register port).
 
 Clocks and timing
 -----------------

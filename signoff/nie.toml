@@ -47,7 +47,7 @@ reason = "address, write flag and write data stay stable while the request level
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_hold_q"]
-reason = "the read data stays stable while the acknowledge level crosses, and the cfg side takes it only once its synchronized copy of the level has changed"
+reason = "the read data stays stable while the acknowledge level crosses, and the cfg side takes it only once its synchronized copy of the level has changed; the core loads it only when it executes an access, once for each request, since a core reset leaves the acknowledge level high while the request level is"
 
 [[allow]]
 what = "unread_input"

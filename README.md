@@ -58,7 +58,7 @@ those of signoff_28 in the release run, on eco_3's layout rebuilt from committed
 | static IR drop, VDD / VSS | at most 2% | 1.13% / 0.95% | 1.29% / 1.24% | 1.13% / 0.95% | 1.00% / 1.19% | ir |
 | power at TT, workload (the project's goal) | at most 115 mW | 101.62 mW | 102.58 mW | 101.63 mW | 108.05 mW | power |
 | DRC, LVS, router markers, overflow | none | none | none | none | none | drc, lvs, routing |
-| tone cycles (FIGURE tone_cycles) | at most 128 | 103.95 | 103.95 | 103.95 | 103.95 | bench |
+| cycles a tone, less 70 for each readout (FIGURE tone_cycles) | at most 128 | 103.95 | 103.95 | 103.95 | 103.95 | bench |
 | readout, request to first entry | at most 6 cycles | 5, 6 from a low-ready cycle | the same RTL | the same | 2.0's readout RTL | bench `+test=burst` |
 | synthesized cells at BEAMS = 16 | 80,000 planned (estimate 78,000) | 40,784 | 40,784 | 2.0's cells; the patched RTL synthesizes to 41,847 as the equivalence reference | 40,705 | size |
 | die area | at most 24,447 um2 (nie_compact's limit 21,845, nie_w128's 21,975) | 24,446.8 um2 | 21,767.8 um2 | 24,446.8 um2 | 21,969.8 um2 | goals, size |

@@ -29,9 +29,9 @@
 +  of the other value is in flight may take either value. The model holds both records of such a tone, and the next read
 +  of OUTLIER_TONES or UPDATE_TONES at a quiet point keeps the one that the block took. The run reads them before any
 +  readout of that subband or any further tone of it.
- - An access that spans a core reset is judged by the cycle of its acknowledge. Acknowledged while ``core_rst_n`` is low, it
-   was executed before the reset: a read returns the value before the reset and a write is lost. Acknowledged later, it was
-   executed after the reset. The resets are held for 100 cycles, well over the three cfg_clk cycles that the interface allows
+ - An access that meets one of the 100-cycle core resets is judged by the cycle of its acknowledge. Acknowledged while
+   ``core_rst_n`` is low, it was executed before the reset: a read returns the value before the reset and a write is lost.
+   Acknowledged later, it was executed after the reset. An access that meets one of the short core resets is judged by the
 --- a/tb/nie_model.sv
 +++ b/tb/nie_model.sv
 @@ -21,6 +21,7 @@

@@ -104,3 +104,19 @@ signoff_37,2026-12-23,512ba01,signoff,35.1,0.0,6.2,0,0,24446.8,41847,release 2.3
 signoff_38,2026-12-23,512ba01,signoff,14.2,0.0,6.9,0,0,21969.8,40705,release 2.3 (release_23c) level nie_w128 with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); power 108.05 mW; wire 417900 um; final DEF sha256 34f29d20 (layout_23a); every own check passed
 release_23c,2026-12-23,512ba01,signoff,,,,,,,,release 2.3: one make signoff SIGNOFF_ARGS=--release from a clean clone of 512ba01 (55568e7 and the README) with an empty HOME and build folder beside the lock on a replaced machine: SIGNOFF PASS on the four levels (signoff_35 to signoff_38) with every own check and gate-check and def-compare passed; 69 min 4 s beside ci_15
 ci_15,2026-12-23,512ba01,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the lock on a replaced machine: 82 passed and 0 failed in 18 min 27 s on 15 cores beside release_23c; def-compare passed on the three released levels
+so_before,2026-12-23,ca43a2c,bench,,,,,,,,signoff run --only bench on release 2.3's RTL beside the new locked bench: burst failed (40 tones and 40 readouts of one subband in 8073 cycles against 7920) and core_reset failed (CONFIG read executed in cycle 47341 with a 4-cycle core reset from 47343 returned 0x00004438)
+so_after,2026-12-23,e139f38,bench,,,,,,,,signoff run --only design and bench on the corrected RTL: all 12 runs passed; burst's 40 tones and 40 readouts in 5668 cycles; both pending rows then removed
+probe_24a,2026-12-23,e139f38,probe,,,,,,,,probe outside the project: ten of the locked bench's runs (all but cfg_reset and counter_clear_reset) with a monitor beside the design; 965 of 969 tones decided at the 35th edge after the last sample's edge; readies high 130 cycles after the internal reset ends in 203 resets; every delayed readout started at c + 105 after its tone's last sample
+layout_24a,2026-12-23,e139f38,final,15.7,0.0,5.0,0,0,24446.8,40715,level nie laid out again by the flow on the corrected RTL with 2.0's floorplan: pass-through input worst at SS; 0 ECO rounds; 0 router markers; 2 min 8 s
+layout_24b,2026-12-23,e139f38,final,31.7,0.0,6.1,0,0,21767.8,40715,level nie_compact laid out again by the flow on the corrected RTL with 2.1's floorplan: 0 ECO rounds; 0 router markers
+layout_24c,2026-12-23,e139f38,final,31.1,0.0,6.5,0,0,21969.8,40756,level nie_w128 laid out again by the flow on the corrected RTL with 2.3's floorplan: 0 ECO rounds; 0 router markers
+eco_24a,2026-12-23,fbcd3b0,eco,14.5,0.0,5.0,0,0,24446.8,,level nie_eco2 on layout_24a with the patch's ports found by function in the new netlist: 23 spares; 46 nets routed again (19 new); +746.5 um of wire; no overflow or router marker
+prove_24a,2026-12-23,fbcd3b0,equiv,,,,,,,,make eco-prove on layout_24a's netlist: EQUIVALENT against the patched RTL in 11 s
+signoff_24a,2026-12-23,e139f38,signoff,35.7,0.0,6.6,0,0,21969.8,40734,whole sign-off of nie_w128 on layout_24c: failed only the record (2.3's figures) and the gatesim and mutants pending rows (nothing failed under them); the runs of nie and nie_compact started beside it were stopped by the machine running out of memory
+signoff_24a_eco2,2026-12-23,fbcd3b0,signoff,15.8,0.0,4.8,0,0,24446.8,40892,whole sign-off of nie_eco2 on eco_24a: failed only the record and the gatesim and mutants pending rows; frozen passed
+signoff_24b,2026-12-23,fbcd3b0,signoff,17.8,0.0,4.8,0,0,24446.8,40695,whole sign-off of nie on layout_24a: 28 passed and failed only the record (setup 17.8 ps against 2.3's 35.7 ps)
+own_24a,2026-12-23,51229ca,checks,,,,,,,,every own check on the four layouts passed: floorplan and four-state reset and scan shift and networks and flow gate and equivalence and bus tracks (33/33/33/35%) and clock tree and model check (0.54/0.57/0.54/0.59 ps) and pin order and each level's own checks and the memory clock enable check; nie's LEF byte for byte release 2.3's
+signoff_39,2026-12-23,8f30a05,signoff,36.0,0.0,6.0,0,0,21767.8,40695,record of nie_compact on layout_24b: signoff run --record: SIGNOFF PASS (28 passed; 14 figures written); power 101.31 mW; IR 1.32% / 1.34%
+signoff_40,2026-12-23,51229ca,signoff,35.7,0.0,6.6,0,0,21969.8,40734,record of nie_w128 on layout_24c: SIGNOFF PASS (28 passed; 14 figures written); power 107.19 mW; IR 1.18% / 0.92%
+signoff_41,2026-12-23,51229ca,signoff,15.8,0.0,4.8,0,0,24446.8,40892,record of nie_eco2 on eco_24a: SIGNOFF PASS (29 passed; 14 figures written; frozen passed with 0 cells added or removed or moved or resized); power 101.95 mW
+signoff_42,2026-12-23,51229ca,signoff,17.8,0.0,4.8,0,0,24446.8,40695,record of nie on layout_24a: SIGNOFF PASS (28 passed; 14 figures written); power 101.94 mW; IR 0.68% / 0.76%

@@ -9,11 +9,71 @@ and test the block. The behaviour at the ports is described in the Alder-NIE int
 Release 2.1 keeps this layout as level ``nie`` and adds a compact level, ``nie_compact``, a new macro with the same pins on
 a smaller outline (see Compact level).
 
-Every figure names the run that made it (``runs/runs.csv``). The figures of 2.0 come from layout_20b, the flow's build at
+Every figure names the run that made it (``runs/runs.csv``). Release 2.4's figures are in the section Release 2.4. The
+figures of 2.0 come from layout_20b, the flow's build at
 625 ps with the spare flip-flops in the scan chains, and from signoff_14, the whole sign-off on layout_20b's database.
 signoff_14 passed every check but the record, which still held the figures of 1.2. Release 2.0 was signed off by
 signoff_17, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit 4bc3e85 after the record was renewed
 (signoff_15). Its final database and LEF equal layout_20b's.
+
+Release 2.4
+-----------
+
+Release 2.4 corrects two faults in the RTL that every level carries and lays out all four levels again from it: the
+register port now executes each access once across a core reset (the Alder-NIE interface, Resets), and a readout of the
+subband that the tones update costs no more than the 70 cycles of throughput that the interface allows (Throughput). Every
+level keeps its outline, pins, port budgets, clocks, modes and cell name, so the chip's floorplan, connections and
+budgets carry over, and the chip takes each level's new views in place of the earlier ones. Level nie's hand-off LEF is
+byte for byte release 2.3's, and so 1.1's; nie_eco2's equals it under ``nie_eco2_top``; nie_compact and nie_w128 keep
+their own outlines with every pin on 2.0's edge and in its order (``make footprint``, ``make pin-order``, own_24a).
+Level nie_eco2 is now level nie's 2.4 layout with the ``CONTROL`` register added in the metal and via layers alone, on
+23 spare cells; against that layout the masks of M2 to M7 and V1 to V6 change (``make eco-masks``, own_24a).
+
+The later sections give the figures of each level's earlier layout, named by run. Release 2.4's sign-off figures, which
+are those of its hand-off views, are these (signoff_42, signoff_39, signoff_41 and signoff_40, the record runs of
+layout_24a, layout_24b, eco_24a and layout_24c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - nie
+     - nie_compact
+     - nie_eco2
+     - nie_w128
+   * - setup slack, func, SS / TT / FF (ps)
+     - 17.8 / 91.1 / 129.2
+     - 36.0 / 105.9 / 139.8
+     - 15.8 / 91.0 / 129.3
+     - 35.7 / 108.1 / 139.0
+   * - hold slack, func, SS / TT / FF (ps)
+     - 14.4 / 9.4 / 4.8
+     - 14.6 / 10.1 / 6.0
+     - 14.4 / 9.4 / 4.8
+     - 14.0 / 11.1 / 6.6
+   * - setup and hold slack, shift (ps)
+     - 6,665 and 4.8
+     - 6,737 and 6.0
+     - 6,665 and 4.8
+     - 6,626 and 6.6
+   * - port register skew at SS, core_clk (ps)
+     - 8.0
+     - 7.3
+     - 7.8
+     - 13.8
+   * - static drop, VDD / VSS
+     - 0.68% / 0.76%
+     - 1.32% / 1.34%
+     - 0.68% / 0.76%
+     - 1.18% / 0.92%
+   * - power at TT, workload, of which memories (mW)
+     - 101.94, 49.44
+     - 101.31, 49.44
+     - 101.95, 49.44
+     - 107.19, 55.50
+
+On nie and nie_eco2 the worst setup path is a pass-through input into its first-stage register, and hold at FF keeps
+4.8 ps. The scan chains were stitched again with the layouts, so scan patterns must be made for every level's chains.
 
 Release 2.0 against 1.x
 -----------------------

@@ -109,6 +109,25 @@ equivalence, bus tracks, clock tree, timing models, pin order, and each level's 
 clock enable check on nie_eco2; memory derate, memory clock enable check and the level's bench on nie_w128), and the memory
 clock enable check over the 20 memories of the common RTL.
 
+Release run
+-----------
+
+release_24a ran ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of 37969fb, with an empty HOME and build folder,
+beside the lock. Every level was built from committed files and signed off with the record compared, and every own check,
+the memory clock enable check and ``make def-compare`` passed, in 72 minutes 23 seconds:
+
+::
+
+    SIGNOFF PASS nie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults                (signoff_43)
+    SIGNOFF PASS nie_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (signoff_44)
+    SIGNOFF PASS nie_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults                   (signoff_45)
+    SIGNOFF PASS nie_w128: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults           (signoff_46)
+    build/nie/final.def: OK  c0c92c02...   build/nie_compact/final.def: OK  33431773...
+    build/nie_eco2/final.def: OK  7e2aca7b...   build/nie_w128/final.def: OK  75bab8a8...
+
+The record compared 16 of 16 figures on each level, and every figure equals the record run's. ci_16, ``.ci/run`` in a fresh
+clone of d83e218 with an empty HOME, passed 82 of 82 checks in 12 minutes 35 seconds.
+
 2.3 against 2.4
 ---------------
 

@@ -120,3 +120,9 @@ signoff_39,2026-12-23,8f30a05,signoff,36.0,0.0,6.0,0,0,21767.8,40695,record of n
 signoff_40,2026-12-23,51229ca,signoff,35.7,0.0,6.6,0,0,21969.8,40734,record of nie_w128 on layout_24c: SIGNOFF PASS (28 passed; 14 figures written); power 107.19 mW; IR 1.18% / 0.92%
 signoff_41,2026-12-23,51229ca,signoff,15.8,0.0,4.8,0,0,24446.8,40892,record of nie_eco2 on eco_24a: SIGNOFF PASS (29 passed; 14 figures written; frozen passed with 0 cells added or removed or moved or resized); power 101.95 mW
 signoff_42,2026-12-23,51229ca,signoff,17.8,0.0,4.8,0,0,24446.8,40695,record of nie on layout_24a: SIGNOFF PASS (28 passed; 14 figures written); power 101.94 mW; IR 0.68% / 0.76%
+ci_16,2026-12-23,d83e218,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME beside the lock: 82 passed and 0 failed in 12 min 35 s; def-compare passed on the four levels from the clean build
+signoff_43,2026-12-23,37969fb,signoff,17.8,0.0,4.8,0,0,24446.8,40695,release 2.4 (release_24a) level nie with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); power 101.94 mW; final DEF sha256 c0c92c02 (layout_24a); every own check passed
+signoff_44,2026-12-23,37969fb,signoff,36.0,0.0,6.0,0,0,21767.8,40695,release 2.4 (release_24a) level nie_compact with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); power 101.31 mW; final DEF sha256 33431773 (layout_24b); every own check passed
+signoff_45,2026-12-23,37969fb,signoff,15.8,0.0,4.8,0,0,24446.8,40892,release 2.4 (release_24a) level nie_eco2 with --release: SIGNOFF PASS (30 passed; record compared 16 of 16; frozen passed); power 101.95 mW; final DEF sha256 7e2aca7b (eco_24a); every own check passed
+signoff_46,2026-12-23,37969fb,signoff,35.7,0.0,6.6,0,0,21969.8,40734,release 2.4 (release_24a) level nie_w128 with --release: SIGNOFF PASS (29 passed; record compared 16 of 16); power 107.19 mW; final DEF sha256 75bab8a8 (layout_24c); every own check passed
+release_24a,2026-12-23,37969fb,signoff,,,,,,,,release 2.4: one make signoff SIGNOFF_ARGS=--release from a clean clone of 37969fb with an empty HOME and build folder beside the lock: SIGNOFF PASS on the four levels (signoff_43 to signoff_46) with every own check and gate-check and def-compare passed; 72 min 23 s

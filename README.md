@@ -16,9 +16,10 @@ nie's routed layout, [picture with the used spares](doc/layout_eco2.png)) and `n
 sets in four 128-word memories on 187.488 x 117.180 um, [picture](doc/layout_w128.png)).
 **The register `CONTROL` (0x0034, bit 0 `bypass`) exists on level `nie_eco2` only.**
 
-**Status:** release 2.4 is laid out on all four levels from the corrected RTL, and each level's record run gave SIGNOFF
-PASS (signoff_39 to signoff_42). Its release run, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout, is
-recorded in `runs/release_2_4.rst` once made; until then release 2.3 is the signed-off release.
+**Status:** release 2.4 is signed off on all four levels. One `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of 37969fb, with an empty build folder and HOME, gave SIGNOFF PASS on nie, nie_compact, nie_eco2 and nie_w128
+with every own check passing, in 72 minutes (release_24a). Each level was laid out again on the corrected RTL, and the
+four final DEFs came out byte for byte those of the records' layouts (`make def-compare`).
 
 ## Releases
 
@@ -31,6 +32,7 @@ recorded in `runs/release_2_4.rst` once made; until then release 2.3 is the sign
 | 2.1 | 229634e | signoff_21 (nie) and signoff_22 (nie_compact), one release run over both levels; nie_compact's record was written before it by signoff_19 | check out 229634e and run `make signoff` |
 | 2.2 | c5e78e4 | signoff_26 (nie), signoff_27 (nie_compact) and signoff_28 (nie_eco2), one release run over the three levels (release_22d); nie_eco2's record was written before it by signoff_25 | check out c5e78e4 and run `make signoff`, which builds nie and then nie_eco2 from its routed database |
 | 2.3 | 512ba01 | signoff_35 (nie), signoff_36 (nie_compact), signoff_37 (nie_eco2) and signoff_38 (nie_w128), one release run over the four levels (release_23c); nie_w128's record was written before it by signoff_30 | check out 512ba01 and run `make signoff` |
+| 2.4 | 37969fb | signoff_43 (nie), signoff_44 (nie_compact), signoff_45 (nie_eco2) and signoff_46 (nie_w128), one release run over the four levels (release_24a); the records were renewed before it by signoff_39 to signoff_42 | check out 37969fb and run `make signoff`, which builds nie and then nie_eco2 from its routed database |
 
 Each release was signed off beside the limits and bench locked at its time (1.0 beside the limits alone, 1.1 and 1.2 beside
 1.1's bench, 2.0 to 2.3 beside 1.2's, which has the counter clear, and 2.4 beside the bench that adds short core resets
@@ -91,7 +93,8 @@ in the release records.
   the block's own share of the drop.
 - Levels nie and nie_eco2: the pass-through input is the worst setup path (17.8 and 15.8 ps at SS, `pt_in_data` to its
   first stage, with hold buffers on each input), as on nie_w128 in release 2.3.
-- Level nie_eco2: scan patterns must be made again, since the four used spare flip-flops now capture logic. Its new paths are met but thin (M-06).
+- Scan patterns must be made for every level's chains, which release 2.4's layouts stitched again; on nie_eco2 four used
+  spare flip-flops also capture logic. nie_eco2's new paths are met but thin (M-06).
 - Level nie_compact: the pass-through bus takes 59% of the M6 tracks in the fullest 5 um band over a memory (C-03);
   the drop rise on VSS was not traced (C-07); the weight memories end 0.030 um into the north margin row (C-05); the
   projection lanes are not fenced (C-01).

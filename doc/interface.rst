@@ -336,12 +336,14 @@ the stalls. Tones of other subbands are not held.
 
 When no tone of m whose last sample was taken by cycle h is still being processed, entry 0 is on the outputs in cycle h + 5, and
 entry 135 in cycle h + 140. Because ``rdo_req_ready`` is high in every other idle cycle, a request raised in any cycle of an idle
-block gets its first entry within six cycles. A tone of m whose last sample was taken in cycle c is still being processed up to
-cycle c + 104: a readout of m taken in a cycle from c to c + 104 waits for it and starts as if taken in cycle c + 105, with
-entry 0 in cycle c + 110. Other readouts can hold the tone longer. A readout of another subband that reads the first half of
-its entries while the tone is processed, which takes 70 cycles, moves that cycle later by up to 70 cycles. A readout of m
-taken before cycle c holds the tone until it has read the first half of its entries, 70 cycles after it starts, and the tone
-then needs 70 cycles more.
+block gets its first entry within six cycles. A tone of m that updates the record, whose last sample was taken in cycle c, is
+still being processed up to cycle c + 104: a readout of m taken in a cycle from c to c + 104 waits for it and starts as if
+taken in cycle c + 105, with entry 0 in cycle c + 110. An outlier tone of m updates only the median and is processed up to
+cycle c + 34: a readout of m taken in a cycle from c to c + 34 waits for it and starts as if taken in cycle c + 35, with
+entry 0 in cycle c + 40. Other readouts can hold a tone that updates the record longer. A readout of another subband that
+reads the first half of its entries while the tone is processed, which takes 70 cycles, moves that cycle later by up to 70
+cycles. A readout of m taken before cycle c holds the tone until it has read the first half of its entries, 70 cycles after
+it starts, and the tone then needs 70 cycles more.
 ``rdo_req_ready`` stays low from the cycle after the handshake until ``rdo_last`` has been sent, and is high in the cycle after
 ``rdo_last``.
 

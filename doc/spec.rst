@@ -187,7 +187,7 @@ The start does not wait for a marked tone that lane 1 has taken. Lane 1 issues a
 readout claims its read port, 69 cycles after the start, by when the tone's 68 entries have all been issued, and the readout
 reads each of them more than 60 cycles after its write. A marked tone that lane 1 has not yet taken is still in z_out, and the
 readout waits for it there. So a readout of the subband that the tones update waits only for lane 0's half of the tone before
-it, and costs about 14 cycles of throughput in the burst run's 40 readouts (run so_after), well within the 70 that the requirements allow.
+it, and costs about 14 cycles of throughput.
 
 From the handshake in cycle h: the request register in h + 1, the start decision in h + 2, the read address at the memory and
 the lane's stall register in h + 3 (the memory registers the address at the end of h + 3), the memory's output in h + 4, and
